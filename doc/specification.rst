@@ -675,7 +675,105 @@ storage                  a dump is queued or a register write is taken
 Scan is full, stitched by placement into eight chains, seven on ``clk`` and
 one on ``hclk``. No chain ends on a synchronizer's first stage.
 
-10. Size
+10. Synchronization state machines
+==================================
+
+The bit or secondary-code synchronization of a channel passes through three
+states, held in ``sync_lock`` and ``sym_run`` of beat 3.
+
+===============  ========================  ==================================
+State            Leaves when               Next state
+===============  ========================  ==================================
+searching        correlation or histogram  aligning, ``sync_lock`` set
+                 peak reaches its
+                 threshold
+aligning         a dump at code phase 0,   running, ``sym_run`` set, the dump
+                 or at the edge bin        is the first of a symbol
+running          never, until the context  --
+                 is cleared
+===============  ========================  ==================================
+
+The frame-sync state machine is given in section 5.7. The context is
+cleared by a start dump, by enabling the channel and by ``rst_n``.
+
+11. Timing budgets
+==================
+
+11.1 Core clock
+---------------
+
+The period is 12.219 ns, with 0.37 ns setup uncertainty and 5% derating of
+cells and nets, and 10% on the SRAM macros, which have only a typical view.
+At the slow corner a full adder or a four-input multiplexer takes about
+1.2 ns, so each pipeline stage holds at most about 8 ns of logic, one adder
+tree or two to three comparator levels.
+
+The context and deinterleaver reads capture the macro's data at the rising
+edge after the falling edge that launches it, with no logic before the
+flop, so each read path has half a period less the macro's access time.
+Macro timing figures rest on the typical-only model and are estimates.
+
+11.2 Ports
+----------
+
+Port budgets count from the mean clock arrival at the registers, so the
+clock tree's insertion delay is not charged to them.
+
+==================  ==========  ==================  =========================
+Interface           External    Internal budget     Structure
+==================  ==========  ==================  =========================
+dump inputs         4.9 ns      6.9 ns              channel decode and queue
+                                                    write enable, then flops
+``dump_ready``      5.5 ns      6.3 ns              flop to port
+``sym_*`` outputs   5.5 ns      6.3 ns              skid-buffer flops to port
+``sym_ready``       6.1 ns      5.7 ns              skid-buffer enables only
+``dec_*`` inputs    6.1 ns      5.7 ns              port flops
+``dec_ready``       5.5 ns      6.3 ns              flop to port
+AHB inputs          10.0 ns     9.6 ns              decode into flops
+AHB outputs         9.0 ns      10.6 ns             flops to port
+==================  ==========  ==================  =========================
+
+11.3 Crossings
+--------------
+
+Every crossing between ``clk`` and ``hclk`` is a synchronizer input or held
+data of the handshake. Each is bounded by a maximum delay of one ``clk``
+period, without clock latency, and has no hold check. The held words are
+stable for at least two periods of the receiving clock before they are
+used, so the bound leaves more than one period of margin.
+
+12. Floorplan
+=============
+
+The outline is a 1.5:1 rectangle whose core gives 46% utilization, counted
+as standard cells and macros over the core area on the synthesized netlist.
+The eight macros take 1.901 mm2 (four of 479.78 x 397.5 um and four of
+683.1 x 416.54 um). The outline is computed from the synthesized cell area
+in section 13.
+
+The data flows west to east. The macros stand in two rows along the north
+and south edges, lane 0's context macros and banks 0 and 1 in the north row,
+lane 1's and banks 2 and 3 in the south row. Every macro is turned by 90
+degrees, so its met4 data pins lie on vertical edges, and each such edge is
+placed midway between two reserved met4 tracks. Met4 tracks lie at
+x = 0.46 + 0.92 i um, and the tracks with i mod 5 = 0 are reserved for the
+chip. In R0 no x position keeps all met4 pins of either macro off the
+reserved tracks. Read ports face the lane logic, and every macro edge with
+pins has a channel of at least 60 um.
+
+The central band holds, west to east, the dump queue and dispatcher, the
+lanes beside their macros, the configuration table, the deinterleaver, and
+the output and CRC logic. The AHB slave sits in a gap of the north row under
+its pins, and the clock enters in the matching gap of the south row. The
+root clock gates stand at the centre of the band.
+
+Pins use met3 on the west and east edges and met2 on the north and south
+edges. Signals route on met1 to met4. The grid uses met1 rails, met4
+vertical straps between reserved tracks and met5 horizontal straps, and is
+fed only at the block boundary. Every cell with five or more signal pins
+gets one site of placement padding on each side.
+
+13. Size
 ========
 
 This section is completed from the first synthesis of the full RTL.

@@ -1,0 +1,134 @@
+# ============================================================================
+# func.sdc : functional mode constraints
+# ============================================================================
+
+# ---------------------------------------------------------------- clocks
+
+create_clock -name clk  -period 12.219 [get_ports clk]
+create_clock -name hclk -period 20.0   [get_ports hclk]
+
+set_clock_uncertainty -setup 0.37 [get_clocks {clk hclk}]
+set_clock_uncertainty -hold  0.05 [get_clocks {clk hclk}]
+
+# ---------------------------------------------------------------- mode
+
+# Functional mode: scan shift off and the clock gates' test enables closed
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: reset synchronizer in use and clock gate test enables low
+set_case_analysis 0 [get_ports test_mode]
+
+# ---------------------------------------------------------------- derates
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have only a typical view, so they take twice the standard derate.
+foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late  1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# ---------------------------------------------------------------- electrical
+
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# The run-time SRAM Liberty has no 0.04 ns pin limit. This design-wide limit
+# equals the standard-cell default and is the one the SRAM inputs are held to.
+set_max_transition 1.5 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# ================================================================ clk
+
+set outside [at_mean_arrival clk]
+
+# ---------------------------------------------------------------- dump stream, west
+
+set dump_inputs  [get_ports {dump_valid dump_data[*]}]
+set dump_outputs [get_ports dump_ready]
+set_input_delay  {*}$outside -max 4.9 $dump_inputs
+set_input_delay  {*}$outside -min 0.0 $dump_inputs
+set_output_delay {*}$outside -max 5.5 $dump_outputs
+set_output_delay {*}$outside -min 0.0 $dump_outputs
+
+# ---------------------------------------------------------------- soft symbols, east
+
+set sym_inputs  [get_ports sym_ready]
+set sym_outputs [get_ports {sym_valid sym_data[*] sym_channel[*] sym_first sym_last}]
+set_input_delay  {*}$outside -max 6.1 $sym_inputs
+set_input_delay  {*}$outside -min 0.0 $sym_inputs
+set_output_delay {*}$outside -max 5.5 $sym_outputs
+set_output_delay {*}$outside -min 0.0 $sym_outputs
+
+# ---------------------------------------------------------------- decoded bits, east
+
+set dec_inputs  [get_ports {dec_valid dec_bit dec_channel[*] dec_last}]
+set dec_outputs [get_ports dec_ready]
+set_input_delay  {*}$outside -max 6.1 $dec_inputs
+set_input_delay  {*}$outside -min 0.0 $dec_inputs
+set_output_delay {*}$outside -max 5.5 $dec_outputs
+set_output_delay {*}$outside -min 0.0 $dec_outputs
+
+# ---------------------------------------------------------------- scan chains 0 to 6
+
+# The chains run through the functional flops, so their ends are timed here
+# with the shift budget.
+set scan_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$outside -max 10.0 $scan_inputs
+set_input_delay  {*}$outside -min 0.0  $scan_inputs
+set_output_delay {*}$outside -max 10.0 $scan_outputs
+set_output_delay {*}$outside -min 0.0  $scan_outputs
+
+# ---------------------------------------------------------------- core reset
+
+# rst_n is asynchronous and released through the reset synchronizer. Its
+# paths to the synchronizer and through it are bounded by one clk period.
+set_max_delay 12.219 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no clock, so it has no hold relation to check
+set_false_path -hold -from [get_ports rst_n]
+
+# ================================================================ hclk
+
+set outside [at_mean_arrival hclk]
+
+# ---------------------------------------------------------------- AHB-Lite and interrupt, north
+
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp irq}]
+set_input_delay  {*}$outside -max 10.0 $ahb_inputs
+set_input_delay  {*}$outside -min 0.0  $ahb_inputs
+set_output_delay {*}$outside -max 9.0  $ahb_outputs
+set_output_delay {*}$outside -min 0.0  $ahb_outputs
+
+# ---------------------------------------------------------------- AHB reset
+
+# hresetn is released synchronously to hclk and used directly, so it is timed
+# as an AHB input for recovery and removal.
+set_input_delay  {*}$outside -max 10.0 [get_ports hresetn]
+set_input_delay  {*}$outside -min 0.0  [get_ports hresetn]
+
+# ---------------------------------------------------------------- scan chain 7
+
+set_input_delay  {*}$outside -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay  {*}$outside -min 0.0  [get_ports {scan_in[7]}]
+set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[7]}]
+
+# ================================================================ clk and hclk
+
+# Every crossing goes through a synchronizer or is held data of the register
+# handshake, which is stable for two destination edges. Each is bounded by one
+# clk period, without clock latency, in place of the unrelated clock pair.
+set_max_delay 12.219 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# Crossings from clk to hclk: no hold relation between unrelated clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
+
+# Crossings from hclk to clk, hresetn into its core synchronizer included:
+# bounded by one clk period, as above
+set_max_delay 12.219 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# Crossings from hclk to clk: no hold relation between unrelated clocks
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
