@@ -259,7 +259,8 @@ macros, the low 32 bits in macro 0 and the high 32 bits in macro 1.
 ------------------------------
 
 Each channel has a valid flag in a flop of its lane. ``rst_n``, enabling the
-channel and a start dump clear it. At slot start, a channel whose flag is
+channel and a start dump clear it. Clearing the context abandons the
+channel's page in progress. At slot start, a channel whose flag is
 clear, or a start dump, reads its whole context as zero, and the flag is
 set. The first dump of a channel therefore starts from a clean context. A
 slot of a disabled channel is not started, and its dump is dropped.
@@ -348,7 +349,8 @@ means that the pilot has no secondary code. ``code[i]`` is bit ``i`` of
 
 1. The cross term is ``x = data_i * pilot_i + data_q * pilot_q``, which is
    Re(data x conj(pilot)).
-2. The pilot sign ``s`` is 1 where ``pilot_i`` is negative. It is written at
+2. The pilot sign ``s`` is 1 where ``pilot_i`` is negative, so a zero
+   counts as positive. It is written at
    position ``chip_count`` of ``sign_buf``. ``chip_count`` then advances
    modulo L, and ``sign_fill`` counts up to L.
 3. Before synchronization, once ``sign_fill`` has reached L (counting this
@@ -381,7 +383,7 @@ For a channel in pilotless mode (``PILOT`` = 0) the symbol term is
 ``data_i``, sign-extended. The bit edge is found with a 20-bin histogram of
 sign changes.
 
-1. A transition is counted where ``prev_valid`` is set and the sign of
+1. A transition is counted where ``prev_valid`` is set and the sign bit of
    ``data_i`` differs from ``prev_sign``. Before synchronization, a
    transition adds one to bin ``hist_idx`` (as read), saturating at 63.
 2. ``hist_idx`` then advances modulo N, and ``prev_sign`` and ``prev_valid``
@@ -392,7 +394,8 @@ sign changes.
    set and ``sync_offset`` takes the winning bin.
 4. After synchronization, accumulation starts at the first dump whose
    ``hist_idx`` (as read) equals ``sync_offset`` and continues as for a pilot
-   channel, in blocks of N dumps.
+   channel, in blocks of N dumps. The dump at which synchronization is found
+   is not accumulated, even where its ``hist_idx`` equals the winning bin.
 
 5.6 Soft symbol
 ---------------
@@ -412,8 +415,9 @@ With P the preamble length and ``pat[k]`` bit ``k`` of ``PRE_PATTERN``
 
 ``corr = sum over k < P of (pat[k] ? -w[P-1-k] : w[P-1-k])``
 
-and is computed only when ``sym_seen`` has reached P. A pilot channel
-matches where ``corr >= PRE_THRESHOLD``. A pilotless channel matches where
+and is computed only when ``sym_seen``, counting the new symbol, has reached
+P. ``PRE_THRESHOLD`` is an unsigned number compared with the signed
+correlation. A pilot channel matches where ``corr >= PRE_THRESHOLD``. A pilotless channel matches where
 ``|corr| >= PRE_THRESHOLD``, and the sign of ``corr`` gives the polarity.
 
 The page period is ``R C + P`` symbols, with R rows and C columns. The
@@ -442,7 +446,9 @@ not the preamble matches there, and matches elsewhere are ignored. A reject
 verdict returns the channel to a full search. The verdict flags are read and
 cleared at slot start and applied before the slot's symbol. A reject wins
 over a confirm read in the same slot, and a confirm in the search or locked
-state is ignored.
+state is ignored. A reject read in the search state changes no state but
+still requests a flush. The preamble window and ``sym_seen`` are kept across
+a reject, so the same slot's symbol can give a new candidate.
 
 5.8 Byte pairing
 ----------------
@@ -528,7 +534,8 @@ page index. A CRC word covers one page (``TWO_PAGES`` = 0) or two
 bits 0 to ``SECOND_BITS``-1 of its second page, which include the 24 parity
 bits, are shifted through the generator. At the last bit of the word's last
 page the remainder is checked: zero gives a confirm verdict and any other
-value a reject.
+value a reject. A page shorter than its coverage shifts only the bits that it
+has. The mark bit (section 7.2) is checked on a word's first page only.
 
 For I/NAV the first page is the even part, with 114 covered bits, and the
 second the odd part, with 82 covered bits and 24 parity bits.
@@ -573,7 +580,8 @@ requested:
 
 The lane's flush request comes at the same stage as its byte requests, so a
 page completed by an earlier slot is always counted before the flush. The
-outstanding count has three bits. A channel holds at most two pages in the
+outstanding and stale counts have three bits each, and their sum never
+exceeds seven. A channel holds at most two pages in the
 deinterleaver, so the count covers four pages at the decoder, which is the
 six page periods of section 3.3 with margin for one page in each state.
 
