@@ -92,7 +92,10 @@ In the RTL ``scan_out`` is driven low. Scan insertion connects the chains.
 A transfer is taken where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high. IDLE and BUSY transfers get a zero-wait OKAY response. Each taken
 transfer inserts wait states until the core has acknowledged it through the
-handshake, typically 10 to 14 ``hclk`` cycles. Bursts are served as single
+handshake: two ``hclk`` edges to synchronize the acknowledge, after the
+request has crossed two ``clk`` edges and the core has answered in the next
+cycle. A transfer that follows at once also waits until the previous
+acknowledge has been seen low. Bursts are served as single
 transfers.
 
 Sizes of byte, halfword and word are supported. A halfword must be aligned
