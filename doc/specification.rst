@@ -674,11 +674,20 @@ control, the handshake flags and the gate enables stay on the free clock.
 =======================  ==========================================
 Root gate                Enabled while
 =======================  ==========================================
-lane ``n``               its queue is not empty or a slot is in flight
+lane ``n``               its queue is not empty, a slot is in flight
+                         or a byte request is held
+lane ``n`` queue         a dump is pushed or held
 deinterleaver read       a page is queued, being read or in the skid
                          buffer
-storage                  a dump is queued or a register write is taken
+configuration            a register write is taken
+CRC                      a decoded bit or a page event is in flight
 =======================  ==========================================
+
+A lane's slot-start registers (dump, configuration copy, clean flag and
+verdict flags) and its status flops load on the free clock. The head of an
+empty queue appears only in the cycle before the slot-start edge, which is
+too late for a registered root-gate enable, so these registers get their
+own enable gates at synthesis instead.
 
 Scan is full, stitched by placement into eight chains, seven on ``clk`` and
 one on ``hclk``. No chain ends on a synchronizer's first stage.
@@ -784,4 +793,28 @@ gets one site of placement padding on each side.
 13. Size
 ========
 
-This section is completed from the first synthesis of the full RTL.
+The first synthesis of the full RTL, with the flow's own synthesis script
+(enable clock gates inserted, sky130hd at the slow corner), gave these
+counts for each permitted value of ``LANES``.
+
+=========  ===========  ======  ========================================
+``LANES``  Cells        Macros  Standard-cell and macro area (mm2)
+=========  ===========  ======  ========================================
+1          38,912       6       2.044
+2          50,983       8       2.547
+3          69,695       10      3.085
+=========  ===========  ======  ========================================
+
+``LANES`` is set to 2. It is the only value that gives the eight macros of
+the requirements. One lane would come nearer 37,000 cells but leaves two of
+the eight macros out, and three lanes exceed both figures. The planned size
+is therefore corrected to about 51,000 cells at synthesis. A lane takes about
+12,500 cells, against the 8,000 first estimated, because its secondary
+correlator evaluates all 25 rotations in parallel (about 4,700 cells) and its
+multipliers and accumulator are pipelined over three stages. The
+configuration table takes about 9,000 cells, most of them its 3,700 flops
+and the read multiplexers of its four read ports. The design is neither
+padded nor cut to reach the planned figure.
+
+The placed count and the outline are given in the run records of the
+placed design.
