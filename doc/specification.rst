@@ -800,18 +800,19 @@ counts for each permitted value of ``LANES``.
 =========  ===========  ======  ========================================
 ``LANES``  Cells        Macros  Standard-cell and macro area (mm2)
 =========  ===========  ======  ========================================
-1          38,912       6       2.044
-2          50,983       8       2.547
-3          69,695       10      3.085
+1          41,993       6       2.043
+2          60,367       8       2.574
+3          83,027       10      3.121
 =========  ===========  ======  ========================================
 
 ``LANES`` is set to 2. It is the only value that gives the eight macros of
 the requirements. One lane would come nearer 37,000 cells but leaves two of
 the eight macros out, and three lanes exceed both figures. The planned size
-is therefore corrected to about 51,000 cells at synthesis. A lane takes about
-12,500 cells, against the 8,000 first estimated, because its secondary
-correlator evaluates all 25 rotations in parallel (about 4,700 cells) and its
-multipliers and accumulator are pipelined over three stages. The
+is therefore corrected to about 60,000 cells at synthesis. A lane takes about
+18,000 cells, against the 8,000 first estimated, because its secondary
+correlator evaluates all 25 rotations in parallel and its multipliers,
+accumulator and argmax trees are pipelined over several stages to fit the
+slow corner. The
 configuration table takes about 9,000 cells, most of them its 3,700 flops
 and the read multiplexers of its four read ports. The design is neither
 padded nor cut to reach the planned figure.
