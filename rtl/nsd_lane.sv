@@ -472,9 +472,19 @@ module nsd_lane
 
   // ================================================================ checks
 
+  // The slot history is the reset step register, so that no check looks
+  // back across a core reset.
+  logic [CTX_ADDR_W-1:0] bound_row [1:STEPS];
+
+  always_ff @(posedge clk) begin
+    bound_row[1] <= context_row(head_local, 3'd7);
+    for (int k = 2; k <= STEPS; k++)
+      bound_row[k] <= bound_row[k-1];
+  end
+
   slot_writeback_bound : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !$past(slot_start, STEPS) || (write_enable && write_address == $past(context_row(head_local, 3'd7), STEPS))
+    !step[STEPS] || (write_enable && write_address == bound_row[STEPS])
   );
 
   context_write_window : assert property (
@@ -484,9 +494,7 @@ module nsd_lane
 
   slot_spacing : assert property (
     @(posedge clk) disable iff (!rst_n)
-    !slot_start || !($past(slot_start, 1) || $past(slot_start, 2) || $past(slot_start, 3)
-                  || $past(slot_start, 4) || $past(slot_start, 5) || $past(slot_start, 6)
-                  || $past(slot_start, 7) || $past(slot_start, 8) || $past(slot_start, 9))
+    !slot_start || !(|step[SLOT_CYCLES-1:1])
   );
 
 endmodule
