@@ -1,0 +1,87 @@
+.. ============================================================================
+.. verification.rst : Guarana-NSD test plan and results
+.. ============================================================================
+
+=====================================
+Guarana-NSD verification
+=====================================
+
+1. Approach
+===========
+
+The reference model (``model/nsd_model.py``) is written from the design
+specification and is bit-exact for lane arithmetic, bit and secondary-code
+sync, symbol forming and quantizing, preamble correlation, frame sync, the
+deinterleaver order and CRC-24Q. Its generator (``model/gen_cases.py``)
+writes the stimulus and expected outputs of each case into ``tests/cases/``,
+and ``gen_cases.py --check`` holds the committed cases to the generator.
+
+The self-checking top-level testbench (``tb/guarana_nsd_tb.sv``) is written
+from the specification. It drives the ports only, acts as the Viterbi
+decoder by returning each page's decoded bits from the case files, and
+compares every soft-symbol transfer per channel and the final registers.
+The lane checks on every dump that its context write-back ends 13 cycles
+after acceptance, within the 14-cycle limit.
+
+2. Runs
+=======
+
+The bench has twelve runs, listed in this table.
+
+=====================================  ==========================================  ==============
+Run                                    Checks                                      Findings
+=====================================  ==========================================  ==============
+``+test=workload +seed=1``             32 channels fed in turn with the queues     R1, R3, R8
+                                       kept full, page output, decoded-bit
+                                       return, then 101 us idle. Prints
+                                       ``FIGURE lane_interval`` and the power
+                                       window edges
+``+test=cases +case=e1b_ref``          reference I/NAV configuration on seven      R2, R3, R5
+                                       channels of both lanes
+``+test=cases +case=pilotless``        histogram bit sync, a channel at 180        S5
+                                       degrees
+``+test=cases +case=page_8x61``        one-buffer pages with odd rows              R3, S4
+``+test=cases +case=widths``           full-scale dumps, 20 dumps per symbol,      R6
+                                       16-symbol preamble at -8
+``+test=cases +case=false_preamble``   sync-pattern copies in pages, a false       R4, S2
+                                       candidate ending in a reject
+``+test=cases +case=odd_first``        first page found is odd                     S1
+``+test=cases +case=crc_reject``       one flipped decoded bit, reject and relock  R2
+``+test=mixed +seed=9``                four cases interleaved on both lanes        R5
+``+test=resets +seed=10``              each reset alone in mid-traffic, first      R9, R10, R11,
+                                       access after each reset, 60 ns resets       R13, S6
+                                       alone and together from random states,
+                                       reset swept over every cycle of a
+                                       configuration write
+``+test=flow +seed=11``                back-pressure, decoded-bit bursts,          R2, R4, R7,
+                                       interrupts, reconfiguration during a page   R9, R12, S3
+                                       read, start dump during a page read,
+                                       page overrun
+``+test=ahb +seed=12``                 reset values, sub-word and W1C writes,      R7, R13
+                                       ERROR cases, unmapped space, bus noise in
+                                       the data phase
+=====================================  ==========================================  ==============
+
+3. Results
+==========
+
+The sign-off bench check on commit dbd5cd2 passed all twelve runs in 37 s
+of wall time, including the Verilator build, with
+``FIGURE lane_interval 10.000``. The runs themselves take about 7 s.
+
+Before that commit the ``ahb`` run failed on data-phase bus noise. The
+cause was in the bench: its master drove the bus at the clock edge, and the
+simulator showed some of those values to the slave at that edge. The
+master now drives 1 ns after the edge. The ``resets`` and ``flow`` runs
+failed on the lane's write-back check, whose history reached back across a
+core reset. The check now takes its history from the lane's reset step
+register.
+
+4. Not covered
+==============
+
+An event meeting a write-one-to-clear in exactly the same cycle cannot be
+forced from the ports. The ``flow`` run clears at random times against a
+stream of overrun events and checks that no event is lost. Stopping the
+histogram after lock has no effect that the ports show, so a mutant there
+is expected to survive.
