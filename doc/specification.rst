@@ -136,7 +136,9 @@ Bits         Field    Meaning
 71:70        --       ignored
 ===========  =======  ===============================================
 
-A dump of a disabled channel is taken and dropped. A start dump of an
+A dump of a disabled channel is taken and dropped. It is queued like any
+other dump, and the lane drops it when it reaches the queue head, without
+starting a slot. A start dump of an
 enabled channel clears the channel's context, abandons its page in progress
 and flushes its CRC state (section 7.4) before it is processed as the first
 dump of the new signal.
@@ -199,7 +201,7 @@ The units are listed in this table. Each is one module in one file.
 Unit                   Function
 =====================  ==========================================================
 ``nsd_dump_queue``     One FIFO per lane, ``32/LANES`` entries of 70 bits
-``nsd_dispatch``       Lane steering, drop of disabled channels, ``dump_ready``
+``nsd_dispatch``       Lane steering and ``dump_ready``
 ``nsd_lane``           Slot control, context loop, sync, symbol forming, frame
                        sync, byte pairing
 ``nsd_chan_cfg``       Per-channel configuration table and channel enables
@@ -601,8 +603,10 @@ AHB responses and the outcome where requests meet.
 
 The AHB side loads the held address, write flag, byte enables and write
 data into registers that have no reset, and then raises the request. The
-core synchronizes the request, performs the access in one cycle, loads the
-held read data (no reset) and raises the acknowledge. The AHB side
+core synchronizes the request and performs the access. Its read data is
+registered twice, once after the 32-channel multiplexers and once after the
+final select, into the held read data (no reset), and the acknowledge rises
+with it. The AHB side
 synchronizes the acknowledge, completes the transfer and drops the request.
 The core drops the acknowledge when it sees the request low. The AHB side
 raises a new request only when it sees the acknowledge low.

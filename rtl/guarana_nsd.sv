@@ -169,7 +169,6 @@ module guarana_nsd
     .dump_valid  (dump_valid),
     .dump_ready  (dump_ready),
     .dump_data   (dump_data),
-    .chan_enable (chan_enable),
     .push        (push),
     .push_data   (push_data),
     .full_next   (full_next)

@@ -135,11 +135,40 @@ module nsd_core_regs
     endcase
   end
 
-  assign read_data      = config_hit ? reg_read_data :
-                          status_hit ? status_word :
-                          global_word;
-  assign response_error = write & config_hit & channel_enabled;
-  assign response_valid = request;
+  // The response is registered in two parts, so that the 32-channel read
+  // multiplexers and the final select each take a cycle of their own.
+  logic        response_valid_q;
+  logic        response_error_q;
+  logic        config_hit_q;
+  logic        status_hit_q;
+  logic [31:0] config_word_q;
+  logic [31:0] status_word_q;
+  logic [31:0] global_word_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid_q <= 1'b0;
+    end else begin
+      response_valid_q <= request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request) begin
+      response_error_q <= write & config_hit & channel_enabled;
+      config_hit_q     <= config_hit;
+      status_hit_q     <= status_hit;
+      config_word_q    <= reg_read_data;
+      status_word_q    <= status_word;
+      global_word_q    <= global_word;
+    end
+  end
+
+  assign read_data      = config_hit_q ? config_word_q :
+                          status_hit_q ? status_word_q :
+                          global_word_q;
+  assign response_error = response_error_q;
+  assign response_valid = response_valid_q;
 
   // ---------------------------------------------------------------- interrupt status
   // A new event wins over a write-one-to-clear of the same bit.

@@ -13,9 +13,6 @@ module nsd_dispatch
   output logic        dump_ready,
   input  logic [71:0] dump_data,
 
-  // channel enables
-  input  logic [31:0] chan_enable,
-
   // lane queues
   output logic        push [LANES],
   output dump_t       push_data,
@@ -24,18 +21,19 @@ module nsd_dispatch
 
   logic                 dump_ready_q;
   logic                 take;
-  logic                 channel_enabled;
   logic [CHAN_BITS-1:0] lane_select;
   logic [LANES-1:0]     lane_full;
 
   // ---------------------------------------------------------------- steering
+  // Dumps of disabled channels are queued and dropped by the lane at the
+  // queue head. Looking up the enable here put a 32-way multiplexer on the
+  // path from the port to dump_ready.
   assign push_data       = dump_t'(dump_data[$bits(dump_t)-1:0]);
   assign take            = dump_valid & dump_ready_q;
-  assign channel_enabled = chan_enable[push_data.channel];
   assign lane_select     = push_data.channel % CHAN_BITS'(LANES);
 
   for (genvar n = 0; n < LANES; n++) begin : g_lane
-    assign push[n]      = take & channel_enabled & (lane_select == CHAN_BITS'(n));
+    assign push[n]      = take & (lane_select == CHAN_BITS'(n));
     assign lane_full[n] = full_next[n];
   end
 
