@@ -1,0 +1,100 @@
+# ============================================================================
+# config.mk : ORFS design configuration of guarana_nsd
+# ============================================================================
+
+NSD_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+NSD_FLOW  := $(NSD_ROOT)/flow/scripts
+NSD_VIEWS ?= $(NSD_ROOT)/build/views
+
+# ---------------------------------------------------------------- design
+
+export DESIGN_NAME     = guarana_nsd
+export DESIGN_NICKNAME = guarana_nsd
+export PLATFORM        = sky130hd
+
+NSD_RTL ?= $(NSD_ROOT)/rtl/nsd_pkg.sv \
+           $(filter-out %/nsd_pkg.sv,$(sort $(wildcard $(NSD_ROOT)/rtl/*_pkg.sv))) \
+           $(filter-out %_pkg.sv,$(sort $(wildcard $(NSD_ROOT)/rtl/*.sv)))
+export VERILOG_FILES      = $(NSD_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(NSD_ROOT)/constraints/func.sdc
+export NSD_SDC            = $(SDC_FILE)
+
+# ---------------------------------------------------------------- macros
+
+NSD_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Run-time copies: the LEFs carry antenna gate areas and the Liberty files
+# drop the 0.04 ns pin slew limit (both made by the top-level Makefile).
+export ADDITIONAL_LEFS = $(foreach m,$(NSD_MACROS),$(NSD_VIEWS)/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(NSD_MACROS),$(NSD_VIEWS)/$(m).lib)
+export ADDITIONAL_GDS  = $(foreach m,$(NSD_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+
+# ---------------------------------------------------------------- corners
+
+NSD_SC_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(NSD_SC_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(NSD_SC_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ---------------------------------------------------------------- synthesis
+
+# The kit's adder map strings full adders into ripple carries (1.1 ns each at
+# the slow corner), which put the symbol accumulator 10 ns over the period.
+# Without it the Kogge-Stone carry logic is mapped by ABC's delay script. The
+# delay-mapped recipe of ABC_AREA = 1 gave 91,000 to 102,000 cells, past the
+# specification's ceiling of 74,000 placed cells.
+export SYNTH_SCRIPT        = $(NSD_FLOW)/synth.tcl
+export SYNTH_HIERARCHICAL  = 1
+export ABC_AREA            = 0
+export ADDER_MAP_FILE      =
+export NSD_GATE_CELL       = sky130_fd_sc_hd__sdlclkp_2
+export NSD_GATE_MIN_FLOPS  = 4
+
+# ---------------------------------------------------------------- floorplan
+
+export PRE_FLOORPLAN_TCL   = $(NSD_FLOW)/outline.tcl
+export NSD_UTILIZATION     = 46
+export NSD_ASPECT          = 1.5
+export FOOTPRINT_TCL       = $(NSD_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(NSD_FLOW)/scan.tcl
+export POST_TAPCELL_TCL    = $(NSD_FLOW)/root_gates.tcl
+export PDN_TCL             = $(NSD_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(NSD_FLOW)/reserved_tracks.tcl
+export MAX_ROUTING_LAYER   = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# ---------------------------------------------------------------- placement
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(NSD_FLOW)/padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(NSD_FLOW)/padding.tcl
+export PRE_RESIZE_TCL       = $(NSD_FLOW)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(NSD_FLOW)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(NSD_FLOW)/global_connect.tcl
+export POST_RESIZE_TCL      = $(NSD_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(NSD_FLOW)/global_connect.tcl
+# The global placer ignores padding per master, so it pads every cell by one
+# site. The detailed placer pads exactly the pin-dense masters.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PLACE_DENSITY        = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN    = 1
+
+# ---------------------------------------------------------------- clock tree
+
+export PRE_CTS_TCL            = $(NSD_FLOW)/padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(NSD_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ---------------------------------------------------------------- routing
+
+export PRE_GLOBAL_ROUTE_TCL = $(NSD_FLOW)/padding.tcl
+export POST_GLOBAL_ROUTE_TCL = $(NSD_FLOW)/global_connect.tcl
+
+# ---------------------------------------------------------------- run
+
+export OR_SEED   = 1
+export NUM_CORES = 8

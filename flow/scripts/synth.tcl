@@ -1,0 +1,67 @@
+# ============================================================================
+# synth.tcl : Yosys synthesis with enable clock gates
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+  -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+
+# ---------------------------------------------------------------- coarse
+
+synth -run :fine
+keep_hierarchy
+synth -flatten -run coarse:fine {*}$synth_args
+
+json -o $::env(RESULTS_DIR)/mem.json
+exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
+  --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
+
+# ---------------------------------------------------------------- fine
+
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+chformal -remove
+delete t:\$print
+yosys rename -wire
+opt -purge
+
+if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {
+  extract_fa
+  techmap -map $::env(ADDER_MAP_FILE)
+  techmap
+  opt -fast -purge
+}
+techmap -map $::env(LATCH_MAP_FILE)
+
+# ---------------------------------------------------------------- enable clock gates
+
+# Each group of enabled registers gets its own gate behind the root gates.
+# The submodules have no test_mode port, so the gate's test enable (SCE) is
+# tied low here and moved onto test_mode by the scan step at the floorplan.
+clockgate -pos $::env(NSD_GATE_CELL) GATE:CLK:GCLK -tie_lo SCE \
+  -min_net_size $::env(NSD_GATE_MIN_FLOPS)
+yosys rename -enumerate -pattern enable_gate_% t:$::env(NSD_GATE_CELL)
+
+# ---------------------------------------------------------------- mapping
+
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# ---------------------------------------------------------------- reports
+
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
+exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

@@ -1,0 +1,42 @@
+# ============================================================================
+# power.mk : idle power ratio and clock-gate share
+# ============================================================================
+
+# ---------------------------------------------------------------- settings
+
+POWER_WORK    ?= $(BUILD)/power
+POWER_NETLIST ?= $(STAGES)/1_synth.v
+POWER_SC_LIB  ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+POWER_SRAM_V  := $(foreach m,$(SRAMS),$(SRAM_KIT)/verilog/$(m).v)
+POWER_SRAM_LIB = $(foreach m,$(SRAMS),$(VIEWS)/$(m).lib)
+
+POWER_BENCH   ?= $(ROOT)/tb/nsd_tb_pkg.sv \
+                 $(filter-out %/nsd_tb_pkg.sv %/guarana_nsd_tb.sv,$(sort $(wildcard $(ROOT)/tb/*.sv))) \
+                 $(ROOT)/tb/guarana_nsd_tb.sv
+POWER_INCLUDE ?= $(ROOT)/tb
+POWER_RUN     ?= +test=workload +period_ns=12.219
+
+# ---------------------------------------------------------------- runs
+
+POWER_ARGS = --netlist      $(POWER_NETLIST) \
+             --work         $(POWER_WORK) \
+             --liberty      $(POWER_SC_LIB) \
+             --sram-liberty $(POWER_SRAM_LIB) \
+             --sram-model   $(POWER_SRAM_V) \
+             --sdc          $(ROOT)/constraints/func.sdc \
+             --include      $(POWER_INCLUDE) \
+             --bench        $(POWER_BENCH) \
+             --plusargs     "$(POWER_RUN)" \
+             --root         $(ROOT)
+
+.PHONY: power-idle
+power-idle: $(POWER_NETLIST) views
+	mkdir -p $(POWER_WORK)
+	python3 $(ROOT)/scripts/idle_power.py $(POWER_ARGS) | tee $(POWER_WORK)/idle_power.log
+
+# Gated-flop share alone, in seconds instead of the workload's simulation time
+.PHONY: power-gating
+power-gating: $(POWER_NETLIST) views
+	mkdir -p $(POWER_WORK)
+	python3 $(ROOT)/scripts/idle_power.py $(POWER_ARGS) --gating-only \
+	  | tee $(POWER_WORK)/gating.log

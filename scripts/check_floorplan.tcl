@@ -1,0 +1,472 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+
+# Run by 'make ci-floorplan'. NSD_FAULT=<check> plants one fault in the loaded
+# copy first, and the run must then fail that check. Each fault was seen to
+# fail its own check on the placed database of place_04, run as
+#   for f in utilization channels pins orientation blockages access layers \
+#            padding spacing scan; do NSD_FAULT=$f make ci-floorplan; done
+
+set root   [file normalize [file join [file dirname [info script]] ..]]
+set fault  [expr {[info exists ::env(NSD_FAULT)] ? $::env(NSD_FAULT) : ""}]
+set failed {}
+
+proc fail {check message} {
+  global failed
+  lappend failed $check
+  puts "FAIL $check: $message"
+}
+
+proc note {check message} {
+  puts "     $check: $message"
+}
+
+# ---------------------------------------------------------------- flow settings
+
+# Variables as config.mk assigns them (last assignment wins)
+set settings {}
+set stream [open $root/flow/config.mk]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $stream
+
+proc setting {name} {
+  global settings
+  expr {[dict exists $settings $name] ? [dict get $settings $name] : ""}
+}
+
+# ---------------------------------------------------------------- database
+
+read_db $::env(NSD_DB)
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set die   [$block getDieArea]
+
+proc um {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+# Distance from the nearest reserved met4 track centre to the span [low, high]
+proc track_clearance {low high} {
+  set phase [expr {fmod($low - 0.46, 4.6)}]
+  if {$phase < 0} { set phase [expr {$phase + 4.6}] }
+  set width [expr {$high - $low}]
+  if {$phase + $width >= 4.6} { return 0.0 }
+  expr {min($phase, 4.6 - $phase - $width)}
+}
+
+# ---------------------------------------------------------------- planted faults
+
+switch $fault {
+  "" {}
+  utilization {
+    dict set settings NSD_UTILIZATION 40
+  }
+  channels {
+    # Move the first SRAM that has a western neighbour to 30 um from it
+    foreach inst $macros {
+      set box [$inst getBBox]
+      set gap ""
+      foreach other $macros {
+        set obox [$other getBBox]
+        if {[$obox xMax] <= [$box xMin] && [$obox yMin] < [$box yMax] && [$box yMin] < [$obox yMax]} {
+          set space [expr {[$box xMin] - [$obox xMax]}]
+          if {$gap eq "" || $space < $gap} { set gap $space }
+        }
+      }
+      if {$gap eq ""} continue
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {[$box xMin] - $gap + 30 * $dbu}] [$box yMin]
+      break
+    }
+  }
+  pins {
+    set bterm [$block findBTerm dump_valid]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    [lindex [$bterm getBPins] 0] setPlacementStatus PLACED
+    place_pin -pin_name dump_valid -layer met3 -location [list [um [$die xMax]] [um [$box yMin]]] \
+      -pin_size {1.0 0.3} -force_to_die_boundary
+  }
+  orientation {
+    set inst [lindex $macros 0]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+  }
+  blockages {
+    odb::dbObstruction_destroy [lindex [$block getObstructions] 0]
+  }
+  access {
+    set inst [lindex $macros 0]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[[$inst getBBox] xMin] + round(1.1 * $dbu)}] [[$inst getBBox] yMin]
+  }
+  layers {
+    dict set settings MAX_ROUTING_LAYER met5
+  }
+  padding {
+    dict set settings PRE_DETAIL_PLACE_TCL ""
+  }
+  spacing {
+    foreach inst [$block getInsts] {
+      if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        set x [[$inst getBBox] xMin]
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] [[$inst getBBox] yMin]
+        break
+      }
+    }
+  }
+  scan {
+    foreach inst [$block getInsts] {
+      if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+        [$inst findITerm SCE] disconnect
+        break
+      }
+    }
+  }
+  default {
+    puts "unknown fault $fault"
+    exit 2
+  }
+}
+if {$fault ne ""} {
+  puts "planted fault: $fault"
+}
+
+# ================================================================ outline
+
+# ---------------------------------------------------------------- utilization
+
+# The outline gives 46% of the core to the synthesized cells and macros, as
+# counted on the synthesized netlist, within 0.5 points.
+set synth_db [odb::dbDatabase_create]
+odb::read_db $synth_db $::env(NSD_SYNTH_DB)
+set area 0.0
+foreach inst [[[$synth_db getChip] getBlock] getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * $area / $core_area}]
+set target [setting NSD_UTILIZATION]
+if {$target ne "46" || abs($utilization - 46.0) > 0.5} {
+  fail utilization [format "%.2f%% of the core at the floorplan, setting %s, target 46%%" $utilization $target]
+} else {
+  note utilization [format "%.2f%% at the floorplan" $utilization]
+}
+
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - 1.5) > 0.001 || [setting NSD_ASPECT] ne "1.5"} {
+  fail utilization [format "die aspect %.4f, setting %s, target 1.5" $aspect [setting NSD_ASPECT]]
+}
+
+set margins [list [expr {[$core xMin] - [$die xMin]}] [expr {[$core yMin] - [$die yMin]}] \
+  [expr {[$die xMax] - [$core xMax]}] [expr {[$die yMax] - [$core yMax]}]]
+if {[tcl::mathfunc::max {*}$margins] - [tcl::mathfunc::min {*}$margins] > [expr {$dbu}]} {
+  fail utilization "core margins differ by more than 1 um: [lmap m $margins {um $m}]"
+}
+
+# ================================================================ SRAMs
+
+# ---------------------------------------------------------------- orientation
+
+foreach inst $macros {
+  if {[$inst getOrient] ni {R90 R270 MXR90 MYR90}} {
+    fail orientation "[$inst getName] is [$inst getOrient], not turned by 90 degrees"
+  }
+}
+
+# ---------------------------------------------------------------- channels
+
+# Every edge with met4 pins, and every edge with met3 pins that faces the core,
+# keeps 60 um to the next SRAM or the core edge. An edge on the core edge must
+# be flush with it (rows under 14 um would get no taps).
+proc pin_edges {inst} {
+  set box [$inst getBBox]
+  set edges {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    foreach {edge distance} [list west [expr {[$pin xMin] - [$box xMin]}] \
+                                  east [expr {[$box xMax] - [$pin xMax]}] \
+                                  south [expr {[$pin yMin] - [$box yMin]}] \
+                                  north [expr {[$box yMax] - [$pin yMax]}]] {
+      if {$distance == 0} {
+        dict set edges $edge 1
+      }
+    }
+  }
+  dict keys $edges
+}
+
+proc overlaps {low high other_low other_high} {
+  expr {$low < $other_high && $other_low < $high}
+}
+
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach edge [pin_edges $inst] {
+    switch $edge {
+      west  { set to_core [expr {[$box xMin] - [$core xMin]}] }
+      east  { set to_core [expr {[$core xMax] - [$box xMax]}] }
+      south { set to_core [expr {[$box yMin] - [$core yMin]}] }
+      north { set to_core [expr {[$core yMax] - [$box yMax]}] }
+    }
+    set to_macro 1e12
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set obox [$other getBBox]
+      set beside_y [overlaps [$box yMin] [$box yMax] [$obox yMin] [$obox yMax]]
+      set beside_x [overlaps [$box xMin] [$box xMax] [$obox xMin] [$obox xMax]]
+      switch $edge {
+        west  { if {$beside_y && [$obox xMax] <= [$box xMin]} { set to_macro [expr {min($to_macro, [$box xMin] - [$obox xMax])}] } }
+        east  { if {$beside_y && [$obox xMin] >= [$box xMax]} { set to_macro [expr {min($to_macro, [$obox xMin] - [$box xMax])}] } }
+        south { if {$beside_x && [$obox yMax] <= [$box yMin]} { set to_macro [expr {min($to_macro, [$box yMin] - [$obox yMax])}] } }
+        north { if {$beside_x && [$obox yMin] >= [$box yMax]} { set to_macro [expr {min($to_macro, [$obox yMin] - [$box yMax])}] } }
+      }
+    }
+    set flush_allowed [expr {$edge in {south north} && $to_core == 0}]
+    if {[um $to_macro] < 60.0 || ([um $to_core] < 60.0 && !$flush_allowed)} {
+      fail channels [format "%s %s edge has %.1f um of channel" [$inst getName] $edge \
+        [um [expr {min($to_core, $to_macro)}]]]
+    }
+  }
+  if {[$box yMin] != [$core yMin] && [$box yMax] != [$core yMax]} {
+    fail channels "[$inst getName] is not flush with the core's north or south edge"
+  }
+}
+
+# ---------------------------------------------------------------- pin access
+
+# Every used met4 pin of every SRAM lies between reserved tracks, at least a
+# half wire and a spacing (0.15 + 0.3 um) from the reserved track's centre.
+set worst 1e9
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set on_met4 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "met4"} { set on_met4 1 }
+      }
+    }
+    if {!$on_met4} continue
+    set pin [$iterm getBBox]
+    set clearance [track_clearance [um [$pin xMin]] [um [$pin xMax]]]
+    set worst [expr {min($worst, $clearance)}]
+    if {$clearance < 0.45} {
+      fail access [format "%s/%s is %.3f um from a reserved track" [$inst getName] \
+        [[$iterm getMTerm] getName] $clearance]
+    }
+  }
+}
+note access [format "closest used met4 pin is %.3f um from a reserved track" $worst]
+
+# ================================================================ routing
+
+# ---------------------------------------------------------------- reserved-track blockages
+
+# Each reserved track is covered from the south to the north die edge by met4
+# blockages, except where an SRAM stands.
+set spans {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "met4"} continue
+  set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+  dict lappend spans $centre [list [$box yMin] [$box yMax]]
+}
+set period [expr {round(4.6 * $dbu)}]
+set width  [[[$db getTech] findLayer met4] getWidth]
+set tracks 0
+for {set x [expr {round(0.46 * $dbu)}]} {$x + $width / 2 <= [$die xMax]} {incr x $period} {
+  incr tracks
+  set covered {}
+  if {[dict exists $spans $x]} {
+    set covered [dict get $spans $x]
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] <= $x - $width / 2 && $x + $width / 2 <= [$box xMax]} {
+      lappend covered [list [$box yMin] [$box yMax]]
+    }
+  }
+  set y [$die yMin]
+  foreach span [lsort -integer -index 0 $covered] {
+    lassign $span low high
+    if {$low > $y} break
+    set y [expr {max($y, $high)}]
+  }
+  if {$y < [$die yMax]} {
+    fail blockages [format "reserved track at x = %.2f um is open from y = %.2f um" [um $x] [um $y]]
+  }
+}
+note blockages "$tracks reserved tracks checked"
+
+# ---------------------------------------------------------------- signal layers
+
+if {[setting MAX_ROUTING_LAYER] ne "met4" || [setting MIN_ROUTING_LAYER] ni {"" met1}} {
+  fail layers "signal layers [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER], not met1-met4"
+}
+
+# ---------------------------------------------------------------- pins
+
+set sides {
+  dump_*   {west  met3}
+  sym_*    {east  met3}
+  dec_*    {east  met3}
+  ahb_*    {north met2}
+  irq      {north met2}
+  hclk     {north met2}
+  hresetn  {north met2}
+  clk      {south met2}
+  rst_n    {south met2}
+  scan_*   {south met2}
+  test_mode {south met2}
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set want ""
+  dict for {pattern place} $sides {
+    if {[string match $pattern $name]} { set want $place; break }
+  }
+  if {$want eq ""} {
+    fail pins "$name belongs to no interface"
+    continue
+  }
+  lassign $want side layer
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set on [dict create west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+        south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]]
+      if {![dict get $on $side] || [[$box getTechLayer] getName] ne $layer} {
+        fail pins "$name is on [[$box getTechLayer] getName] away from the $side edge"
+      }
+    }
+  }
+}
+
+# ================================================================ placement
+
+# ---------------------------------------------------------------- padding
+
+# Padding is set before every placement and legalization, for every core
+# master with five or more signal pins, and the placed cells keep one free
+# site on each side.
+foreach hook {PRE_GLOBAL_PLACE_TCL PRE_RESIZE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL PRE_GLOBAL_ROUTE_TCL} {
+  if {[file tail [setting $hook]] ne "padding.tcl"} {
+    fail padding "$hook does not set the padding"
+  }
+}
+set dense {}
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {![string match CORE* [$master getType]]} continue
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {SIGNAL CLOCK}} { incr signals }
+    }
+    if {$signals >= 5} { dict set dense [$master getName] 1 }
+  }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set padded 0
+dict for {y cells} $rows {
+  set cells [lsort -integer -index 0 $cells]
+  for {set i 0} {$i < [llength $cells]} {incr i} {
+    lassign [lindex $cells $i] x0 x1 inst
+    if {![dict exists $dense [[$inst getMaster] getName]]} continue
+    incr padded
+    if {$i > 0 && [lindex $cells $i-1 1] > $x0 - $site_width} {
+      fail spacing "[$inst getName] has no free site on its west side"
+    }
+    if {$i < [llength $cells] - 1 && [lindex $cells $i+1 0] < $x1 + $site_width} {
+      fail spacing "[$inst getName] has no free site on its east side"
+    }
+  }
+}
+note spacing "$padded placed cells of [dict size $dense] pin-dense masters"
+
+# ================================================================ scan
+
+# ---------------------------------------------------------------- scan flops
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set flops 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^sky130_fd_sc_hd__df} $master]} {
+    fail scan "[$inst getName] is a $master without scan"
+  } elseif {[regexp {^sky130_fd_sc_hd__sdf} $master]} {
+    incr flops
+    if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+      fail scan "[$inst getName] does not take scan_en"
+    }
+  }
+}
+note scan "$flops scan flops"
+
+# ---------------------------------------------------------------- chains
+
+# Eight chains, seven on clk and one on hclk, from scan_in[k] to scan_out[k]
+proc chain_length {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set length 0
+  set seen {}
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] ne "SCD"} continue
+      set inst [$iterm getInst]
+      if {[dict exists $seen $inst]} continue
+      dict set seen $inst 1
+      incr length
+      set next [[$inst findITerm Q] getNet]
+      break
+    }
+    if {$next eq "NULL"} break
+    foreach bterm [$next getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$index\]"} { return $length }
+    }
+    set net $next
+  }
+  return -1
+}
+set stitched 0
+for {set index 0} {$index < 8} {incr index} {
+  set length [chain_length $block $index]
+  if {$length > 0} {
+    incr stitched
+  } else {
+    fail chains "chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+  }
+}
+note chains "$stitched of 8 chains stitched"
+
+# ================================================================ verdict
+
+set failed [lsort -unique $failed]
+if {[llength $failed]} {
+  puts "check_floorplan: FAIL ([join $failed {, }])"
+  exit 1
+}
+puts "check_floorplan: PASS"

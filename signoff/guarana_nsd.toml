@@ -1,0 +1,70 @@
+# ============================================================================
+# guarana_nsd.toml : sign-off configuration of guarana_nsd
+# ============================================================================
+
+include = "signoff/guarana_nsd.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/guarana_nsd/1_synth.v"
+odb   = "build/guarana_nsd/6_final.odb"
+gds   = "build/guarana_nsd/6_final.gds"
+
+# ---------------------------------------------------------------- modes
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ---------------------------------------------------------------- ports
+
+# AHB reset, timed as an AHB input
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 10.0]
+
+# Drivers and loads of every port; scan ports and every port in shift mode
+# take the tightest functional budget of their clock
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 4.9]
+output_ns = [0.0, 5.5]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.9]
+output_ns = [0.0, 5.5]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 10
+
+# ---------------------------------------------------------------- macros
+
+# Run-time copies of the kit's LEFs, with an antenna gate area on each input
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef  = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name   = ["*/u_ram/addr0*", "*/u_ram/addr1*", "*/u_ram/wmask0*"]
+reason = "the kit's 0.04 ns slew limit on the SRAM address and mask inputs is met by no cell at the slow corner; they are held to the SDC's design-wide limit"
+
+# ---------------------------------------------------------------- scan
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops become scan flops and the enable gates take test_mode at the floorplan"
