@@ -69,7 +69,7 @@ $(VIEWS)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
 FORCE:
 
 define stage_key
-$(STAGES)/$(1).key: FORCE | views
+$(STAGES)/$(1).key: FORCE $(4) | views
 	@mkdir -p $(STAGES)
 	@{ echo "$(2)"; cat $(3) $(4); } | sha256sum > $$@.new
 	@cmp -s $$@.new $$@ && rm -f $$@.new || mv $$@.new $$@
