@@ -171,7 +171,15 @@ module nsd_crc24q
       flush_q      <= '0;
     end else begin
       done_valid_q <= page_done_valid;
-      flush_q      <= flush_request;
+    end
+  end
+
+  // Loaded only around a flush, so that the 32 flops get a clock gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_q <= '0;
+    end else if (flush_request != '0 || flush_q != '0) begin
+      flush_q <= flush_request;
     end
   end
 
@@ -348,6 +356,12 @@ module nsd_crc24q
     end
   end
 
+  // All flags share one enable, raised by a verdict, a take or a flush, so
+  // that the 96 flops sit behind one clock gate while the decoder is idle.
+  logic flag_update;
+
+  assign flag_update = result_valid_q | (take != '0) | (flush_q != '0);
+
   for (genvar c = 0; c < CHANNELS; c++) begin : g_flag
     logic set_confirm;
     logic set_reject;
@@ -360,14 +374,10 @@ module nsd_crc24q
         confirm_q[c]  <= 1'b0;
         reject_q[c]   <= 1'b0;
         frame_lock[c] <= 1'b0;
-      end else begin
-        confirm_q[c] <= set_confirm | (confirm_q[c] & !take[c] & !flush_q[c]);
-        reject_q[c]  <= set_reject | (reject_q[c] & !take[c] & !flush_q[c]);
-        if (flush_q[c] || set_reject) begin
-          frame_lock[c] <= 1'b0;
-        end else if (set_confirm) begin
-          frame_lock[c] <= 1'b1;
-        end
+      end else if (flag_update) begin
+        confirm_q[c]  <= set_confirm | (confirm_q[c] & !take[c] & !flush_q[c]);
+        reject_q[c]   <= set_reject | (reject_q[c] & !take[c] & !flush_q[c]);
+        frame_lock[c] <= !(flush_q[c] | set_reject) & (set_confirm | frame_lock[c]);
       end
     end
   end

@@ -69,10 +69,16 @@ module nsd_deint
   logic                    skid_busy;
   logic                    read_enable_q;
   logic                    read_clk;
+  logic                    book_enable_q;
+  logic                    book_clk;
+  logic                    accept_busy;
+  logic                    book_event;
+  logic                    byte_offered;
 
   // ---------------------------------------------------------------- write side
   nsd_deint_write u_write (
     .clk                  (clk),
+    .book_clk             (book_clk),
     .rst_n                (rst_n),
     .byte_valid           (byte_valid),
     .byte_req             (byte_req),
@@ -97,7 +103,34 @@ module nsd_deint
     .geometry_channel     (geometry_channel),
     .geometry_buffer      (geometry_buffer),
     .geometry_last_pair   (geometry_last_pair),
-    .geometry_last_column (geometry_last_column)
+    .geometry_last_column (geometry_last_column),
+    .accept_busy          (accept_busy),
+    .book_event           (book_event)
+  );
+
+  // ---------------------------------------------------------------- bookkeeping gate
+  // Page states change one cycle after a byte is offered, or when the read
+  // side takes or releases a page, which needs the read gate open too.
+  always_comb begin
+    byte_offered = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      byte_offered = byte_offered | byte_valid[l];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      book_enable_q <= 1'b1;
+    end else begin
+      book_enable_q <= byte_offered | accept_busy | queue_valid | read_busy | skid_busy;
+    end
+  end
+
+  nsd_clock_gate u_book_gate (
+    .clk         (clk),
+    .enable      (book_enable_q),
+    .test_enable (test_mode),
+    .gated_clk   (book_clk)
   );
 
   nsd_deint_queue u_queue (
@@ -236,6 +269,9 @@ module nsd_deint
   end
 
   always_ff @(posedge clk) begin
+    if (book_event) begin
+      book_gate_open : assert (book_enable_q || test_mode);
+    end
     if (read_busy || skid_busy) begin
       read_gate_open : assert (read_enable_q || test_mode);
     end

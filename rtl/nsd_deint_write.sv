@@ -6,6 +6,7 @@ module nsd_deint_write
   import nsd_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    book_clk,
   input  logic                    rst_n,
 
   // lane byte requests
@@ -42,7 +43,11 @@ module nsd_deint_write
   input  logic [4:0]              geometry_channel,
   input  logic                    geometry_buffer,
   output logic [1:0]              geometry_last_pair,
-  output logic [5:0]              geometry_last_column
+  output logic [5:0]              geometry_last_column,
+
+  // bookkeeping activity, for the bookkeeping clock gate
+  output logic                    accept_busy,
+  output logic                    book_event
 );
 
   // ---------------------------------------------------------------- buffer states
@@ -221,7 +226,7 @@ module nsd_deint_write
       assign start_touch  = start_hit & (start_single | (start_buffer == 1'(b)));
       assign finish_touch = finish_hit & (finish_single | (finish_buffer == 1'(b)));
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge book_clk or negedge rst_n) begin
         if (!rst_n) begin
           buffer_state_q[c][b] <= BUFFER_FREE;
         end else if (write_touch) begin
@@ -233,7 +238,7 @@ module nsd_deint_write
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge book_clk) begin
         if (open && lane_buffer[LANE] == 1'(b)) begin
           last_pair_q[c][b]   <= request_pair[LANE];
           last_column_q[c][b] <= request_column[LANE];
@@ -241,7 +246,7 @@ module nsd_deint_write
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge book_clk or negedge rst_n) begin
       if (!rst_n) begin
         next_buffer_q[c]    <= 1'b0;
         current_buffer_q[c] <= 1'b0;
@@ -262,6 +267,16 @@ module nsd_deint_write
           next_buffer_q[c] <= !lane_buffer[LANE];
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- bookkeeping activity
+  always_comb begin
+    accept_busy = 1'b0;
+    book_event  = start_valid | finish_valid;
+    for (int l = 0; l < LANES; l++) begin
+      accept_busy = accept_busy | accept_valid_q[l];
+      book_event  = book_event | lane_open[l] | lane_refuse[l] | lane_close[l];
     end
   end
 
