@@ -683,11 +683,15 @@ lane ``n``               its queue is not empty, a slot is in flight
 lane ``n`` queue         a dump is pushed or held
 deinterleaver read       a page is queued, being read or in the skid
                          buffer
+deinterleaver pages      a byte is offered or accepted, or the read
+                         gate's condition holds
 configuration            a register write is taken
 CRC                      a decoded bit or a page event is in flight
 =======================  ==========================================
 
-A lane's slot-start registers (dump, configuration copy, clean flag and
+The CRC unit's verdict flags and frame-lock bits load under one shared
+enable, raised by a verdict, a lane's take or a flush, so that synthesis
+gives them one clock gate. A lane's slot-start registers (dump, configuration copy, clean flag and
 verdict flags) and its status flops load on the free clock. The head of an
 empty queue appears only in the cycle before the slot-start edge, which is
 too late for a registered root-gate enable, so these registers get their
