@@ -117,7 +117,7 @@ module nsd_lane_frame
     col_last      <= 7'(frame_held.col) + 1'b1 == cols;
     row_last      <= 4'(frame_held.row) + 1'b1 == rows;
     page_value    <= page_value_next;
-    flush_wanted  <= reject_taken || start;
+    flush_wanted  <= reject || start;
   end
 
   // ================================================================ edge 11: state machine and byte
