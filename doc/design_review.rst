@@ -47,7 +47,7 @@ R12    medium    Configuration changes take effect mid-flight    Writable only w
 R13    medium    Reset lengths unstated                          60 ns minimum for each reset                    ``resets`` run                  pass
 R14    high      Reserved met4 tracks fall on SRAM pins in R0    Macros turned 90 degrees, pin edges midway      floorplan check in CI,          open
                                                                  between reserved tracks                         routed reserved-track check
-R15    medium    85% gating does not reach 15% idle power        Root gates over lanes, read side and storage,   idle-power script on the        open
+R15    medium    85% gating does not reach 15% idle power        Root gates over lanes, read side and storage,   idle-power script on the        pass
                                                                  95% of flops gated                              synthesized netlist
 =====  ========  ==============================================  ==============================================  ==============================  ========
 

@@ -24,8 +24,8 @@ have not been run yet.
 | Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | dbd5cd2, sign-off bench check |
 | Cells | about 37,000 planned, 74,000 ceiling | 60,367 at synthesis, 62,155 placed | dca052b synthesis, place_04 |
 | Macros | eight | eight | every run |
-| Idle power | at most 15% of full load | see `runs/` once measured | |
-| Flops behind clock gates | at least 85% | 95.5% on the synthesized netlist | `make power-idle`, gated share only |
+| Idle power, standard cells | at most 15% of full load | 7.84% (1.260 of 16.073 mW), synthesized netlist | 64527cf, `runs/power_01.rst` |
+| Flops behind clock gates | at least 85% | 98.38% (14,434 of 14,672), synthesized netlist | 64527cf, `runs/power_01.rst` |
 | Clock skew, insertion delay | 0.6 ns, 3.5 ns | not run | |
 | Static IR drop | 3% per rail | not run | |
 | Bench mutants | 26 of 30, 14 of 20 | 20 of 30, 13 of 20 | dbd5cd2, `--only mutants` |
