@@ -79,6 +79,10 @@ export POST_DETAIL_PLACE_TCL = $(NSD_FLOW)/global_connect.tcl
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PLACE_DENSITY        = 0.62
+
+# improve_placement after legalization left two padded cells one site apart,
+# which the final placement check rejects.
+export ENABLE_DPO           = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN    = 1
 

@@ -2,3 +2,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 place_01,2a18b2b-dirty,3_4_place_resized,-12.873,-1063.706,-0.224,,,758595,53508
 place_03,2a18b2b-dirty,3_place,,,,,,,
 place_04,0fd69fd,3_place,-0.998,-3.318,-0.169,,,786543,62155
+place_05,0fd69fd,3_place,-0.522,-1.479,-0.171,,,786802,62163
