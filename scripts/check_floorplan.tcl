@@ -464,9 +464,41 @@ note chains "$stitched of 8 chains stitched"
 
 # ================================================================ verdict
 
+# A check of this script listed in signoff/pending as floorplan.CHECK, with
+# its reason, is reported open. It is still run and printed above. A row
+# whose check passes fails the run, as seen with a planted floorplan.spacing.
+set open {}
+if {[file exists $root/signoff/pending]} {
+  set stream [open $root/signoff/pending]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*floorplan\.(\w+)\s+(\S.*)$} $line -> check reason]} {
+      dict set open $check $reason
+    }
+  }
+  close $stream
+}
+
 set failed [lsort -unique $failed]
-if {[llength $failed]} {
-  puts "check_floorplan: FAIL ([join $failed {, }])"
+set missed {}
+foreach check $failed {
+  if {[dict exists $open $check]} {
+    puts "OPEN $check: [dict get $open $check]"
+  } else {
+    lappend missed $check
+  }
+}
+foreach check [dict keys $open] {
+  if {$check ni $failed} {
+    puts "FAIL pending: nothing fails under floorplan.$check, remove the row"
+    lappend missed pending
+  }
+}
+if {[llength $missed]} {
+  puts "check_floorplan: FAIL ([join $missed {, }])"
   exit 1
 }
-puts "check_floorplan: PASS"
+if {[llength $failed]} {
+  puts "check_floorplan: OPEN ([join $failed {, }])"
+} else {
+  puts "check_floorplan: PASS"
+}
