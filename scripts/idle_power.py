@@ -460,6 +460,8 @@ def main():
     return verdict(share, args, ratio)
 
 
+# Seen to fail: with every clock gate of the synthesized netlist replaced by
+# a clkbuf, the share fell to 0.00% and the run ended with exit status 1.
 def verdict(share, args, ratio):
     failures = []
     if share < args.gated_limit:

@@ -328,6 +328,7 @@ module guarana_nsd_tb;
 `include "nsd_tb_run_cases.svh"
 `include "nsd_tb_run_flow.svh"
 `include "nsd_tb_run_overrun.svh"
+`include "nsd_tb_run_channels.svh"
 `include "nsd_tb_run_resets.svh"
 `include "nsd_tb_run_sweep.svh"
 `include "nsd_tb_run_ahb.svh"
@@ -357,7 +358,10 @@ module guarana_nsd_tb;
     case (test_name)
       "workload": run_workload();
       "cases":    run_cases(case_name);
-      "mixed":    run_cases(MIXED_CASES);
+      "mixed": begin
+        run_cases(MIXED_CASES);
+        disabled_between_slots();
+      end
       "flow":     run_flow();
       "resets":   run_resets();
       "ahb":      run_ahb();

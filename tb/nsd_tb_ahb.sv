@@ -36,8 +36,11 @@ module nsd_tb_ahb
   bit          trace;
   bit          data_phase_noise;
 
-  // One slave on the bus, so its own readiness closes the loop.
-  assign hready = hreadyout;
+  // The bus ready is this slave's own, except while another slave holds the
+  // bus in a data phase with wait states (other_wait).
+  bit          other_wait;
+
+  assign hready = hreadyout & !other_wait;
 
   initial begin
     hsel   = 1'b0;
@@ -56,6 +59,7 @@ module nsd_tb_ahb
     idle_errors      = 0;
     trace            = $test$plusargs("trace_ahb");
     data_phase_noise = 1'b0;
+    other_wait       = 1'b0;
   end
 
   function automatic void problem(string text);
@@ -88,7 +92,7 @@ module nsd_tb_ahb
                      hresp);
         end
       end
-      if (hsel && htrans[1] && hreadyout)
+      if (hsel && htrans[1] && hready)
         data_phase = 1'b1;
     end
   end
@@ -107,10 +111,6 @@ module nsd_tb_ahb
                           output logic [31:0] read_data,
                           output int          response,
                           input  bit          aligned = 1'b0);
-    int  waits;
-    bit  error_seen;
-    bit  done;
-
     if (!aligned)
       @(posedge hclk);
     accesses++;
@@ -126,11 +126,23 @@ module nsd_tb_ahb
     hsize  <= size;
     hburst <= 3'($urandom_range(0, 7));
     @(posedge hclk);
-    while (hresetn && !hreadyout)
+    while (hresetn && !hready)
       @(posedge hclk);
+    finish_transfer(address, write, data, read_data, response);
+  endtask
 
-    // data phase, optionally with the next address and control on the bus
-    // as a pipelined master would drive them
+  // Data phase from the edge that sampled the address phase, optionally with
+  // the next address and control on the bus as a pipelined master would
+  // drive them
+  task automatic finish_transfer(input  logic [11:0] address,
+                                 input  bit          write,
+                                 input  logic [31:0] data,
+                                 output logic [31:0] read_data,
+                                 output int          response);
+    int  waits;
+    bit  error_seen;
+    bit  done;
+
     #1;
     hwdata <= write ? data : 32'($urandom);
     htrans <= ($urandom_range(0, 3) == 0) ? HTRANS_BUSY : HTRANS_IDLE;
@@ -208,6 +220,46 @@ module nsd_tb_ahb
                             input logic [31:0] data, output int response);
     logic [31:0] unused;
     transfer(address, 1'b1, size, data, unused, response);
+  endtask
+
+  // A write to another slave (hsel low) whose data phase that slave stretches
+  // by some wait states, with this slave's write waiting on the address bus
+  // meanwhile. This slave must ignore the first and take the second only at
+  // the edge where hready is high.
+  task automatic write_behind_other(input  logic [11:0] other_address,
+                                    input  logic [31:0] other_data,
+                                    input  int          other_waits,
+                                    input  logic [11:0] address,
+                                    input  logic [31:0] data,
+                                    output int          response);
+    logic [31:0] unused;
+
+    @(posedge hclk);
+    accesses++;
+
+    // address phase of the other slave
+    #1;
+    hsel   <= 1'b0;
+    haddr  <= other_address;
+    htrans <= HTRANS_NONSEQ;
+    hwrite <= 1'b1;
+    hsize  <= HSIZE_WORD;
+    @(posedge hclk);
+
+    // its data phase under wait states, this slave addressed meanwhile
+    #1;
+    other_wait <= 1'b1;
+    hwdata     <= other_data;
+    hsel       <= 1'b1;
+    haddr      <= address;
+    repeat (other_waits)
+      @(posedge hclk);
+    #1;
+    other_wait <= 1'b0;
+    @(posedge hclk);
+    while (hresetn && !hready)
+      @(posedge hclk);
+    finish_transfer(address, 1'b1, data, unused, response);
   endtask
 
   task automatic pause(input int cycles);

@@ -89,6 +89,19 @@ module nsd_tb_dec
     crafted[channel].push_back(page);
   endfunction
 
+  // A page returned for no page sent on sym_*, as from a decoder that
+  // lost track of its channels
+  function automatic void send(int channel, bit bits[$]);
+    dec_page page;
+    page         = new;
+    page.channel = channel;
+    page.bits    = bits;
+    page.tag     = -3;
+    pages_crafted++;
+    jobs.push_back(page);
+    job_ready.push_back(cycle);
+  endfunction
+
   function automatic int waiting(int channel = -1);
     int count;
     count = 0;

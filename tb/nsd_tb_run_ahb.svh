@@ -4,8 +4,11 @@
 
   // R7  configuration write to an enabled channel, word or byte, gets ERROR
   //     and changes nothing, sub-word writes change only the addressed bytes
-  //     and W1C clears only the ones in the addressed bytes
-  // R13 core reset alone at its minimum length with the bus active
+  //     and W1C clears only the ones in the addressed bytes. Transfers to
+  //     another slave, and an address phase held by another slave's wait
+  //     states, leave the registers untouched
+  // R13 core reset alone at its minimum length with the bus active, and
+  //     the exact hclk edge from which the core answers after rst_n
 
   int ahb_compared;
   int ahb_errors;
@@ -30,6 +33,48 @@
   function automatic logic [31:0] config_value(int channel, int offset);
     return config_mask(offset) & (32'h5A00_0000 + 32'h0001_0203 * (channel + 1) + offset * 32'h0110_1001);
   endfunction
+
+  // Read started 5 ns into a core reset
+  task automatic read_in_core_reset();
+    logic [31:0] unused;
+    int          response;
+    #(5.0);
+    ahb.transfer(REG_IRQ_ENABLE, 1'b0, HSIZE_WORD, '0, unused, response);
+    ahb_compared++;
+    if (response != RESP_ERROR || ahb.last_waits > 2) begin
+      ahb_errors++;
+      $display("[%0t] read in core reset: %s after %0d waits", $time, resp_name(response),
+               ahb.last_waits);
+    end
+  endtask
+
+  // rst_n is released 5 ns after an hclk rising edge, clear of both edges,
+  // and a read has its address phase sampled at the given rising edge after
+  // the release.
+  task automatic access_at_release_edge(int edge_number, int expect_response);
+    logic [31:0] data;
+    int          response;
+
+    @(posedge hclk);
+    rst_n = 1'b0;
+    dump.flush();
+    dec.flush();
+    repeat (4)
+      @(posedge hclk);
+    #(5.0);
+    sym.abandon();
+    rst_n = 1'b1;
+    repeat (edge_number - 1)
+      @(posedge hclk);
+    ahb.transfer(REG_ID, 1'b0, HSIZE_WORD, '0, data, response, 1'b1);
+    ahb_compared++;
+    if (response != expect_response) begin
+      ahb_errors++;
+      $display("[%0t] read sampled at hclk edge %0d after rst_n: %s, expected %s", $time,
+               edge_number, resp_name(response), resp_name(expect_response));
+    end
+    wait_core_ready();
+  endtask
 
   task automatic run_ahb();
     logic [31:0] data;
@@ -208,28 +253,44 @@
     ahb.data_phase_noise = 1'b0;
     check("ahb_data_phase", noise_compared, noise_errors);
 
+    // transfers to another slave and address phases held by its wait states
+    ahb_compared = 0;
+    ahb_errors   = 0;
+    for (int waits = 0; waits < 4; waits++) begin
+      logic [31:0] value;
+      value = config_value(20 + waits, CFG_PAGE) ^ 32'h0000_0155;
+      ahb.write_behind_other(REG_IRQ_ENABLE, 32'h0000_0002, waits,
+                             chan_addr(20 + waits, CFG_PAGE), value, response);
+      ahb_compared++;
+      if (response != RESP_OKAY) begin
+        ahb_errors++;
+        $display("[%0t] write behind %0d foreign wait states: %s", $time, waits,
+                 resp_name(response));
+      end
+      expect_reg(chan_addr(20 + waits, CFG_PAGE), value, "write behind foreign wait states");
+      expect_reg(REG_IRQ_ENABLE, 32'h5, "write to another slave");
+    end
+    check("ahb_other_slave", ahb_compared, ahb_errors);
+
     // accesses during a core reset of minimum length answer ERROR at once
     ahb_compared = 0;
     ahb_errors   = 0;
     fork
       core_reset(RESET_MIN);
-      begin
-        logic [31:0] unused;
-        #(5.0);
-        ahb.transfer(REG_IRQ_ENABLE, 1'b0, HSIZE_WORD, '0, unused, response);
-        ahb_compared++;
-        if (response != RESP_ERROR || ahb.last_waits > 2) begin
-          ahb_errors++;
-          $display("[%0t] read in core reset: %s after %0d waits", $time, resp_name(response),
-                   ahb.last_waits);
-        end
-      end
+      read_in_core_reset();
     join
     wait_core_ready();
     expect_reg(REG_IRQ_ENABLE, '0, "after core reset");
     for (int c = 0; c < 32; c += 6)
       expect_reg(chan_addr(c, CFG_SEC_CODE), '0, "after core reset");
     check("ahb_core_reset", ahb_compared, ahb_errors);
+
+    // the core leaves reset for the bus exactly two hclk edges after rst_n
+    ahb_compared = 0;
+    ahb_errors   = 0;
+    for (int edge_number = 2; edge_number <= 3; edge_number++)
+      access_at_release_edge(edge_number, (edge_number == 2) ? RESP_ERROR : RESP_OKAY);
+    check("ahb_core_release", ahb_compared, ahb_errors);
 
     // no event, no interrupt
     check("irq_quiet", irq_cycles, irq_high_cycles);

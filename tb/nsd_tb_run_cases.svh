@@ -121,3 +121,60 @@
     play_case(source, "case");
     check_stream("case");
   endtask
+
+  // ==========================================================================
+  // Disabled dumps between slots
+  // ==========================================================================
+
+  // R8  dumps of a disabled channel leave the queue at its head while the
+  //     lane is busy, so slots of an enabled channel between them still
+  //     start every 10 cycles
+
+  localparam int DISABLED_PER_SLOT = 8;
+  localparam int DISABLED_GROUPS   = 60;
+
+  task automatic disabled_between_slots();
+    int compared;
+    int errors;
+
+    compared = 0;
+    errors   = 0;
+    for (int lane = 0; lane < 2; lane++) begin
+      int  enabled;
+      int  disabled;
+      int  window_dumps;
+      real interval;
+
+      // one enabled and one disabled channel on the lane, the other lane idle
+      enabled  = 10 + lane;
+      disabled = 20 + lane;
+      core_reset(RESET_MIN);
+      wait_core_ready();
+      reg_write(REG_CHAN_ENABLE, 32'(1) << enabled);
+
+      // The port is refused once the queue is full, and from then on takes
+      // one dump for every dump that leaves the queue.
+      dump.clear_record();
+      dump.gap_percent = 0;
+      dump.mark_taken  = dump.taken + DISABLED_GROUPS * (DISABLED_PER_SLOT + 1);
+      for (int g = 0; g < DISABLED_GROUPS; g++)
+        for (int k = 0; k <= DISABLED_PER_SLOT; k++)
+          dump.push({3'b000, 5'((k == 0) ? enabled : disabled), 16'($urandom), 16'($urandom),
+                     16'($urandom), 16'($urandom)});
+      dump.wait_empty();
+      repeat (20)
+        @(posedge clk);
+
+      window_dumps = dump.mark_taken - dump.stall_first_taken;
+      interval     = 0.0;
+      if (dump.stall_seen && window_dumps > 0)
+        interval = real'(dump.mark_cycle - dump.stall_first_cycle) * (DISABLED_PER_SLOT + 1) /
+                   real'(window_dumps);
+      $display("lane %0d: %.3f cycles per slot with %0d disabled dumps between slots", lane,
+               interval, DISABLED_PER_SLOT);
+      compared++;
+      if (interval <= 0.0 || interval > 10.5)
+        errors++;
+    end
+    check("disabled_between_slots", compared, errors);
+  endtask

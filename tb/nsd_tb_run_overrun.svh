@@ -72,7 +72,7 @@
   task automatic run_flow();
     nsd_case source;
 
-    watchdog_ns = 6.0e6;
+    watchdog_ns = 14.0e6;
     source = load_cases(FLOW_CASE);
     if (source == null)
       return;
@@ -124,5 +124,8 @@
     start_traffic(source);
     overrun_phase(source);
     check("overrun", flow_compared, flow_errors);
+
+    // every channel
+    channel_phases();
     check_stream("flow");
   endtask
