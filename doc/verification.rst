@@ -47,7 +47,8 @@ Run                                    Checks                                   
                                        candidate ending in a reject
 ``+test=cases +case=odd_first``        first page found is odd                     S1
 ``+test=cases +case=crc_reject``       one flipped decoded bit, reject and relock  R2
-``+test=mixed +seed=9``                four cases interleaved on both lanes        R5
+``+test=mixed +seed=9``                four cases interleaved on both lanes, and   R5, R11
+                                       disabled dumps between slots
 ``+test=resets +seed=10``              each reset alone in mid-traffic, first      R9, R10, R11,
                                        access after each reset, 60 ns resets       R13, S6
                                        alone and together from random states,
@@ -56,10 +57,16 @@ Run                                    Checks                                   
 ``+test=flow +seed=11``                back-pressure, decoded-bit bursts,          R2, R4, R7,
                                        interrupts, reconfiguration during a page   R9, R12, S3
                                        read, start dump during a page read,
-                                       page overrun
+                                       page overrun, then on all 32 channels:
+                                       CRC words, flushes, stale pages and
+                                       overruns, short codes and pilotless
+                                       channels on both lanes, and pages of one
+                                       and three transfers
 ``+test=ahb +seed=12``                 reset values, sub-word and W1C writes,      R7, R13
                                        ERROR cases, unmapped space, bus noise in
-                                       the data phase
+                                       the data phase, transfers to another
+                                       slave, the exact edge at which the core
+                                       answers after its reset
 =====================================  ==========================================  ==============
 
 3. Results
@@ -77,11 +84,31 @@ failed on the lane's write-back check, whose history reached back across a
 core reset. The check now takes its history from the lane's reset step
 register.
 
+After the per-channel phases were added, the sign-off checks on the tree
+committed as 593578e gave these results (its last edits after the mutant
+run touched only comments).
+
+============  ==========================================  =========
+Check         Result                                      Bar
+============  ==========================================  =========
+bench         16 of 16 items, runs 10.0 s                 pass
+mutants       28 of 30 over all modules, 20 of 20 in      26, 14
+              control logic, 2 proved equivalent
+coverage      lines 1201 of 1201, branches 512 of 517     90%
+============  ==========================================  =========
+
+The new ``reject_in_search`` check found that a lane did not flush the CRC
+on a reject read in the search state, as the specification requires. The
+lane was corrected in c26785d.
+
 4. Not covered
 ==============
 
 An event meeting a write-one-to-clear in exactly the same cycle cannot be
 forced from the ports. The ``flow`` run clears at random times against a
-stream of overrun events and checks that no event is lost. Stopping the
-histogram after lock has no effect that the ports show, so a mutant there
-is expected to survive.
+stream of overrun events and checks that no event is lost. Two mutants survive.
+Histogram bins that keep counting after lock have no effect that the ports
+show, because bins matter only before lock and lock lasts until the context
+is cleared. A register handshake that repeats an access in the next cycle
+or two changes only a write-one-to-clear that meets a new event in that
+window, which the specification fixes only to within a cycle or two.

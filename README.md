@@ -20,15 +20,16 @@ have not been run yet.
 |---|---|---|---|
 | Setup at ss_100C_1v60, placed, clk | WNS no worse than -0.61 ns at placement | -0.998 ns, TNS -3.318 ns | working tree near 0fd69fd, `runs/place_paths_04.txt` |
 | Setup and hold, routed, both modes | slack >= 0 | not run | |
-| Latency from acceptance to write-back | 14 cycles | 13 cycles, asserted on every dump | dbd5cd2, sign-off bench check |
-| Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | dbd5cd2, sign-off bench check |
+| Latency from acceptance to write-back | 14 cycles | 13 cycles, asserted on every dump | 593578e, sign-off bench check |
+| Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | 593578e, sign-off bench check |
 | Cells | about 37,000 planned, 74,000 ceiling | 60,367 at synthesis, 62,155 placed | dca052b synthesis, place_04 |
 | Macros | eight | eight | every run |
 | Idle power, standard cells | at most 15% of full load | 7.84% (1.260 of 16.073 mW), synthesized netlist | 64527cf, `runs/power_01.rst` |
 | Flops behind clock gates | at least 85% | 98.38% (14,434 of 14,672), synthesized netlist | 64527cf, `runs/power_01.rst` |
 | Clock skew, insertion delay | 0.6 ns, 3.5 ns | not run | |
 | Static IR drop | 3% per rail | not run | |
-| Bench mutants | 26 of 30, 14 of 20 | 20 of 30, 13 of 20 | dbd5cd2, `--only mutants` |
+| Bench mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 593578e, `--only mutants` |
+| RTL coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | 593578e, `--only coverage` |
 
 The specification (doc/specification.rst) derives the widths, the schedule,
 the budgets and the floorplan; doc/interface.rst gives the ports and
@@ -58,6 +59,10 @@ against their generator, `signoff run --only lock,design,bench,mutants`,
 the flow through global placement with its constraint, macro and supply
 checks, `signoff run --early` on the placed database, and the floorplan and
 scan check (`scripts/check_floorplan.tcl`).
+
+Open items stand in `signoff/pending`, a row each with its figure. The
+project's own floorplan check reports a check listed there as
+`floorplan.CHECK` as open instead of failing.
 
 | Command | Result |
 |---|---|
