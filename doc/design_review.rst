@@ -74,3 +74,10 @@ S5     high      Pilotless channels at 180 degrees never lock    Match on the co
 S6     medium    An AHB reset during a configuration write can   Level request, only the flags reset, held       ``resets`` run, reset in each   pass
                  write a partly cleared word to another channel  words without reset and stable                  cycle of a register write
 =====  ========  ==============================================  ==============================================  ==============================  ========
+
+R14 and R15 rest partly on layout runs. The pin-access check of R14 passes
+at the floorplan: in the placed database of run place_05 the closest used
+met4 pin lies 1.030 um from a reserved track, and all 636 reserved tracks
+carry a blockage. The reserved-track check of the routed layout has not run,
+so R14 stays open. R15 passes on the synthesized netlist (run power_01); the
+final netlist has not been measured.

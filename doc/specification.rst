@@ -825,5 +825,7 @@ configuration table takes about 9,000 cells, most of them its 3,700 flops
 and the read multiplexers of its four read ports. The design is neither
 padded nor cut to reach the planned figure.
 
-The placed count and the outline are given in the run records of the
-placed design.
+The floorplan of the first placements, computed by the flow from 46%
+utilization on the synthesized netlist, has a die of 2,925.36 x 1,950.24 um
+(5.705 mm2) and a core of 2,903.52 x 1,928.48 um. Run place_05 placed 62,163
+cells. The outline is fixed at RTL freeze, from the netlist of that commit.
