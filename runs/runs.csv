@@ -3,3 +3,4 @@ place_01,2a18b2b-dirty,3_4_place_resized,-12.873,-1063.706,-0.224,,,758595,53508
 place_03,2a18b2b-dirty,3_place,,,,,,,
 place_04,0fd69fd,3_place,-0.998,-3.318,-0.169,,,786543,62155
 place_05,0fd69fd,3_place,-0.522,-1.479,-0.171,,,786802,62163
+place_06,e08abd7,3_place,-0.107,-0.221,-0.167,,,789665,62136

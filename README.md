@@ -11,18 +11,19 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 ![Placed layout](runs/layout_place.png)
 
 The design is not signed off. It has been taken through placement on its
-designed floorplan; the clock tree, routing, GDS and the whole sign-off run
-have not been run yet.
+designed floorplan (die 2,925 x 1,950 um). Scan chains are not stitched,
+and the clock tree, routing, GDS and the whole sign-off run have not been
+run yet.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, placed, clk | WNS no worse than -0.61 ns at placement | -0.998 ns, TNS -3.318 ns | working tree near 0fd69fd, `runs/place_paths_04.txt` |
+| Setup at ss_100C_1v60, placed, clk | WNS no worse than -0.61 ns at placement | -0.107 ns, TNS -0.221 ns | e08abd7, `runs/place_06.rst` |
 | Setup and hold, routed, both modes | slack >= 0 | not run | |
 | Latency from acceptance to write-back | 14 cycles | 13 cycles, asserted on every dump | 593578e, sign-off bench check |
 | Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | 593578e, sign-off bench check |
-| Cells | about 37,000 planned, 74,000 ceiling | 60,367 at synthesis, 62,155 placed | dca052b synthesis, place_04 |
+| Cells | about 37,000 planned, 74,000 ceiling | 60,367 at synthesis, 62,136 placed | dca052b synthesis, e08abd7 place_06 |
 | Macros | eight | eight | every run |
 | Idle power, standard cells | at most 15% of full load | 7.84% (1.260 of 16.073 mW), synthesized netlist | 64527cf, `runs/power_01.rst` |
 | Flops behind clock gates | at least 85% | 98.38% (14,434 of 14,672), synthesized netlist | 64527cf, `runs/power_01.rst` |
