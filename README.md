@@ -80,7 +80,7 @@ when the content of its inputs changes.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | top-level testbench, its open items in `tb/pending` |
+| `tb/` | top-level testbench |
 | `model/` | bit-exact reference model and case generator |
 | `tests/cases/` | generated stimulus and expected results |
 | `constraints/` | SDC for modes `func` and `shift` |
