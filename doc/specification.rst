@@ -616,8 +616,12 @@ from before the request rises until the other side has seen it fall, so a
 reset of either domain alone can end the handshake early but never presents
 a half-cleared address or data word to the other side. ``hresetn`` clears
 the request at once, and the core sees it fall through its synchronizer. The
-core's acknowledge is cleared by ``rst_n``, and the AHB side's view of it is
-cleared while it sees the core in reset.
+core's acknowledge is cleared by ``rst_n``, and the AHB side ignores it while
+it sees the core in reset. The AHB side's synchronizer of the acknowledge is
+cleared by ``hresetn``. The 60 ns minimum length of ``hresetn`` exceeds the
+time that the core takes to see the request fall and drop its acknowledge
+(at most three ``clk`` periods, 37 ns), so the acknowledge is low when the
+AHB side leaves reset.
 
 8.3 Channel configuration
 -------------------------
