@@ -189,7 +189,7 @@ Configuration write to an enabled channel       ERROR response, nothing written
 Write of ``CHAN_ENABLE`` that disables a        The slot in flight completes with the
 channel during its slot                         configuration copied at its start. Later
                                                 dumps of the channel are dropped at the
-                                                queue or at slot start
+                                                queue head
 Write-one-to-clear meeting a new event on       The event wins, the bit stays set
 the same bit in the same cycle
 Write of ``IRQ_ENABLE`` with a pending event    ``irq`` follows the new enables
