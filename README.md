@@ -59,7 +59,8 @@ It runs the model's self-checks and the check of the committed test cases
 against their generator, `signoff run --only lock,design,bench,mutants`,
 the flow through global placement with its constraint, macro and supply
 checks, `signoff run --early` on the placed database, and the floorplan and
-scan check (`scripts/check_floorplan.tcl`).
+scan check (`scripts/check_floorplan.tcl`). On a clean checkout it took 48
+minutes (`runs/ci_01.rst`), most of it in placement.
 
 Open items stand in `signoff/pending`, a row each with its figure. The
 project's own floorplan check reports a check listed there as
