@@ -41,7 +41,11 @@ HOOKS            := $(ROOT)/flow/scripts
 FLOORPLAN_HOOKS  := $(addprefix $(HOOKS)/,outline.tcl floorplan.tcl scan.tcl root_gates.tcl \
                     pdn.tcl reserved_tracks.tcl)
 PLACE_HOOKS      := $(addprefix $(HOOKS)/,padding.tcl global_connect.tcl place_repair.tcl)
-CTS_HOOKS        := $(addprefix $(HOOKS)/,post_cts.tcl)
+CTS_HOOKS        := $(addprefix $(HOOKS)/,clock_tree.tcl scan_stitch.tcl clock_trunk.tcl \
+                    clock_balance.tcl padding.tcl global_connect.tcl) $(ROOT)/flow/backend.mk
+GRT_HOOKS        := $(addprefix $(HOOKS)/,route_layers.tcl route_repair.tcl padding.tcl \
+                    global_connect.tcl) $(ROOT)/flow/backend.mk
+ROUTE_HOOKS      := $(ROOT)/flow/backend.mk
 
 # ---------------------------------------------------------------- SRAM views
 
@@ -83,17 +87,20 @@ SYNTH_SETTINGS := $(shell grep -E '^export (DESIGN|PLATFORM|VERILOG|SYNTH|ABC|AD
 $(eval $(call stage_key,synth,$(NSD_RTL) $(SYNTH_SETTINGS),$(SYNTH_INPUTS),))
 $(eval $(call stage_key,floorplan,,$(ROOT)/flow/config.mk $(FLOORPLAN_HOOKS) $(ROOT)/constraints/func.sdc $(VIEWS)/*.lef,$(STAGES)/synth.key))
 $(eval $(call stage_key,place,,$(PLACE_HOOKS),$(STAGES)/floorplan.key))
-$(eval $(call stage_key,cts,,$(CTS_HOOKS),$(STAGES)/place.key))
-$(eval $(call stage_key,grt,,$(PLACE_HOOKS),$(STAGES)/cts.key))
+$(eval $(call stage_key,cts,,$(CTS_HOOKS) $(SDC_FILES),$(STAGES)/place.key))
+$(eval $(call stage_key,grt,,$(GRT_HOOKS),$(STAGES)/cts.key))
+$(eval $(call stage_key,route,,$(ROUTE_HOOKS),$(STAGES)/grt.key))
 
 # ---------------------------------------------------------------- stages
 
-.PHONY: synth floorplan place cts grt
+.PHONY: synth floorplan place cts grt route final
 synth:     $(STAGES)/1_synth.v
 floorplan: $(STAGES)/2_floorplan.odb
 place:     $(STAGES)/3_place.odb
 cts:       $(STAGES)/4_cts.odb
 grt:       $(STAGES)/5_1_grt.odb
+route:     $(STAGES)/5_route.odb
+final:     $(STAGES)/6_final.gds
 
 $(STAGES)/1_synth.v: $(STAGES)/synth.key
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
@@ -109,13 +116,36 @@ $(STAGES)/3_place.odb: $(STAGES)/place.key $(STAGES)/2_floorplan.odb
 	cp $(ORFS_RESULTS)/3_place.sdc $(STAGES)/3_place.sdc
 	cp $(ORFS_RESULTS)/3_place.odb $@
 
+# The clock tree stage is the project's own script, run in the flow's setting
 $(STAGES)/4_cts.odb: $(STAGES)/cts.key $(STAGES)/3_place.odb
-	$(ORFS) do-cts
+	cp $(STAGES)/3_place.odb $(STAGES)/3_place.sdc $(ORFS_RESULTS)/
+	$(ORFS) run RUN_SCRIPT=$(HOOKS)/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	cp $(ORFS_RESULTS)/4_1_cts.odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(ORFS_RESULTS)/4_cts.sdc $(STAGES)/4_cts.sdc
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 $(STAGES)/5_1_grt.odb: $(STAGES)/grt.key $(STAGES)/4_cts.odb
+	cp $(STAGES)/4_cts.odb $(STAGES)/4_cts.sdc $(ORFS_RESULTS)/
 	$(ORFS) do-grt
+	cp $(ORFS_RESULTS)/5_1_grt.sdc $(STAGES)/5_1_grt.sdc
 	cp $(ORFS_RESULTS)/5_1_grt.odb $@
+
+$(STAGES)/5_route.odb: $(STAGES)/route.key $(STAGES)/5_1_grt.odb
+	cp $(STAGES)/5_1_grt.odb $(STAGES)/5_1_grt.sdc $(ORFS_RESULTS)/
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.sdc $(STAGES)/5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $@
+
+# Final report, netlist, DEF and the streamed GDS. The GDS is streamed from
+# the flow's results folder, where the layer file finds the LEFs.
+$(STAGES)/6_final.gds: $(STAGES)/5_route.odb
+	cp $(STAGES)/5_route.odb $(STAGES)/5_route.sdc $(ORFS_RESULTS)/
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	for file in 6_final.odb 6_final.v 6_final.def 6_final.sdc 6_final.spef; do \
+	  cp $(ORFS_RESULTS)/$$file $(STAGES)/$$file; \
+	done
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # ---------------------------------------------------------------- placed timing
 

@@ -86,17 +86,11 @@ export ENABLE_DPO           = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN    = 1
 
-# ---------------------------------------------------------------- clock tree
+# ---------------------------------------------------------------- clock tree, routing
 
-export PRE_CTS_TCL            = $(NSD_FLOW)/padding.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(NSD_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
-
-# ---------------------------------------------------------------- routing
-
-export PRE_GLOBAL_ROUTE_TCL = $(NSD_FLOW)/padding.tcl
-export POST_GLOBAL_ROUTE_TCL = $(NSD_FLOW)/global_connect.tcl
+# The stages after placement take their settings from backend.mk, which the
+# top-level Makefile hashes into the keys of those stages only.
+include $(NSD_ROOT)/flow/backend.mk
 
 # ---------------------------------------------------------------- run
 

@@ -10,9 +10,8 @@ POWER_SC_LIB  ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_h
 POWER_SRAM_V  := $(foreach m,$(SRAMS),$(SRAM_KIT)/verilog/$(m).v)
 POWER_SRAM_LIB = $(foreach m,$(SRAMS),$(VIEWS)/$(m).lib)
 
-POWER_BENCH   ?= $(ROOT)/tb/nsd_tb_pkg.sv \
-                 $(filter-out %/nsd_tb_pkg.sv %/guarana_nsd_tb.sv,$(sort $(wildcard $(ROOT)/tb/*.sv))) \
-                 $(ROOT)/tb/guarana_nsd_tb.sv
+POWER_BENCH   ?= $(addprefix $(ROOT)/tb/,nsd_tb_pkg.sv nsd_tb_ahb.sv nsd_tb_dump.sv nsd_tb_sym.sv \
+                   nsd_tb_dec.sv guarana_nsd_tb.sv)
 POWER_INCLUDE ?= $(ROOT)/tb
 POWER_RUN     ?= +test=workload +period_ns=12.219
 

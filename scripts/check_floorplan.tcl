@@ -9,6 +9,7 @@
 #            padding spacing scan; do NSD_FAULT=$f make ci-floorplan; done
 
 set root   [file normalize [file join [file dirname [info script]] ..]]
+source [file join $root scripts layout_rules.tcl]
 set fault  [expr {[info exists ::env(NSD_FAULT)] ? $::env(NSD_FAULT) : ""}]
 set failed {}
 
@@ -24,15 +25,22 @@ proc note {check message} {
 
 # ---------------------------------------------------------------- flow settings
 
-# Variables as config.mk assigns them (last assignment wins)
+# Variables as config.mk and the files that it includes assign them (last
+# assignment wins)
 set settings {}
-set stream [open $root/flow/config.mk]
-foreach line [split [read $stream] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+proc read_settings {path} {
+  global settings root
+  set stream [open $path]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    } elseif {[regexp {^\s*include\s+\$\(NSD_ROOT\)/(\S+)\s*$} $line -> included]} {
+      read_settings [file join $root $included]
+    }
   }
+  close $stream
 }
-close $stream
+read_settings $root/flow/config.mk
 
 proc setting {name} {
   global settings
@@ -151,15 +159,8 @@ if {$fault ne ""} {
 
 # The outline gives 46% of the core to the synthesized cells and macros, as
 # counted on the synthesized netlist, within 0.5 points.
-set synth_db [odb::dbDatabase_create]
-odb::read_db $synth_db $::env(NSD_SYNTH_DB)
-set area 0.0
-foreach inst [[[$synth_db getChip] getBlock] getInsts] {
-  set master [$inst getMaster]
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-set utilization [expr {100.0 * $area / $core_area}]
+lassign [cell_area [read_block $::env(NSD_SYNTH_DB)]] cell_area macro_area
+set utilization [expr {100.0 * ($cell_area + $macro_area) / [core_area $block]}]
 set target [setting NSD_UTILIZATION]
 if {$target ne "46" || abs($utilization - 46.0) > 0.5} {
   fail utilization [format "%.2f%% of the core at the floorplan, setting %s, target 46%%" $utilization $target]
@@ -365,44 +366,40 @@ foreach bterm [$block getBTerms] {
 # Padding is set before every placement and legalization, for every core
 # master with five or more signal pins, and the placed cells keep one free
 # site on each side.
-foreach hook {PRE_GLOBAL_PLACE_TCL PRE_RESIZE_TCL PRE_DETAIL_PLACE_TCL PRE_CTS_TCL PRE_GLOBAL_ROUTE_TCL} {
+foreach hook {PRE_GLOBAL_PLACE_TCL PRE_RESIZE_TCL PRE_DETAIL_PLACE_TCL} {
   if {[file tail [setting $hook]] ne "padding.tcl"} {
     fail padding "$hook does not set the padding"
   }
 }
-set dense {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {![string match CORE* [$master getType]]} continue
-    set signals 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] in {SIGNAL CLOCK}} { incr signals }
-    }
-    if {$signals >= 5} { dict set dense [$master getName] 1 }
-  }
-}
-set site [[lindex [$block getRows] 0] getSite]
-set site_width [$site getWidth]
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set padded 0
-dict for {y cells} $rows {
-  set cells [lsort -integer -index 0 $cells]
-  for {set i 0} {$i < [llength $cells]} {incr i} {
-    lassign [lindex $cells $i] x0 x1 inst
-    if {![dict exists $dense [[$inst getMaster] getName]]} continue
-    incr padded
-    if {$i > 0 && [lindex $cells $i-1 1] > $x0 - $site_width} {
-      fail spacing "[$inst getName] has no free site on its west side"
-    }
-    if {$i < [llength $cells] - 1 && [lindex $cells $i+1 0] < $x1 + $site_width} {
-      fail spacing "[$inst getName] has no free site on its east side"
+
+# The clock tree stage and the routing hook set it in their own scripts, so
+# every legalization there must follow a padding.tcl.
+foreach script [list $root/flow/scripts/clock_tree.tcl \
+                     $root/flow/scripts/[file tail [setting PRE_GLOBAL_ROUTE_TCL]]] {
+  set stream [open $script]
+  set text [read $stream]
+  close $stream
+  set padded 0
+  set steps 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*source\s+\S*padding\.tcl} $line]} {
+      set padded 1
+    } elseif {[regexp {^\s*(detailed_placement|global_route)\M} $line]} {
+      incr steps
+      if {!$padded} {
+        fail padding "[file tail $script] legalizes or routes before setting the padding"
+      }
+      set padded 0
     }
   }
+  if {[file tail $script] ne "clock_tree.tcl" && ![regexp {source\s+\S*padding\.tcl} $text]} {
+    fail padding "[file tail $script] does not set the padding"
+  }
+}
+set dense [pin_dense_masters $db]
+lassign [padding_sites $block $dense] padded rows filled open faults taps
+foreach fault $faults {
+  fail spacing $fault
 }
 note spacing "$padded placed cells of [dict size $dense] pin-dense masters"
 

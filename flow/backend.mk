@@ -1,0 +1,21 @@
+# ============================================================================
+# backend.mk : clock tree, routing and finishing settings of guarana_nsd
+# ============================================================================
+
+# ---------------------------------------------------------------- clock tree
+
+# The tree is built by the stage script clock_tree.tcl in place of the stock
+# stage: scan stitching, the trunks, gate clones and leaf clusters, then
+# repair with the constraints read again on the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.05
+
+# ---------------------------------------------------------------- routing
+
+export PRE_GLOBAL_ROUTE_TCL  = $(NSD_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(NSD_FLOW)/route_repair.tcl
+
+# The trunks' guides reach met5, above the signal layers of the database.
+export DETAILED_ROUTE_ARGS   = -bottom_routing_layer met1 -top_routing_layer met5 \
+                               -or_seed 1 -verbose 1 -drc_report_iter_step 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

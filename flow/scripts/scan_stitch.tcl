@@ -1,0 +1,266 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains stitched by placement
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ---------------------------------------------------------------- settings
+
+# Seven chains on clk and one on hclk, each from scan_in[i] to scan_out[i]
+set clk_chains  7
+set hclk_chain  7
+set band_height [expr {40 * $dbu}]
+
+# ---------------------------------------------------------------- clock domain of each flop
+
+# Walks from a clock pin up through buffers, inverters and clock gates to the
+# port that drives it.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set flops {clk {} hclk {}}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} continue
+  set source [clock_source [$inst findITerm CLK]]
+  if {$source ni {clk hclk}} {
+    utl::error FLW 931 "scan stitch: [$inst getName] is clocked from '$source'"
+  }
+  dict lappend flops $source $inst
+}
+
+# ---------------------------------------------------------------- synchronizer pairs
+
+# A synchronizer's first stage is followed in its chain by its own second
+# stage, so that no chain ends on a first stage and the first stage drives
+# nothing outside its synchronizer.
+set second_of {}
+set followers {}
+foreach domain {clk hclk} {
+  foreach inst [dict get $flops $domain] {
+    set name [$inst getName]
+    if {![string match *stage1_q* $name]} continue
+    set partner "NULL"
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+        set partner [$iterm getInst]
+      }
+    }
+    if {$partner eq "NULL"} {
+      utl::error FLW 932 "scan stitch: no second stage for $name"
+    }
+    dict set second_of $name $partner
+    dict set followers [$partner getName] 1
+  }
+}
+
+# ---------------------------------------------------------------- order by placement
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Bands of fixed height, walked in y with the direction in x alternating
+proc snake {insts upward band_height} {
+  set bands {}
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    dict lappend bands [expr {$y / $band_height}] [list $x $inst]
+  }
+  set order {}
+  set keys [lsort -integer [dict keys $bands]]
+  if {!$upward} {
+    set keys [lreverse $keys]
+  }
+  set eastward 1
+  foreach key $keys {
+    set band [lsort -integer -index 0 [dict get $bands $key]]
+    if {!$eastward} {
+      set band [lreverse $band]
+    }
+    foreach item $band {
+      lappend order [lindex $item 1]
+    }
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+# Each chain takes a stripe of equal flop count. It runs north through the
+# stripe's west half and back south through its east half, so that both ends
+# lie near the south edge, where the scan ports are.
+proc chain_orders {insts count band_height} {
+  set sorted {}
+  foreach inst $insts {
+    lappend sorted [list [lindex [centre $inst] 0] $inst]
+  }
+  set sorted [lsort -integer -index 0 $sorted]
+  set total  [llength $sorted]
+  set orders {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last  [expr {($chain + 1) * $total / $count - 1}]
+    set stripe [lrange $sorted $first $last]
+    set half   [expr {[llength $stripe] / 2}]
+    set west {}
+    set east {}
+    foreach item [lrange $stripe 0 [expr {$half - 1}]] {
+      lappend west [lindex $item 1]
+    }
+    foreach item [lrange $stripe $half end] {
+      lappend east [lindex $item 1]
+    }
+    lappend orders [concat [snake $west 1 $band_height] [snake $east 0 $band_height]]
+  }
+  return $orders
+}
+
+proc with_pairs {order second_of followers} {
+  set result {}
+  foreach inst $order {
+    if {[dict exists $followers [$inst getName]]} continue
+    lappend result $inst
+    if {[dict exists $second_of [$inst getName]]} {
+      lappend result [dict get $second_of [$inst getName]]
+    }
+  }
+  return $result
+}
+
+set chains {}
+foreach order [chain_orders [dict get $flops clk] $clk_chains $band_height] {
+  lappend chains [with_pairs $order $second_of $followers]
+}
+foreach order [chain_orders [dict get $flops hclk] 1 $band_height] {
+  lappend chains [with_pairs $order $second_of $followers]
+}
+
+# ---------------------------------------------------------------- connections
+
+proc output_net {block inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    $q connect $net
+  }
+  return $net
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 933 "scan stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# The RTL ties each scan_out low. The port moves to the last flop's output,
+# and the tie cells and nets left without a load go.
+proc detach_output {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  $bterm disconnect
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    return
+  }
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } else {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    return
+  }
+  foreach driver $drivers {
+    set inst [$driver getInst]
+    $driver disconnect
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        set used 1
+      }
+    }
+    if {!$used && [[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+set index 0
+set total 0
+foreach chain $chains {
+  set previous [port_net $block "scan_in\[$index\]"]
+  foreach inst $chain {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect $previous
+    set previous [output_net $block $inst]
+  }
+  detach_output $block "scan_out\[$index\]"
+  [$block findBTerm "scan_out\[$index\]"] connect $previous
+
+  set last [lindex $chain end]
+  if {[string match *stage1_q* [$last getName]]} {
+    utl::error FLW 934 "scan stitch: chain $index ends on [$last getName]"
+  }
+  lassign [centre [lindex $chain 0]] x0 y0
+  lassign [centre $last] x1 y1
+  utl::report [format "scan stitch: chain %d, %d flops, first at (%.0f, %.0f), last at (%.0f, %.0f)" \
+    $index [llength $chain] [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+  incr total [llength $chain]
+  incr index
+}
+
+# Hold nets of flops whose output had no other load now feed the next flop
+set unused 0
+foreach net [$block getNets] {
+  if {![string match *_scan_hold [$net getName]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    incr unused
+  }
+}
+utl::report "scan stitch: $total flops on [llength $chains] chains, $unused hold nets without a load"
