@@ -11,8 +11,9 @@ model-check:
 
 # ---------------------------------------------------------------- sign-off of sources
 
-# The bench, its mutants and the lock, as CI runs them
+# The bench, its coverage and mutants, and the lock, as CI runs them (coverage
+# joined at RTL freeze)
 .PHONY: verify
 verify: model-check
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
 	  --out $(BUILD)/signoff_verify -j 6
