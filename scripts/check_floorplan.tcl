@@ -424,40 +424,86 @@ note scan "$flops scan flops"
 
 # ---------------------------------------------------------------- chains
 
-# Eight chains, seven on clk and one on hclk, from scan_in[k] to scan_out[k]
+# Eight chains, seven on clk and one on hclk, from scan_in[k] to scan_out[k].
+# Hold repair puts buffers and delay cells into the links, so a link may pass
+# through single-input cells.
+proc next_scan_input {net seen} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set ahead {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD" && ![dict exists $seen $inst]} {
+          return $iterm
+        }
+        if {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+          lappend ahead [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set frontier $ahead
+  }
+  return "NULL"
+}
+
+proc reaches_port {net name} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set ahead {}
+    foreach net $frontier {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} { return 1 }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)} [[$inst getMaster] getName]]} {
+          lappend ahead [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set frontier $ahead
+  }
+  return 0
+}
+
 proc chain_length {block index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
   set seen {}
   while {$net ne "NULL"} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] ne "SCD"} continue
-      set inst [$iterm getInst]
-      if {[dict exists $seen $inst]} continue
-      dict set seen $inst 1
-      incr length
-      set next [[$inst findITerm Q] getNet]
-      break
+    set iterm [next_scan_input $net $seen]
+    if {$iterm eq "NULL"} break
+    set inst [$iterm getInst]
+    dict set seen $inst 1
+    incr length
+    set net [[$inst findITerm Q] getNet]
+    if {$net ne "NULL" && [reaches_port $net "scan_out\[$index\]"]} {
+      return $length
     }
-    if {$next eq "NULL"} break
-    foreach bterm [$next getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$index\]"} { return $length }
-    }
-    set net $next
   }
   return -1
 }
-set stitched 0
-for {set index 0} {$index < 8} {incr index} {
-  set length [chain_length $block $index]
-  if {$length > 0} {
-    incr stitched
-  } else {
-    fail chains "chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+
+# The chains are stitched in the clock tree stage, so a placed database has
+# none and is not judged for them.
+if {[info exists ::env(NSD_STAGE)] && $::env(NSD_STAGE) eq "place"} {
+  note chains "not judged on the placed database, the chains are stitched with the clock tree"
+} else {
+  set stitched 0
+  for {set index 0} {$index < 8} {incr index} {
+    set length [chain_length $block $index]
+    if {$length > 0} {
+      incr stitched
+      note chains "chain $index: $length flops"
+    } else {
+      fail chains "chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+    }
   }
+  note chains "$stitched of 8 chains stitched"
 }
-note chains "$stitched of 8 chains stitched"
 
 # ================================================================ verdict
 
