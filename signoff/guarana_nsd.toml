@@ -2,7 +2,7 @@
 # guarana_nsd.toml : sign-off configuration of guarana_nsd
 # ============================================================================
 
-include = "signoff/guarana_nsd.limits.toml"
+include = ["signoff/guarana_nsd.limits.toml", "signoff/guarana_nsd.power.toml"]
 design  = "design.json"
 
 [files]

@@ -53,6 +53,9 @@ report_worst_slack -min
 
 # ---------------------------------------------------------------- repair
 
+# Gate clones stand by their registers, far from the logic that drives their
+# enables, so the enable and test-enable nets are buffered first.
+repair_design_helper
 repair_timing_helper
 source $hooks/padding.tcl
 detailed_placement
@@ -60,7 +63,8 @@ source $hooks/global_connect.tcl
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_latency -clock clk -digits 3
+report_clock_latency -clock clk -scene slow -digits 3
+report_clock_latency -clock clk -scene fast -digits 3
 report_tns
 report_worst_slack -max
 report_worst_slack -min

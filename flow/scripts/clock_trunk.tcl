@@ -17,13 +17,17 @@ set ::small_gate_fanout 8
 set ::leaf_span     [expr {200 * $dbu}]
 set ::dbu           $dbu
 
-# Name, largest fanout and largest half perimeter in um of each trunk level
+# Name, largest fanout and largest half perimeter in um of each trunk level.
+# Two levels below the spine serve up to 1,024 gates and leaves a driver. A
+# third level would add one stage to the insertion delay of every register.
 set ::trunk_levels {
   {tile   16  500}
   {feeder  8    0}
-  {branch  4    0}
 }
-set ::chain_step    [expr {1200 * $dbu}]
+
+# One buffer at the port drives the met4 and met5 wire to the centre. The
+# wire's delay is small against a buffer stage halfway.
+set ::chain_step    [expr {4000 * $dbu}]
 set ::core_box      [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set ::block         $block
 set ::created       {trunk 0 leaf 0 clone 0}
@@ -244,9 +248,9 @@ proc distribute {driver_net prefix} {
     incr index
   }
 
-  # Three levels of buffers over ever larger clusters: tiles, feeders and
-  # branches. Every driver gets all three, so that every register sits the
-  # same number of stages below its root, and drives at most four branches.
+  # Buffers over ever larger clusters, tiles and then feeders. Every driver
+  # gets both levels, so that every register sits the same number of stages
+  # below its root.
   foreach level $::trunk_levels {
     lassign $level name fanout span
     set index 0
