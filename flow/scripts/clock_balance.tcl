@@ -13,18 +13,21 @@ set dbu   [$block getDbUnitsPerMicron]
 
 set balance_scene     slow
 set balance_tolerance 0.12
-set balance_rounds    4
+set balance_rounds    6
 set delay_masters     {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
                        sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2
                        sky130_fd_sc_hd__clkbuf_1}
 
-# First guesses of each delay cell's delay in ns, refined from each round
+# First guesses of each delay cell's delay in ns, as measured at the slow
+# corner on the first full tree and refined from each round. Delay once added
+# is never taken out, so a guess that is too small only costs a round, and
+# one that is too large adds skew and insertion delay.
 set delay_estimate {
-  sky130_fd_sc_hd__clkdlybuf4s50_1 0.90
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.55
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.40
-  sky130_fd_sc_hd__clkbuf_2        0.20
-  sky130_fd_sc_hd__clkbuf_1        0.15
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.91
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.59
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.47
+  sky130_fd_sc_hd__clkbuf_2        0.25
+  sky130_fd_sc_hd__clkbuf_1        0.30
 }
 
 # ---------------------------------------------------------------- arrivals
@@ -91,11 +94,78 @@ proc walk {net clock} {
   return $latest
 }
 
+# ---------------------------------------------------------------- insertion
+
+# Delay cells on the input of one tree cell, the largest first, adding up to
+# at most the given slack plus the allowed overshoot. Returns the estimated
+# delay added.
+proc add_delay {inst slack} {
+  global delay_estimate delay_masters block inserted balance_overshoot
+  set by_delay {}
+  foreach master $delay_masters {
+    lappend by_delay [list $master [dict get $delay_estimate $master]]
+  }
+  set by_delay [lsort -real -decreasing -index 1 $by_delay]
+  set input [lindex [clock_pins $inst] 0]
+  set total 0.0
+  while 1 {
+    set chosen ""
+    foreach pair $by_delay {
+      if {[lindex $pair 1] <= $slack - $total + $balance_overshoot} {
+        lassign $pair chosen delay
+        break
+      }
+    }
+    if {$chosen eq ""} break
+    set iterm [$inst findITerm $input]
+    set net   [$iterm getNet]
+    set box   [$inst getBBox]
+    set cell  [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] "clock_trunk_delay_$inserted"]
+    $cell setLocation [$box xMin] [$box yMin]
+    $cell setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block "clock_trunk_delay_${inserted}_clock"]
+    $delayed setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $delayed
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $delayed
+    set total [expr {$total + $delay}]
+    incr inserted
+  }
+  return $total
+}
+
+# From the top down, each tree cell gets as much delay as the latest
+# register below it can take without passing the clock's latest arrival, less
+# what its ancestors took in this round. Early registers thus end within one
+# delay cell of the target, and no error adds up over the levels.
+proc balance_below {net target added} {
+  global children latest_below balance_tolerance
+  set count 0
+  if {![dict exists $children [$net getName]]} {
+    return 0
+  }
+  foreach inst [dict get $children [$net getName]] {
+    set below [dict get $latest_below [$inst getName]]
+    if {$below eq ""} continue
+    set slack [expr {$target - $below - $added}]
+    set delay 0.0
+    if {$slack > $balance_tolerance} {
+      set before $::inserted
+      set delay [add_delay $inst $slack]
+      incr count [expr {$::inserted - $before}]
+    }
+    set output [[$inst findITerm [lindex [clock_pins $inst] 1]] getNet]
+    incr count [balance_below $output $target [expr {$added + $delay}]]
+  }
+  return $count
+}
+
 # ---------------------------------------------------------------- rounds
 
-# Each cell whose subtree ends earlier than its siblings' latest gets delay
-# cells on its input. Delay thus goes in as high in the tree as it can, and
-# one round's errors are mended by the next.
+# Arrivals are measured again after each round, which mends the errors of
+# the delay estimates.
+set balance_overshoot 0.05
 unset_timing_derate
 set inserted 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
@@ -124,59 +194,14 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   set latest_below {}
   set children {}
   set roots {}
+  set added 0
   foreach clock {clk hclk} {
     set net [[$block findBTerm $clock] getNet]
     dict set roots $clock [walk $net $clock]
+    incr added [balance_below $net [dict get $roots $clock] 0.0]
   }
-
-  set early 0
-  set added 0
-  dict for {parent insts} $children {
-    set latest ""
-    foreach inst $insts {
-      set below [dict get $latest_below [$inst getName]]
-      if {$below ne "" && ($latest eq "" || $below > $latest)} {
-        set latest $below
-      }
-    }
-    foreach inst $insts {
-      set below [dict get $latest_below [$inst getName]]
-      if {$below eq ""} continue
-      set deficit [expr {$latest - $below}]
-      if {$deficit <= $balance_tolerance} continue
-      incr early
-
-      # Largest cells first, none that overshoots by more than the tolerance
-      set input [lindex [clock_pins $inst] 0]
-      while {$deficit > $balance_tolerance} {
-        set chosen ""
-        foreach master $delay_masters {
-          if {[dict get $delay_estimate $master] <= $deficit + $balance_tolerance / 2.0} {
-            set chosen $master
-            break
-          }
-        }
-        if {$chosen eq ""} break
-        set iterm [$inst findITerm $input]
-        set net   [$iterm getNet]
-        set box   [$inst getBBox]
-        set cell  [odb::dbInst_create $block [[ord::get_db] findMaster $chosen] "clock_trunk_delay_$inserted"]
-        $cell setLocation [$box xMin] [$box yMin]
-        $cell setPlacementStatus PLACED
-        set delayed [odb::dbNet_create $block "clock_trunk_delay_${inserted}_clock"]
-        $delayed setSigType CLOCK
-        $iterm disconnect
-        $iterm connect $delayed
-        [$cell findITerm A] connect $net
-        [$cell findITerm X] connect $delayed
-        set deficit [expr {$deficit - [dict get $delay_estimate $chosen]}]
-        incr inserted
-        incr added
-      }
-    }
-  }
-  utl::report [format "clock balance: round %d, latest clk %.3f ns, hclk %.3f ns, %d cells early, %d delay cells added" \
-    $round [dict get $roots clk] [dict get $roots hclk] $early $added]
+  utl::report [format "clock balance: round %d, latest clk %.3f ns, hclk %.3f ns, %d delay cells added" \
+    $round [dict get $roots clk] [dict get $roots hclk] $added]
   if {!$added} break
 }
 utl::report "clock balance: $inserted delay cells"

@@ -53,6 +53,18 @@ report_worst_slack -min
 
 # ---------------------------------------------------------------- repair
 
+# The tree's cells keep their size in every later repair, so that repair of
+# the enable paths does not move the balanced arrivals.
+set kept 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_trunk_* [$inst getName]] || [string match clock_leaf_* [$inst getName]]
+      || [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+utl::report "clock tree: $kept cells kept from repair"
+
 # Gate clones stand by their registers, far from the logic that drives their
 # enables, so the enable and test-enable nets are buffered first.
 repair_design_helper

@@ -18,11 +18,12 @@ set ::leaf_span     [expr {200 * $dbu}]
 set ::dbu           $dbu
 
 # Name, largest fanout and largest half perimeter in um of each trunk level.
-# Two levels below the spine serve up to 1,024 gates and leaves a driver. A
-# third level would add one stage to the insertion delay of every register.
+# A net of a clkbuf_16 that spans the die (0.86 pF) took 1.07 ns at the slow
+# corner, so every level has a span, and the long wires from the driver to
+# the feeders each get a spine buffer of their own.
 set ::trunk_levels {
-  {tile   16  500}
-  {feeder  8    0}
+  {tile   16  400}
+  {feeder  6  800}
 }
 
 # One buffer at the port drives the met4 and met5 wire to the centre. The
@@ -275,17 +276,21 @@ proc distribute {driver_net prefix} {
     lappend feeders [lindex $unit 2]
   }
 
-  # The spine sits at the driver, so that the gate or balance buffer drives
-  # one short net and the spine the long ones.
+  # The spines sit at the driver, one for each feeder, so that the gate or
+  # balance buffer drives one short net and each spine one long wire.
   foreach iterm [$driver_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     }
   }
-  set spine [new_buffer $::trunk_master "clock_trunk_${prefix}_spine" [pin_point $driver]]
-  move_loads $feeders [buffer_output_net $spine]
-  [buffer_input $spine] connect $driver_net
-  dict incr ::created trunk
+  set index 0
+  foreach feeder $feeders {
+    set spine [new_buffer $::trunk_master "clock_trunk_${prefix}_spine_$index" [pin_point $driver]]
+    move_loads [list $feeder] [buffer_output_net $spine]
+    [buffer_input $spine] connect $driver_net
+    dict incr ::created trunk
+    incr index
+  }
 }
 
 # ---------------------------------------------------------------- roots

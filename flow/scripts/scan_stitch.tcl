@@ -50,6 +50,50 @@ proc clock_source {iterm} {
   return ""
 }
 
+# ---------------------------------------------------------------- enable flops
+
+# The floorplan swaps the plain flops (df*). Flops with a data enable
+# (edfxtp) become their scan twins here, placed where they stand, and the
+# legalization after the tree makes room for the wider cell.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__(edf[a-z]+_[0-9]+)$} $name -> flop]} continue
+  set twin [[ord::get_db] findMaster sky130_fd_sc_hd__s$flop]
+  if {$twin eq "NULL"} {
+    utl::error FLW 935 "scan stitch: no scan twin for $name"
+  }
+  set inst_name [$inst getName]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      dict set nets [[$iterm getMTerm] getName] $net
+    }
+  }
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  $inst rename "${inst_name}_replaced"
+  set scan [odb::dbInst_create $block $twin $inst_name]
+  $scan setOrient $orient
+  $scan setLocation $x $y
+  $scan setPlacementStatus PLACED
+  dict for {pin net} $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  odb::dbInst_destroy $inst
+  if {![dict exists $nets Q]} {
+    set hold [odb::dbNet_create $block "${inst_name}_scan_hold"]
+    [$scan findITerm Q] connect $hold
+  }
+  [$scan findITerm SCE] connect $scan_enable
+  incr swapped
+}
+utl::report "scan stitch: $swapped enable flops swapped to scan flops"
+
+# ---------------------------------------------------------------- flops by clock
+
 set flops {clk {} hclk {}}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
@@ -159,12 +203,26 @@ proc with_pairs {order second_of followers} {
   return $result
 }
 
+# The last flop of a chain drives its scan_out in every mode, so it is one
+# with an asynchronous reset, taken from as near the chain's end as can be.
+# Scan outputs are then known from reset on.
+proc end_on_reset {chain second_of followers} {
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $chain $index]
+    set name [$inst getName]
+    if {[dict exists $second_of $name] || [dict exists $followers $name]} continue
+    if {[$inst findITerm RESET_B] eq "NULL" && [$inst findITerm SET_B] eq "NULL"} continue
+    return [concat [lreplace $chain $index $index] [list $inst]]
+  }
+  utl::error FLW 936 "scan stitch: no flop with a reset on a chain"
+}
+
 set chains {}
 foreach order [chain_orders [dict get $flops clk] $clk_chains $band_height] {
-  lappend chains [with_pairs $order $second_of $followers]
+  lappend chains [end_on_reset [with_pairs $order $second_of $followers] $second_of $followers]
 }
 foreach order [chain_orders [dict get $flops hclk] 1 $band_height] {
-  lappend chains [with_pairs $order $second_of $followers]
+  lappend chains [end_on_reset [with_pairs $order $second_of $followers] $second_of $followers]
 }
 
 # ---------------------------------------------------------------- connections
