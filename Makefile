@@ -45,7 +45,7 @@ CTS_HOOKS        := $(addprefix $(HOOKS)/,clock_tree.tcl scan_stitch.tcl clock_t
                     clock_balance.tcl padding.tcl global_connect.tcl) $(ROOT)/flow/backend.mk
 GRT_HOOKS        := $(addprefix $(HOOKS)/,route_layers.tcl route_repair.tcl padding.tcl \
                     global_connect.tcl) $(ROOT)/flow/backend.mk
-ROUTE_HOOKS      := $(ROOT)/flow/backend.mk
+ROUTE_HOOKS      := $(HOOKS)/route_detail.tcl $(ROOT)/flow/backend.mk
 
 # ---------------------------------------------------------------- SRAM views
 
@@ -116,10 +116,15 @@ $(STAGES)/3_place.odb: $(STAGES)/place.key $(STAGES)/2_floorplan.odb
 	cp $(ORFS_RESULTS)/3_place.sdc $(STAGES)/3_place.sdc
 	cp $(ORFS_RESULTS)/3_place.odb $@
 
-# The clock tree stage is the project's own script, run in the flow's setting
+# The clock tree stage is the project's own script, run in the flow's setting.
+# The flow's run target pipes the log through tee, so its exit status is
+# not the script's: the log and the database are checked instead.
 $(STAGES)/4_cts.odb: $(STAGES)/cts.key $(STAGES)/3_place.odb
 	cp $(STAGES)/3_place.odb $(STAGES)/3_place.sdc $(ORFS_RESULTS)/
+	rm -f $(ORFS_RESULTS)/4_1_cts.odb $(ORFS_RESULTS)/4_cts.sdc
 	$(ORFS) run RUN_SCRIPT=$(HOOKS)/clock_tree.tcl RUN_LOG_NAME_STEM=4_1_cts
+	! grep -E '^\[ERROR|^Error' $(ORFS_LOGS)/4_1_cts.log
+	test -s $(ORFS_RESULTS)/4_1_cts.odb
 	cp $(ORFS_RESULTS)/4_1_cts.odb $(ORFS_RESULTS)/4_cts.odb
 	cp $(ORFS_RESULTS)/4_cts.sdc $(STAGES)/4_cts.sdc
 	cp $(ORFS_RESULTS)/4_cts.odb $@
@@ -184,17 +189,78 @@ ci-early: $(STAGES)/3_place.odb
 
 .PHONY: ci-floorplan
 ci-floorplan: $(STAGES)/3_place.odb
-	NSD_DB=$< NSD_SYNTH_DB=$(STAGES)/1_synth.odb NSD_VIEWS=$(VIEWS) \
+	NSD_STAGE=place NSD_DB=$< NSD_SYNTH_DB=$(STAGES)/1_synth.odb NSD_VIEWS=$(VIEWS) \
 	  openroad -no_init -threads 8 -exit $(ROOT)/scripts/check_floorplan.tcl \
 	  | tee $(STAGES)/check_floorplan.log
 
 .PHONY: ci
 ci: verify ci-flow ci-early ci-floorplan
 
+# ---------------------------------------------------------------- supply feed points
+
+# The grid is fed only at the block boundary, so sign-off gets the strap ends
+# on the die edges as its sources. The file is committed with its generator.
+.PHONY: power-sources
+power-sources: $(STAGES)/2_floorplan.odb
+	NSD_DB=$< NSD_OUT=$(ROOT)/signoff/$(DESIGN).power.toml \
+	  openroad -no_init -exit $(ROOT)/scripts/power_sources.tcl
+
+# ================================================================ sign-off
+
+# The whole sign-off run on the final database, then every own check, each
+# judged against its row in signoff/pending, then each own check on its bad
+# input. Every step runs, and the target fails if one of them failed.
+FINAL_DB      := $(STAGES)/6_final.odb
+FINAL_NETLIST := $(STAGES)/6_final.v
+OWN_CHECKS    := floorplan utilization clock tracks layers padding scan xprop power bound
+OWN_BAD       := check-layout-bad check-netlist-sims-bad check-bound-bad power-idle-bad
+
+own_make = $(MAKE) --no-print-directory LAYOUT_FINAL=$(FINAL_DB) SIMS_NETLIST=$(FINAL_NETLIST) \
+           POWER_NETLIST=$(FINAL_NETLIST)
+
+.PHONY: signoff signoff-run own-checks own-checks-bad
+signoff: $(STAGES)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-bad || status=1; \
+	exit $$status
+
+signoff-run:
+	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) | tee $(BUILD)/signoff.log
+
+own-checks:
+	mkdir -p $(BUILD)/own
+	( status=0; \
+	  for key in $(OWN_CHECKS); do \
+	    $(ROOT)/scripts/own_check.sh $$key $(own_make) own-$$key || status=1; \
+	  done; \
+	  exit $$status ) 2>&1 | tee $(BUILD)/own/checks.log
+	grep '^OWN ' $(BUILD)/own/checks.log
+
+own-checks-bad:
+	status=0; \
+	for target in $(OWN_BAD); do \
+	  $(own_make) $$target || { echo "OWN bad input $$target: FAIL"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: own-floorplan own-utilization own-clock own-tracks own-layers own-padding own-scan \
+        own-xprop own-power own-bound
+own-floorplan:
+	NSD_STAGE=final NSD_DB=$(FINAL_DB) NSD_SYNTH_DB=$(STAGES)/1_synth.odb NSD_VIEWS=$(VIEWS) \
+	  openroad -no_init -threads 8 -exit $(ROOT)/scripts/check_floorplan.tcl \
+	  | tee $(BUILD)/own/floorplan.log
+own-utilization own-clock own-tracks own-layers own-padding own-scan own-xprop own-bound: own-%: check-%
+own-power: power-idle
+
 # ================================================================ verification and power
 
 include $(ROOT)/mk/verify.mk
 include $(ROOT)/mk/power.mk
+include $(ROOT)/mk/layout_checks.mk
+include $(ROOT)/mk/netlist_sims.mk
+include $(ROOT)/mk/bound.mk
 
 # ================================================================ housekeeping
 

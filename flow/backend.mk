@@ -16,6 +16,6 @@ export PRE_GLOBAL_ROUTE_TCL  = $(NSD_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(NSD_FLOW)/route_repair.tcl
 
 # The trunks' guides reach met5, above the signal layers of the database.
-export DETAILED_ROUTE_ARGS   = -bottom_routing_layer met1 -top_routing_layer met5 \
-                               -or_seed 1 -verbose 1 -drc_report_iter_step 5
+export PRE_DETAIL_ROUTE_TCL  = $(NSD_FLOW)/route_detail.tcl
+export DETAILED_ROUTE_ARGS   = -or_seed 1 -verbose 1 -drc_report_iter_step 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

@@ -382,7 +382,7 @@ foreach script [list $root/flow/scripts/clock_tree.tcl \
   set padded 0
   set steps 0
   foreach line [split $text "\n"] {
-    if {[regexp {^\s*source\s+\S*padding\.tcl} $line]} {
+    if {[regexp {^\s*source\s+.*padding\.tcl} $line]} {
       set padded 1
     } elseif {[regexp {^\s*(detailed_placement|global_route)\M} $line]} {
       incr steps
@@ -392,7 +392,7 @@ foreach script [list $root/flow/scripts/clock_tree.tcl \
       set padded 0
     }
   }
-  if {[file tail $script] ne "clock_tree.tcl" && ![regexp {source\s+\S*padding\.tcl} $text]} {
+  if {[file tail $script] ne "clock_tree.tcl" && ![regexp {source\s+.*padding\.tcl} $text]} {
     fail padding "[file tail $script] does not set the padding"
   }
 }

@@ -4,7 +4,7 @@
 
 # ---------------------------------------------------------------- verdict
 
-# Runs the body of check name at global level. An error of any kind ends the
+# Runs the body of a check at global level. An error of any kind ends the
 # check as a failure, so a check that cannot run never passes.
 proc run_check {name body} {
   if {[catch {uplevel #0 $body} message]} {
@@ -57,12 +57,12 @@ proc is_clock_gate {master} {
 }
 
 # Root gates as root_gates.tcl places them: every integrated clock gate but
-# the enable gates that synthesis adds behind them
+# the enable gates that synthesis adds behind them and their clones
 proc is_root_gate {inst} {
   expr {[is_clock_gate [$inst getMaster]] && ![string match *enable_gate_* [$inst getName]]}
 }
 
-# Core masters with five or more signal pins, as padding.tcl pads them
+# Core masters with five or more signal pins, as padding.tcl finds them
 proc pin_dense_masters {db} {
   set dense {}
   foreach lib [$db getLibs] {
@@ -82,30 +82,64 @@ proc pin_dense_masters {db} {
   return $dense
 }
 
+# Padding that a placement hook sets, as master -> {left right} in sites.
+# The hook is sourced with set_placement_padding replaced by a recorder, so
+# the check follows the hook's own query instead of a copy of it.
+proc hook_padding {hook} {
+  rename ::set_placement_padding ::layout_rules_set_padding
+  proc ::set_placement_padding {args} {
+    set masters {}
+    set left  0
+    set right 0
+    while {[llength $args]} {
+      set args [lassign $args option]
+      switch -- $option {
+        -masters { set args [lassign $args masters] }
+        -left    { set args [lassign $args left] }
+        -right   { set args [lassign $args right] }
+        default  { error "padding hook: set_placement_padding $option is not understood by the check" }
+      }
+    }
+    foreach master $masters {
+      dict set ::layout_rules_padding $master [list $left $right]
+    }
+  }
+  set ::layout_rules_padding {}
+  set status [catch {uplevel #0 [list source [require_file $hook]]} message]
+  rename ::set_placement_padding {}
+  rename ::layout_rules_set_padding ::set_placement_padding
+  if {$status} {
+    error "padding hook [file tail $hook]: $message"
+  }
+  return $::layout_rules_padding
+}
+
 # ---------------------------------------------------------------- area
 
 # Standard-cell and macro area in um2, with a count of the fill, tap and decap
-# cells left out: {cells macros {fill N tap N decap N}}
+# cells left out and the area of the taps: {cells macros {fill N tap N decap N} taps}
 proc cell_area {block} {
   set dbu    [$block getDbUnitsPerMicron]
   set cells  0.0
   set macros 0.0
+  set taps   0.0
   set left   {fill 0 tap 0 decap 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     set kind [physical_kind $master]
     if {$kind ne ""} {
       dict incr left $kind
-      continue
-    }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    if {[$master isBlock]} {
+      if {$kind eq "tap"} {
+        set taps [expr {$taps + $area}]
+      }
+    } elseif {[$master isBlock]} {
       set macros [expr {$macros + $area}]
     } else {
       set cells [expr {$cells + $area}]
     }
   }
-  list $cells $macros $left
+  list $cells $macros $left $taps
 }
 
 proc core_area {block} {
@@ -185,7 +219,7 @@ proc via_metal {via} {
     set boxes {}
     foreach box [$via getBoxes] {
       set layer [$box getTechLayer]
-      if {[$layer getType] ne "ROUTING"} continue
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
       lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     dict set ::via_metal $key $boxes
@@ -255,7 +289,7 @@ proc special_shapes {net} {
 # Every fifth track of the block's met4 grid, from its first, belongs to the
 # chip. As reserved_tracks.tcl blocks them, each runs from the south to the
 # north die edge except where an SRAM stands. Returns {origin period half
-# tracks}, where tracks maps each centre x to its open spans {{y0 y1} ...}.
+# tracks step}, where tracks maps each centre x to its open spans {{y0 y1} ...}.
 proc reserved_tracks {block} {
   set met4 [[[ord::get_db] getTech] findLayer met4]
   set grid [$block findTrackGrid $met4]
@@ -298,18 +332,20 @@ proc reserved_tracks {block} {
     }
     dict set tracks $x $spans
   }
-  list $origin $period $half $tracks
+  list $origin $period $half $tracks $step
 }
 
 # ---------------------------------------------------------------- padding
 
-# Looks at the site on each side of every placed cell of a pin-dense master.
-# Fill and decap cells may stand there, since the final database puts them
-# into every free site. Any other cell there or over the cell itself takes the
-# padding, taps included. Returns {checked rows filled open faults taps},
-# where open counts sides with no cell beyond them in the row and faults
-# holds one line per cell in the way.
-proc padding_sites {block dense} {
+# Looks at the padding sites on each side of every placed cell of a padded
+# master. Padding maps a master to its sites, one figure for both sides or
+# {left right}. Fill and decap cells may stand in the padding, since the
+# final database puts them into every free site. Any other cell there or over
+# the cell itself takes the padding, taps included, as the detailed placer
+# keeps padding clear of the fixed taps. Returns {checked rows filled open
+# faults taps}, where open counts sides with no cell beyond them in the row
+# and faults holds one line per cell in the way.
+proc padding_sites {block padding} {
   set rows [$block getRows]
   if {![llength $rows]} {
     error "the block has no rows"
@@ -336,10 +372,15 @@ proc padding_sites {block dense} {
     set count [llength $row]
     for {set i 0} {$i < $count} {incr i} {
       lassign [lindex $row $i] x0 x1 inst
-      if {![dict exists $dense [[$inst getMaster] getName]]} continue
+      set name [[$inst getMaster] getName]
+      if {![dict exists $padding $name]} continue
+      lassign [dict get $padding $name] left right
+      if {$right eq ""} {
+        set right $left
+      }
       incr checked
-      set low  [expr {$x0 - $site}]
-      set high [expr {$x1 + $site}]
+      set low  [expr {$x0 - $left * $site}]
+      set high [expr {$x1 + $right * $site}]
       foreach step {-1 1} {
         set j [expr {$i + $step}]
         if {$j < 0 || $j >= $count} {
@@ -360,7 +401,7 @@ proc padding_sites {block dense} {
           }
           set side [expr {$other_x0 < $x0 ? "west" : "east"}]
           lappend faults [format "%s (%s) has %s (%s) on its %s side at (%.2f, %.2f)" \
-            [$inst getName] [[$inst getMaster] getName] [$other getName] \
+            [$inst getName] $name [$other getName] \
             [[$other getMaster] getName] $side [um $x0] [um $y]]
         }
       }

@@ -53,12 +53,12 @@ report_worst_slack -min
 
 # ---------------------------------------------------------------- repair
 
-# The tree's cells keep their size in every later repair, so that repair of
-# the enable paths does not move the balanced arrivals.
+# The tree's buffers keep their size in every later repair, so that repair
+# does not move the balanced arrivals. The gates stay free, since a
+# dont_touch load stops buffering of their enable nets (RSZ-3006).
 set kept 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match clock_trunk_* [$inst getName]] || [string match clock_leaf_* [$inst getName]]
-      || [string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+  if {[string match clock_trunk_* [$inst getName]] || [string match clock_leaf_* [$inst getName]]} {
     $inst setDoNotTouch 1
     incr kept
   }
