@@ -4,3 +4,5 @@ place_03,2a18b2b-dirty,3_place,,,,,,,
 place_04,0fd69fd,3_place,-0.998,-3.318,-0.169,,,786543,62155
 place_05,0fd69fd,3_place,-0.522,-1.479,-0.171,,,786802,62163
 place_06,e08abd7,3_place,-0.107,-0.221,-0.167,,,789665,62136
+cts_01,f423dfc-dirty,4_cts_run1,-0.19,-0.38,0.04,,,,
+cts_05,527cab6-dirty,4_cts_run5,-0.19,-0.32,0.00,,,,

@@ -163,9 +163,11 @@ proc balance_below {net target added} {
 
 # ---------------------------------------------------------------- rounds
 
-# Arrivals are measured again after each round, which mends the errors of
-# the delay estimates.
-set balance_overshoot 0.05
+# Arrivals are measured again after each round. Each delay cell is taken at
+# the largest delay measured for its kind, since an overshoot is never taken
+# back: on the second tree, mean estimates put an SRAM clock pin 0.375 ns
+# past the target.
+set balance_overshoot 0.0
 unset_timing_derate
 set inserted 0
 for {set round 1} {$round <= $balance_rounds} {incr round} {
@@ -186,7 +188,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   }
   if {[info exists measured]} {
     dict for {master values} $measured {
-      dict set delay_estimate $master [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+      dict set delay_estimate $master [tcl::mathfunc::max {*}$values]
     }
     unset measured
   }
