@@ -52,16 +52,16 @@ no overshoot.
 
 The table gives the clk registers and SRAM clock pins.
 
-=====  ======  ======  ======  ==============  ==============  =======  =======  =======
-Run    Trunk   Delay   Gate    Slow arrivals   Fast arrivals   WNS      TNS      WHS
-       buffers cells   clones  (ns)            (ns)            (ns)     (ns)     (ns)
-=====  ======  ======  ======  ==============  ==============  =======  =======  =======
-1      280     767     892     not measured    not measured    -0.19    -0.38    0.04
-2      401     899     892     2.961 - 3.778   1.148 - 1.443   -0.38    -0.54    -0.08
-3      401     2,829   892     stopped         stopped         n/a      n/a      n/a
-4      401     2,829   892     3.113 - 3.630   1.170 - 1.379   -0.37    -0.76    0.01
-5      401     883     892     2.809 - 3.218   1.070 - 1.255   -0.19    -0.32    0.00
-=====  ======  ======  ======  ==============  ==============  =======  =======  =======
+=====  =======  ======  ======  ==============  ==============  =======  =======  =======
+Run    Trunk    Delay   Gate    Slow arrivals   Fast arrivals   WNS      TNS      WHS
+       buffers  cells   clones  (ns)            (ns)            (ns)     (ns)     (ns)
+=====  =======  ======  ======  ==============  ==============  =======  =======  =======
+1      280      767     892     not measured    not measured    -0.19    -0.38    0.04
+2      401      899     892     2.961 - 3.778   1.148 - 1.443   -0.38    -0.54    -0.08
+3      401      2,829   892     stopped         stopped         n/a      n/a      n/a
+4      401      2,829   892     3.113 - 3.630   1.170 - 1.379   -0.37    -0.76    0.01
+5      401      883     892     2.809 - 3.218   1.070 - 1.255   -0.19    -0.32    0.00
+=====  =======  ======  ======  ==============  ==============  =======  =======  =======
 
 Run 5 has a skew of 0.409 ns at the slow corner and 0.185 ns at the fast
 corner, and an insertion delay of 3.218 ns, against 0.6 ns and 3.5 ns. Its
