@@ -829,7 +829,16 @@ configuration table takes about 9,000 cells, most of them its 3,700 flops
 and the read multiplexers of its four read ports. The design is neither
 padded nor cut to reach the planned figure.
 
-The floorplan of the first placements, computed by the flow from 46%
-utilization on the synthesized netlist, has a die of 2,925.36 x 1,950.24 um
-(5.705 mm2) and a core of 2,903.52 x 1,928.48 um. Run place_05 placed 62,163
-cells. The outline is fixed at RTL freeze, from the netlist of that commit.
+The outline was fixed at RTL freeze (commit c26785d), from the synthesized
+netlist of that RTL. Its standard cells take 675,221 um2 and the macros
+1,901,004 um2, which is 46.01% of the core. This table gives the outline.
+
+=========  ============================  ==============
+Outline    Size (um)                     Area (um2)
+=========  ============================  ==============
+Die        2,925.36 x 1,950.24           5,705,154
+Core       2,903.52 x 1,928.48           5,599,380
+=========  ============================  ==============
+
+The core is inset 11.04 um from the die in x and 10.88 um in y. The
+synthesized netlist has 60,397 instances, the eight macros among them.

@@ -101,7 +101,41 @@ The new ``reject_in_search`` check found that a lane did not flush the CRC
 on a reject read in the search state, as the specification requires. The
 lane was corrected in c26785d.
 
-4. Not covered
+At RTL freeze (f423dfc) the sign-off run of sources passed with 100% of
+lines and 99.03% of branches, and 28 of 30 and 20 of 20 mutants caught.
+Coverage is part of ``make ci`` from then on.
+
+4. Own checks
+=============
+
+These checks cover what the sign-off command does not measure. Each one
+ends with a ``CHECK name PASS`` or ``CHECK name FAIL`` line, has a target
+that plants a fault in a copy of its input, and runs under ``make signoff``.
+
+============  ====================================================  ==========================
+Target        Measures                                              Bad input
+============  ====================================================  ==========================
+check-bound   cycles from each dump's acceptance to its last        RTL copies with one and
+              context write, and from the port for a dump that      two extra write stages
+              finds its lane idle, over every bench run
+check-scan    a marked pseudo-random pattern shifted through each   unstitched netlist, two
+              chain of the gate netlist; chain lengths against      links swapped, a gate's
+              the netlist, every scan flop on one chain             test enable tied low
+check-xprop   four-state simulation of the gate netlist through     core reset, AHB reset or
+              both resets: no control output unknown, register      both left out
+              reads correct
+power-idle    idle-to-full standard-cell power and the share of     every gate enable tied
+              gated flops                                           high
+============  ====================================================  ==========================
+
+The bound monitor is bound into the RTL and sees only RTL signals. On the
+bench it measured 165,207 dumps at 13 cycles from acceptance and 1,866 dumps
+at 14 cycles from the port, with the ``ahb`` run, which sends no dumps,
+listed as such. Both faulty copies failed. The scan flush and the
+four-state simulation run in Icarus Verilog on the kit's cell models,
+without delays in combinational and clock cells.
+
+5. Not covered
 ==============
 
 An event meeting a write-one-to-clear in exactly the same cycle cannot be

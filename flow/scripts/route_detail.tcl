@@ -6,3 +6,8 @@
 # at a guide above it (DRT-0155), so the range reaches met5 for the trunks.
 # Signal guides stop at met4, and the router keeps to its guides.
 set_routing_layers -signal met1-met5 -clock met4-met5
+
+# Antenna repair after detailed routing may route its diodes globally again,
+# on the same grid as the global routing stage and with its overflow allowed.
+grt::set_grid_origin 0 $::env(NSD_GCELL_ORIGIN)
+grt::set_allow_congestion 1
