@@ -210,6 +210,13 @@ power-sources: $(STAGES)/2_floorplan.odb
 	NSD_DB=$< NSD_OUT=$(ROOT)/signoff/$(DESIGN).power.toml \
 	  openroad -no_init -exit $(ROOT)/scripts/power_sources.tcl
 
+# ---------------------------------------------------------------- layout picture
+
+# Rendered from the streamed GDS by KLayout, with no display needed
+.PHONY: layout-picture
+layout-picture: $(STAGES)/6_final.gds
+	$${PYTHON_EXE:-python3} $(ROOT)/scripts/layout_picture.py $< $(ROOT)/runs/layout_final.png
+
 # ================================================================ sign-off
 
 # The whole sign-off run on the final database, then every own check, each

@@ -37,5 +37,12 @@ foreach blockage $beside {
 }
 utl::report "route repair: [llength $beside] macro edge blockages removed"
 
+# Diodes are legalized without the padding (16 padded cells were touched),
+# so the cells are legalized again with it and their nets rerouted.
+global_route -start_incremental -allow_congestion
+source [file dirname [info script]]/padding.tcl
+detailed_placement
+global_route -end_incremental -allow_congestion
+
 global_connect
 check_placement -verbose
