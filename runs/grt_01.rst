@@ -57,14 +57,30 @@ Run    Setting                                      Overflow   3D overflow  End
 3      grid origin 6.6 um, blockages                n/a        n/a          DPL-0004, taps
 4      blockages removed after routing              14         3,365        GRT-0116
 5      congestion allowed, no incremental repair    14         3,365        GRT-0116, incremental
+6      stage script, repair at global routing       14         3,365        GRT-0029 in repair_design
+7      stage script, antennas without allowance     14         3,365        GRT-0232 in antennas
+8      antennas with congestion allowed             14         3,365        DPL-0011, 16 diodes
+9      diodes legalized again with padding          14         3,365        5_1_grt.odb written
 =====  ===========================================  =========  ===========  ========================
 
 The 3D overflow of run 4 lay on met1 (1,505), met3 (1,000), met5 (617),
 met4 (223) and met2 (20), at most 8 tracks on any edge, against usages of
 28% on met1 and 5.5% on met5.
 
+In run 6 repair_design, working on global-route parasitics, stopped on a
+buffer that it had just inserted (GRT-0029, no pin shape of
+``u_deint/u_bank_2/wire14180/X`` below met4), so the stage does no timing
+repair. Run 9 is the one that went on to detailed routing. Its global-route
+parasitics gave a worst setup slack of -1.12 ns (TNS -101.41 ns) and a
+worst hold slack of -0.03 ns, against -0.19 ns and 0.00 ns estimated from
+the placement after the tree. Antenna repair, with a 30% margin on the
+ratios, found 1,524 nets and inserted 8,608 diodes in five rounds (5,118,
+1,806, 1,013, 442 and 229), and left 46 nets that it could not repair.
+
 3. Not checked
 ==============
 
 The floorplan that faces the north macros' read-port pins to the die edge
-has not been changed: that needs a new floorplan and placement.
+has not been changed: that needs a new floorplan and placement. The setup
+paths behind the -1.12 ns were not read at this stage, and no timing repair
+ran after global routing.
