@@ -199,7 +199,7 @@ ci-floorplan: $(STAGES)/3_place.odb
 	  | tee $(STAGES)/check_floorplan.log
 
 .PHONY: ci
-ci: verify ci-flow ci-early ci-floorplan
+ci: verify check-bound ci-flow ci-early ci-floorplan
 
 # ---------------------------------------------------------------- supply feed points
 

@@ -7,3 +7,4 @@ place_06,e08abd7,3_place,-0.107,-0.221,-0.167,,,789665,62136
 cts_01,f423dfc-dirty,4_cts_run1,-0.19,-0.38,0.04,,,,
 cts_05,527cab6-dirty,4_cts_run5,-0.19,-0.32,0.00,,,,
 grt_09,90a5452,5_1_grt,-1.12,-101.41,-0.03,14,,,
+route_01,90a5452,5_route,,,,,20,,
