@@ -2,9 +2,9 @@
 .. route_01.rst : detailed routing of the full design
 .. ============================================================================
 
-============================================
+==============================================
 route_01: detailed routing of the full design
-============================================
+==============================================
 
 ``make route`` ran the flow's detailed router on the global routing of run
 grt_01 (run 9), commit 90a5452, at 8 threads, with met1 to met5 open to
