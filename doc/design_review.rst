@@ -47,7 +47,7 @@ R12    medium    Configuration changes take effect mid-flight    Writable only w
 R13    medium    Reset lengths unstated                          60 ns minimum for each reset                    ``resets`` run                  pass
 R14    high      Reserved met4 tracks fall on SRAM pins in R0    Macros turned 90 degrees, pin edges midway      floorplan check in CI,          open
                                                                  between reserved tracks                         routed reserved-track check
-R15    medium    85% gating does not reach 15% idle power        Root gates over lanes, read side and storage,   idle-power script on the        pass
+R15    medium    85% gating does not reach 15% idle power        Root gates over lanes, read side and storage,   idle-power script on the        open
                                                                  95% of flops gated                              synthesized netlist
 =====  ========  ==============================================  ==============================================  ==============================  ========
 
@@ -76,8 +76,11 @@ S6     medium    An AHB reset during a configuration write can   Level request, 
 =====  ========  ==============================================  ==============================================  ==============================  ========
 
 R14 and R15 rest partly on layout runs. The pin-access check of R14 passes
-at the floorplan: in the placed database of run place_05 the closest used
-met4 pin lies 1.030 um from a reserved track, and all 636 reserved tracks
-carry a blockage. The reserved-track check of the routed layout has not run,
-so R14 stays open. R15 passes on the synthesized netlist (run power_01); the
-final netlist has not been measured.
+at the floorplan: the closest used met4 pin lies 1.030 um from a reserved
+track, and all 636 reserved tracks carry a blockage. On the routed layout of
+run signoff_01 the reserved-track check found 4 signal met4 wires on
+reserved tracks and none of the clock or grid, so R14 stays open. R15
+passed on the synthesized netlist (run power_01, 7.84% idle power). On the
+final netlist 98.38% of the flops are gated, but the idle ratio could not be
+measured there (OpenSTA rejected the power script's SAIF), so R15 stays open
+for the final netlist.

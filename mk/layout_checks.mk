@@ -15,9 +15,11 @@ CLOCK_PARASITICS ?= spef
 CLOCK_SPEF       ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 CLOCK_MODES      ?= func shift
 
-# Standard-cell Liberty of the slow and fast corners, as config.mk names them
+# Standard-cell Liberty of the slow and fast corners, as config.mk names them,
+# and of the typical corner, which sign-off times too
 CLOCK_LIBS := $(addprefix $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/, \
-  $(shell sed -nE 's/^export (SLOW|FAST)_LIB_FILES *= *\$$\(NSD_SC_LIB\)\/([^ ]+\.lib).*/\2/p' $(ROOT)/flow/config.mk))
+  $(shell sed -nE 's/^export (SLOW|FAST)_LIB_FILES *= *\$$\(NSD_SC_LIB\)\/([^ ]+\.lib).*/\2/p' $(ROOT)/flow/config.mk) \
+  sky130_fd_sc_hd__tt_025C_1v80.lib)
 
 LAYOUT_CHECKS   := utilization clock tracks layers padding
 LAYOUT_MAKEFILE := $(firstword $(MAKEFILE_LIST))

@@ -8,3 +8,4 @@ cts_01,f423dfc-dirty,4_cts_run1,-0.19,-0.38,0.04,,,,
 cts_05,527cab6-dirty,4_cts_run5,-0.19,-0.32,0.00,,,,
 grt_09,90a5452,5_1_grt,-1.12,-101.41,-0.03,14,,,
 route_01,90a5452,5_route,,,,,20,,
+signoff_01,90a5452,6_final,-0.949,-60.66,-0.042,,15,863302,74195

@@ -407,15 +407,37 @@ note spacing "$padded placed cells of [dict size $dense] pin-dense masters"
 
 # ---------------------------------------------------------------- scan flops
 
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Every flop is a scan flop whose scan enable is scan_en, directly or through
+# the buffers that repair puts on its fanout. Enable flops (edfxtp) get
+# their scan twins when the chains are stitched.
+set scan_nets [dict create [[$block findBTerm scan_en] getNet] 1]
+set frontier [dict keys $scan_nets]
+while {[llength $frontier]} {
+  set ahead {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      if {$output ne "NULL" && ![dict exists $scan_nets $output]} {
+        dict set scan_nets $output 1
+        lappend ahead $output
+      }
+    }
+  }
+  set frontier $ahead
+}
 set flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^sky130_fd_sc_hd__df} $master]} {
+  if {[regexp {^sky130_fd_sc_hd__e?df} $master] && !([regexp {^sky130_fd_sc_hd__edf} $master]
+                                                    && [info exists ::env(NSD_STAGE)]
+                                                    && $::env(NSD_STAGE) eq "place")} {
     fail scan "[$inst getName] is a $master without scan"
-  } elseif {[regexp {^sky130_fd_sc_hd__sdf} $master]} {
+  } elseif {[regexp {^sky130_fd_sc_hd__s(e)?df} $master]} {
     incr flops
-    if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+    if {![dict exists $scan_nets [[$inst findITerm SCE] getNet]]} {
       fail scan "[$inst getName] does not take scan_en"
     }
   }

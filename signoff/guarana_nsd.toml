@@ -68,3 +68,28 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops and the enable gates take test_mode at the floorplan"
+
+# ---------------------------------------------------------------- clock domain crossings
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.irq_level", "u_handshake.acknowledge_q", "u_handshake.host_request_q"]
+reason = "the interrupt level and the register handshake's request and acknowledge, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_ahb.u_core_reset_sync.stage1_q", "u_ahb.u_core_reset_sync.stage2_q",
+          "u_rst_sync.stage1_q", "u_rst_sync.stage2_q"]
+reason = "the core reset is asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_handshake.held_write_data_q", "u_handshake.held_write_q",
+          "u_handshake.held_strobe_q", "u_handshake.held_address_q"]
+reason = "request words held on the AHB side and taken in the core domain only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_handshake.host_error", "u_handshake.host_read_data"]
+reason = "response words held in the core domain and taken on the AHB side only after the synchronized acknowledge"
