@@ -103,5 +103,9 @@ next state differs; neither has been traced yet.
 3. Not checked
 ==============
 
-No run with the [[crossing]] entries and no recorded run exist yet. The
+After the run, the unread inputs that the specification ignores were listed
+under [[allow]] and the crossings under [[crossing]] (the synchronizers,
+the core reset and the held handshake words, as qualified data).
+``signoff run --only structure,crossings`` then passed both, 7 of 7 and 6 of
+6 items. No recorded run exists yet. The
 idle power ratio of the final netlist was not measured.

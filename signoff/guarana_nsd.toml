@@ -69,6 +69,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops become scan flops and the enable gates take test_mode at the floorplan"
 
+# ---------------------------------------------------------------- structure
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "dump_data[70]", "dump_data[71]"]
+reason = "the specification ignores the AHB burst and protection signals and dump word bits 71:70, and a register slave treats sequential and non-sequential transfers alike"
+
 # ---------------------------------------------------------------- clock domain crossings
 
 [[crossing]]
