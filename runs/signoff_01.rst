@@ -109,3 +109,9 @@ the core reset and the held handshake words, as qualified data).
 ``signoff run --only structure,crossings`` then passed both, 7 of 7 and 6 of
 6 items. No recorded run exists yet. The
 idle power ratio of the final netlist was not measured.
+
+The power check's bad input (every gate enable tied high, on the
+synthesized netlist) made the check fail, but on a bench failure and not on
+the idle ratio: the gates carry the registers' enables, so tying them high
+changes the function. ``make power-idle-bad`` therefore fails, a listed miss
+until the bad input keeps the function.
