@@ -3,7 +3,7 @@
 kind = "block"
 kit  = "sky130hd"
 
-# Planned size is about 37,000 placed cells; this is the ceiling at twice that.
+# The requirements estimate about 37,000 placed cells; this is twice that.
 cells = 74000
 
 [[corner]]
@@ -94,3 +94,17 @@ output_ns = [0.0, 9.0]
 [[goal]]
 figure = "bench_lane_interval"
 max    = 10.0
+
+# Outline fixed at RTL freeze: 46% utilization of the synthesized cells and
+# macros over the core, 2,925.36 x 1,950.24 um, held to within 0.05%
+[[goal]]
+figure = "die_area_um2"
+min    = 5702300
+max    = 5708000
+
+# The outline is a 1.5:1 rectangle, width over height
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.495
+max    = 1.505
