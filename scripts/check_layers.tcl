@@ -4,8 +4,8 @@
 
 source [file join [file dirname [info script]] layout_rules.tcl]
 
-# A trunk wire below met4 is a pin-access stub when it stays within this
-# distance of a pin shape of its own net.
+# Via-stack allowance: a trunk wire below met4 counts as the stack down to a
+# pin (a stub) when it stays within this distance of a pin shape of its net.
 set stub_limit 2.0
 
 # Faults by kind, each printed with up to ten examples
@@ -36,45 +36,33 @@ proc reach {box boxes} {
 }
 
 run_check layers {
-  read_db [require_file [env NSD_DB]]
+  load_design
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
 
   # ---------------------------------------------------------------- trunk nets
 
-  # Nets driven by the clock ports, by the root gates and by the trunk
-  # buffers and delay cells
-  set trunks {}
-  foreach port {clk hclk} {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      error "no net on port $port"
-    }
-    dict set trunks [[$bterm getNet] getName] "port $port"
-  }
+  # Nets on the pins of the trunk buffers and delay cells, which takes in the
+  # clock ports and the root gates that feed them
+  lassign [trunk_nets $block] trunks cells
+  set ports   0
   set gates   0
   set buffers 0
   set delays  0
-  foreach inst [$block getInsts] {
-    if {[is_root_gate $inst]} {
-      set net [[$inst findITerm GCLK] getNet]
-      if {$net ne "NULL"} {
-        dict set trunks [$net getName] "root gate [$inst getName]"
-      }
-      incr gates
-    } elseif {[string match clock_trunk_* [$inst getName]]} {
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
-        dict set trunks [[$iterm getNet] getName] "trunk cell [$inst getName]"
-      }
-      if {[string match clock_trunk_delay_* [$inst getName]]} {
-        incr delays
-      } else {
-        incr buffers
-      }
+  dict for {name driver} $trunks {
+    switch -glob -- $driver {
+      "port *"      { incr ports }
+      "root gate *" { incr gates }
     }
   }
-  puts "layers: [dict size $trunks] trunk nets: 2 clock ports, $gates root gates, $buffers trunk buffers, $delays delay cells"
+  foreach inst $cells {
+    if {[string match *clock_trunk_delay_* [$inst getName]]} {
+      incr delays
+    } else {
+      incr buffers
+    }
+  }
+  puts "layers: [dict size $trunks] trunk nets: $ports clock ports, $gates root gates, $buffers trunk buffers, $delays delay cells"
 
   # ---------------------------------------------------------------- trunk loads
 
@@ -152,11 +140,20 @@ run_check layers {
 
   # Signals and the leaf clock nets below the gates stay on met1 to met4. The
   # li1 landing of a via to a cell pin is part of the pin, not routing.
-  set clocks [clock_nets $block {clk hclk}]
+  set starts {}
+  foreach name [dict keys $trunks] {
+    lappend starts [$block findNet $name]
+  }
+  set clocks [clock_nets_from $starts]
   set others {signal 0 clock 0}
   set over   {signal 0 clock 0}
+  set boundary 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [dict exists $trunks [$net getName]]} continue
+    if {![net_in_scope $net]} {
+      incr boundary
+      continue
+    }
     set shapes [concat [wire_shapes $net] [special_shapes $net]]
     if {![llength $shapes]} continue
     set kind [expr {[dict exists $clocks [$net getName]] ? "clock" : "signal"}]
@@ -181,6 +178,9 @@ run_check layers {
   puts "layers: register clock pins on trunk nets: $registers, SRAM pins on trunk nets: $macro_pins (not judged)"
   puts "layers: routed signal nets: [dict get $others signal], shapes outside met1 to met4: [dict get $over signal]"
   puts "layers: routed leaf clock nets: [dict get $others clock], shapes outside met1 to met4: [dict get $over clock]"
+  if {![whole_design]} {
+    puts "layers: $boundary nets not wholly inside the block '[scope_pattern]', not judged"
+  }
   dict for {kind list} $faults {
     foreach text [lrange $list 0 9] {
       puts "layers:   $kind: $text"
@@ -193,8 +193,11 @@ run_check layers {
   # ---------------------------------------------------------------- verdict
 
   set failures {}
-  if {!$buffers} {
-    lappend failures "no clock_trunk_* buffer in [file tail [env NSD_DB]]"
+  if {![dict size $trunks]} {
+    lappend failures [format "no trunk net found in %s: %d cells match '%s'" \
+      [design_file] [llength $cells] [env NSD_TRUNK_CELLS clock_trunk_*]]
+  } elseif {!$buffers} {
+    lappend failures "no trunk buffer matches '[env NSD_TRUNK_CELLS clock_trunk_*]' in [design_file]"
   }
   foreach {kind text} [list \
     unrouted "trunk nets without routing" \
@@ -205,7 +208,7 @@ run_check layers {
     }
   }
   if {![dict get $others signal]} {
-    lappend failures "no routed signal net in [file tail [env NSD_DB]]"
+    lappend failures "no routed signal net in [design_file]"
   }
   verdict layers $failures
 }

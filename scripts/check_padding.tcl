@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] layout_rules.tcl]
 
 run_check padding {
-  read_db [require_file [env NSD_DB]]
+  load_design
   set block [ord::get_db_block]
 
   # ---------------------------------------------------------------- padded masters
@@ -29,11 +29,14 @@ run_check padding {
   set placed {}
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[dict exists $padding $name] && [$inst isPlaced]} {
+    if {[dict exists $padding $name] && [$inst isPlaced] && [in_scope $inst]} {
       dict incr placed $name
     }
   }
   set common [lrange [lsort -stride 2 -index 1 -integer -decreasing $placed] 0 9]
+  if {![whole_design]} {
+    puts "padding: block cells '[scope_pattern]'"
+  }
   puts "padding: $checked placed padded cells in $rows rows, most used: $common"
   puts "padding: $filled padding sites hold fill or decap, $open cell sides end their row"
   puts "padding: [llength $faults] padding sites taken by other cells, $taps of them by tap cells"

@@ -5,17 +5,18 @@
 source [file join [file dirname [info script]] layout_rules.tcl]
 
 run_check tracks {
-  read_db [require_file [env NSD_DB]]
+  load_design
   set block [ord::get_db_block]
 
   # ---------------------------------------------------------------- reserved tracks
 
-  # The specification puts met4 tracks at x = 0.46 + 0.92 i um and reserves
-  # i mod 5 = 0. The block's track grid must agree with it.
+  # The reserved tracks must lie on the database's met4 track grid, with its
+  # pitch of 0.92 um, or the router and the rule disagree on them.
   lassign [reserved_tracks $block] origin period half tracks step
-  if {abs([um $origin] - 0.46) > 1e-6 || abs([um $step] - 0.92) > 1e-6} {
-    error [format "met4 track grid starts at %.3f um with a pitch of %.3f um, not 0.46 and 0.92" \
-      [um $origin] [um $step]]
+  lassign [met4_track_grid $block] grid_origin grid_count grid_step
+  if {$grid_step != $step || ($origin - $grid_origin) % $grid_step != 0} {
+    error [format "met4 track grid starts at %.3f um with a pitch of %.3f um, off the reserved track at %.3f um" \
+      [um $grid_origin] [um $grid_step] [um $origin]]
   }
   if {![dict size $tracks]} {
     error "no reserved track found"
@@ -26,6 +27,10 @@ run_check tracks {
   }
   puts [format "tracks: %d reserved met4 tracks (x = %.2f + %.2f i um, %.2f um wide), %d spans open outside the SRAMs" \
     [dict size $tracks] [um $origin] [um $period] [um [expr {2 * $half}]] $spans]
+  if {![whole_design]} {
+    puts [format "tracks: block cells '%s' in the outline (%.3f %.3f) (%.3f %.3f)" \
+      [scope_pattern] {*}[lmap value [block_outline $block] {um $value}]]
+  }
 
   # The flow's blockages must lie on exactly these tracks, or the two
   # disagree on which tracks are reserved.
@@ -49,11 +54,24 @@ run_check tracks {
   }
   puts "tracks: met4 blockages of the flow on [dict size $blocked] of them, $elsewhere met4 blockages elsewhere"
 
+  # Blockages are judged on the block's own database only. A chip database
+  # need not carry them, since the chip routes on these tracks, and the
+  # flow's final DEF leaves them out.
+  set judge_blockages [expr {[whole_design] && [env NSD_DEF] eq ""}]
+  if {!$judge_blockages} {
+    puts "tracks: blockages not judged on [design_file]"
+  }
+
   # ---------------------------------------------------------------- shapes
 
   # A shape is on a reserved track when it overlaps the track's minimum-width
   # wire, inside a span that the flow keeps open.
-  set clocks [clock_nets $block {clk hclk}]
+  lassign [trunk_nets $block] trunks cells
+  set starts {}
+  foreach name [dict keys $trunks] {
+    lappend starts [$block findNet $name]
+  }
+  set clocks [clock_nets_from $starts]
   set counts {}
   foreach kind {signal clock supply} {
     foreach figure {nets shapes wires vias} {
@@ -61,9 +79,13 @@ run_check tracks {
     }
   }
   set hits {}
+  set boundary 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       set kind supply
+    } elseif {![net_in_scope $net]} {
+      incr boundary
+      continue
     } elseif {[dict exists $clocks [$net getName]] || [$net getSigType] eq "CLOCK"} {
       set kind clock
     } else {
@@ -102,6 +124,9 @@ run_check tracks {
       [dict get $counts $kind,wires] [dict get $counts $kind,vias]]
     incr total [expr {[dict get $counts $kind,wires] + [dict get $counts $kind,vias]}]
   }
+  if {![whole_design]} {
+    puts "tracks: $boundary nets not wholly inside the block, not judged"
+  }
   foreach hit [lrange $hits 0 19] {
     puts "tracks:   $hit"
   }
@@ -112,7 +137,7 @@ run_check tracks {
   # ---------------------------------------------------------------- verdict
 
   set failures {}
-  if {$unblocked} {
+  if {$unblocked && $judge_blockages} {
     lappend failures "$unblocked reserved tracks carry no blockage of the flow"
   }
   if {$total} {
@@ -120,7 +145,7 @@ run_check tracks {
   }
   foreach kind {signal clock} {
     if {![dict get $counts $kind,nets]} {
-      lappend failures "no routed $kind net in [file tail [env NSD_DB]]"
+      lappend failures "no routed $kind net in [design_file]"
     }
   }
   if {![dict get $counts supply,shapes]} {

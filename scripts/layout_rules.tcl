@@ -33,8 +33,98 @@ proc require_file {path} {
   return $path
 }
 
+# ---------------------------------------------------------------- design
+
+# Reads NSD_DB, or NSD_DEF with the LEF files in NSD_LEFS, technology LEF
+# first. Returns the file's name for the messages.
+proc load_design {} {
+  set def [env NSD_DEF]
+  if {$def eq ""} {
+    read_db [require_file [env NSD_DB]]
+    set ::design_file [file tail [env NSD_DB]]
+  } else {
+    set lefs [env NSD_LEFS]
+    if {![llength $lefs]} {
+      error "NSD_DEF is set but NSD_LEFS names no LEF file"
+    }
+    foreach lef $lefs {
+      read_lef [require_file $lef]
+    }
+    read_def [require_file $def]
+    set ::design_file [file tail $def]
+  }
+  if {[ord::get_db_block] eq "NULL"} {
+    error "$::design_file holds no design"
+  }
+  return $::design_file
+}
+
+proc design_file {} {
+  return $::design_file
+}
+
 proc um {value} {
   expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# ---------------------------------------------------------------- block scope
+
+# In a chip database the block's cells are those whose names match the glob
+# NSD_SCOPE (u_nsd/* for example). A net is the block's when it has cell
+# pins and all of them are the block's, so nets that cross the boundary are
+# left to the chip. Without NSD_SCOPE the whole database is the block.
+proc scope_pattern {} {
+  env NSD_SCOPE *
+}
+
+proc whole_design {} {
+  expr {[scope_pattern] eq "*"}
+}
+
+proc in_scope {inst} {
+  expr {[whole_design] || [string match [scope_pattern] [$inst getName]]}
+}
+
+proc net_in_scope {net} {
+  if {[whole_design]} {
+    return 1
+  }
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    if {![in_scope [$iterm getInst]]} {
+      return 0
+    }
+  }
+  expr {[llength $iterms] > 0}
+}
+
+# Block outline in database units: NSD_OUTLINE (x0 y0 x1 y1 in um) when the
+# block is part of a chip database, the die area otherwise
+proc block_outline {block} {
+  set outline [env NSD_OUTLINE]
+  if {$outline eq ""} {
+    if {![whole_design]} {
+      error "a chip database needs the block outline (--outline or NSD_OUTLINE)"
+    }
+    set die [$block getDieArea]
+    return [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+  }
+  if {[llength $outline] != 4} {
+    error "NSD_OUTLINE '$outline' is not x0 y0 x1 y1"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set box {}
+  foreach value $outline {
+    if {![string is double -strict $value]} {
+      error "NSD_OUTLINE '$outline' is not x0 y0 x1 y1 in um"
+    }
+    lappend box [expr {round($value * $dbu)}]
+  }
+  lassign $box x0 y0 x1 y1
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    error "NSD_OUTLINE '$outline' is empty"
+  }
+  return $box
 }
 
 # ---------------------------------------------------------------- cell classes
@@ -164,15 +254,21 @@ proc read_block {path} {
 # Nets from the clock ports through buffers, inverters and clock gates (CLK to
 # GCLK), as a dict of net name to 1. Registers and macros end the walk.
 proc clock_nets {block ports} {
-  set found {}
-  set queue {}
+  set nets {}
   foreach port $ports {
     set bterm [$block findBTerm $port]
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       error "no net on clock port $port"
     }
-    lappend queue [$bterm getNet]
+    lappend nets [$bterm getNet]
   }
+  clock_nets_from $nets
+}
+
+# The same walk from a list of nets
+proc clock_nets_from {nets} {
+  set found {}
+  set queue $nets
   while {[llength $queue]} {
     set net   [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -206,6 +302,60 @@ proc clock_nets {block ports} {
     }
   }
   return $found
+}
+
+# ---------------------------------------------------------------- clock trunks
+
+# Trunk nets are the block's nets on any pin of a trunk cell, a cell whose
+# name matches NSD_TRUNK_CELLS (clock_trunk_* by default). These are the
+# clock port and root gate nets that feed the trunk buffers, and every net
+# that the trunk buffers and delay cells drive, up to the enable gates and
+# the clock_leaf_* buffers. NSD_TRUNK_NETS adds nets by a glob of their
+# names. Returns {nets cells}, where nets maps each name to its driver.
+proc trunk_nets {block} {
+  set pattern [env NSD_TRUNK_CELLS clock_trunk_*]
+  set extra   [env NSD_TRUNK_NETS]
+  set cells {}
+  set nets  {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![in_scope $inst]} continue
+    lappend cells $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || ![net_in_scope $net]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  if {$extra ne ""} {
+    foreach net [$block getNets] {
+      if {[string match $extra [$net getName]] && [net_in_scope $net]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+
+  set described {}
+  dict for {name net} $nets {
+    set driver "no driver"
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver "port [$bterm getName]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_clock_gate [$inst getMaster]]} {
+        set driver "root gate [$inst getName]"
+      } elseif {[string match $pattern [$inst getName]]} {
+        set driver "trunk cell [$inst getName]"
+      } else {
+        set driver "cell [$inst getName]"
+      }
+    }
+    dict set described $name $driver
+  }
+  list $described $cells
 }
 
 # ---------------------------------------------------------------- wire shapes
@@ -286,40 +436,38 @@ proc special_shapes {net} {
 
 # ---------------------------------------------------------------- reserved tracks
 
-# Every fifth track of the block's met4 grid, from its first, belongs to the
-# chip. As reserved_tracks.tcl blocks them, each runs from the south to the
-# north die edge except where an SRAM stands. Returns {origin period half
-# tracks step}, where tracks maps each centre x to its open spans {{y0 y1} ...}.
+# Met4 tracks lie at x = 0.46 + 0.92 i um from the block's west edge, and
+# every fifth, from i = 0, belongs to the chip. As reserved_tracks.tcl blocks
+# them, each runs from the south to the north edge of the block except where
+# one of its SRAMs stands. Returns {origin period half tracks step}, where
+# tracks maps each centre x to its open spans {{y0 y1} ...}.
 proc reserved_tracks {block} {
-  set met4 [[[ord::get_db] getTech] findLayer met4]
-  set grid [$block findTrackGrid $met4]
-  if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1} {
-    error "the block has no single met4 track pattern in x"
-  }
-  lassign [$grid getGridPatternX 0] origin count step
+  set met4   [[[ord::get_db] getTech] findLayer met4]
+  set dbu    [$block getDbUnitsPerMicron]
+  lassign [block_outline $block] left bottom right top
+  set step   [expr {round(0.92 * $dbu)}]
   set period [expr {5 * $step}]
+  set origin [expr {$left + round(0.46 * $dbu)}]
   set half   [expr {[$met4 getWidth] / 2}]
-  set die    [$block getDieArea]
 
   set macros {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] && [in_scope $inst]} {
       lappend macros [$inst getBBox]
     }
   }
 
   set tracks {}
-  for {set index 0} {$index < $count} {incr index 5} {
-    set x [expr {$origin + $index * $step}]
-    if {$x + $half > [$die xMax]} break
+  for {set x $origin} {$x + $half <= $right} {incr x $period} {
     set covered {}
     foreach box $macros {
-      if {[$box xMin] < $x + $half && $x - $half < [$box xMax]} {
+      if {[$box xMin] < $x + $half && $x - $half < [$box xMax] &&
+          [$box yMin] < $top && $bottom < [$box yMax]} {
         lappend covered [list [$box yMin] [$box yMax]]
       }
     }
     set spans {}
-    set y [$die yMin]
+    set y $bottom
     foreach span [lsort -integer -index 0 $covered] {
       lassign $span low high
       if {$low > $y} {
@@ -327,12 +475,22 @@ proc reserved_tracks {block} {
       }
       set y [expr {max($y, $high)}]
     }
-    if {$y < [$die yMax]} {
-      lappend spans [list $y [$die yMax]]
+    if {$y < $top} {
+      lappend spans [list $y $top]
     }
     dict set tracks $x $spans
   }
   list $origin $period $half $tracks $step
+}
+
+# Met4 track pattern of the database in x, as {origin count step}
+proc met4_track_grid {block} {
+  set met4 [[[ord::get_db] getTech] findLayer met4]
+  set grid [$block findTrackGrid $met4]
+  if {$grid eq "NULL" || [$grid getNumGridPatternsX] != 1} {
+    error "the database has no single met4 track pattern in x"
+  }
+  $grid getGridPatternX 0
 }
 
 # ---------------------------------------------------------------- padding
@@ -373,7 +531,7 @@ proc padding_sites {block padding} {
     for {set i 0} {$i < $count} {incr i} {
       lassign [lindex $row $i] x0 x1 inst
       set name [[$inst getMaster] getName]
-      if {![dict exists $padding $name]} continue
+      if {![dict exists $padding $name] || ![in_scope $inst]} continue
       lassign [dict get $padding $name] left right
       if {$right eq ""} {
         set right $left

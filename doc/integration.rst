@@ -1,0 +1,504 @@
+.. ============================================================================
+.. integration.rst : Guarana-NSD integration notes for the chip
+.. ============================================================================
+
+==================================
+Guarana-NSD integration notes
+==================================
+
+1. Design
+=========
+
+Guarana-NSD is the navigation symbol synchronizer and deinterleaver of the
+receiver. It is one flat hard block in sky130hd with eight SRAM macros of
+the sky130 kit, clocked at 81.84 MHz on ``clk`` and 50 MHz on ``hclk``, with
+AHB-Lite for configuration. The flow's final stage (``make final``) writes
+its GDS, netlist, DEF, SPEF and SDC. The protocols are given in the design
+specification, section 3, and the ports and registers in the interface
+specification.
+
+The chip must keep four rules of the block. Every fifth met4 track across
+the block is left to the chip, the clock trunks inside the block stay on
+met4 and met5, other nets of the block stay on met1 to met4, and every cell
+with five or more signal pins keeps one free site on each side. Section 10
+gives the scripts that check these rules on the chip's own database.
+
+The block is not signed off. The figures of the latest sign-off run, and
+what it missed, are given in section 11.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The outline is a 1.5:1 rectangle. Its sizes are given in this table.
+
+=========  ========================================  ==============
+Outline    Size (um)                                 Area (um2)
+=========  ========================================  ==============
+Die        2,925.36 x 1,950.24                       5,705,154
+Core       (11.04, 10.88) to (2,914.56, 1,939.36)    5,599,380
+=========  ========================================  ==============
+
+The tables of this section are printed by ``scripts/pin_table.tcl`` from the
+final database of run signoff_01 (``make pin-table``, or ``make pin-table
+DB=FILE.odb`` for another database). They must be printed again after every
+change of the floorplan.
+
+2.2 Macros
+----------
+
+The SRAMs stand in a north and a south row, turned by 90 degrees. Their
+positions are given in this table.
+
+====================================  ==================================  ======  ==================  ==================
+Instance                              Master                              Orient  x (um)              y (um)
+====================================  ==================================  ======  ==================  ==================
+``g_lane[1].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R270     126.01 to  523.51    10.88 to  490.66
+``g_lane[0].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MXR90    126.01 to  523.51  1459.58 to 1939.36
+``g_lane[1].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MYR90    664.21 to 1061.71    10.88 to  490.66
+``g_lane[0].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R90      664.21 to 1061.71  1459.58 to 1939.36
+``u_deint/u_bank_2/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R270    1827.69 to 2244.23    10.88 to  693.98
+``u_deint/u_bank_0/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   MXR90   1827.69 to 2244.23  1256.26 to 1939.36
+``u_deint/u_bank_3/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   MYR90   2384.29 to 2800.83    10.88 to  693.98
+``u_deint/u_bank_1/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R90     2384.29 to 2800.83  1256.26 to 1939.36
+====================================  ==================================  ======  ==================  ==================
+
+2.3 Signal pins
+---------------
+
+The block has 216 signal pins. They use met3 on the west and east edges
+(1.00 x 0.30 um) and met2 on the north and south edges (0.28 x 1.00 um).
+Positions are pin centres along the edge, from the die origin. Bus bits
+rise with the position, from the bit given in the last column. The pins
+are listed in this table.
+
+======  =====  =====================  ======  ====  ==========  ==========  =========
+Side    Layer  Port                   Dir     Pins  From (um)   To (um)     First bit
+======  =====  =====================  ======  ====  ==========  ==========  =========
+west    met3   ``dump_valid``         input      1      851.02      851.02         --
+west    met3   ``dump_ready``         output     1      854.42      854.42         --
+west    met3   ``dump_data[71:0]``    input     72      857.82     1099.22          0
+north   met2   ``ahb_hsel``           input      1     1248.21     1248.21         --
+north   met2   ``ahb_haddr[11:0]``    input     12     1252.35     1297.89          0
+north   met2   ``ahb_htrans[1:0]``    input      2     1302.03     1306.17          0
+north   met2   ``ahb_hwrite``         input      1     1310.31     1310.31         --
+north   met2   ``ahb_hsize[2:0]``     input      3     1314.45     1322.73          0
+north   met2   ``ahb_hburst[2:0]``    input      3     1326.87     1335.15          0
+north   met2   ``ahb_hprot[3:0]``     input      4     1339.29     1351.71          0
+north   met2   ``ahb_hready``         input      1     1355.85     1355.85         --
+north   met2   ``ahb_hwdata[31:0]``   input     32     1359.99     1488.33          0
+north   met2   ``hresetn``            input      1     1492.47     1492.47         --
+north   met2   ``hclk``               input      1     1496.61     1496.61         --
+north   met2   ``irq``                output     1     1500.75     1500.75         --
+north   met2   ``ahb_hrdata[31:0]``   output    32     1504.89     1633.23          0
+north   met2   ``ahb_hreadyout``      output     1     1637.37     1637.37         --
+north   met2   ``ahb_hresp``          output     1     1641.51     1641.51         --
+east    met3   ``sym_valid``          output     1      924.46      924.46         --
+east    met3   ``sym_ready``          input      1      928.54      928.54         --
+east    met3   ``sym_data[7:0]``      output     8      932.62      961.18          0
+east    met3   ``sym_channel[4:0]``   output     5      965.26      981.58          0
+east    met3   ``sym_first``          output     1      985.66      985.66         --
+east    met3   ``sym_last``           output     1      989.74      989.74         --
+east    met3   ``dec_valid``          input      1      993.82      993.82         --
+east    met3   ``dec_ready``          output     1      997.90      997.90         --
+east    met3   ``dec_bit``            input      1     1001.98     1001.98         --
+east    met3   ``dec_channel[4:0]``   input      5     1006.06     1022.38          0
+east    met3   ``dec_last``           input      1     1026.46     1026.46         --
+south   met2   ``scan_in[7:0]``       input      8     1388.05     1429.91          0
+south   met2   ``scan_en``            input      1     1435.89     1435.89         --
+south   met2   ``rst_n``              input      1     1441.87     1441.87         --
+south   met2   ``clk``                input      1     1447.85     1447.85         --
+south   met2   ``test_mode``          input      1     1453.83     1453.83         --
+south   met2   ``scan_out[7:0]``      output     8     1459.81     1501.67          0
+======  =====  =====================  ======  ====  ==========  ==========  =========
+
+2.4 Supply pins
+---------------
+
+The supply pins are the block's met4 and met5 straps, which reach the die
+edges. The strap ends on each edge are counted in this table.
+
+======  =====  =====  ===========
+Side    Layer  Net    Strap ends
+======  =====  =====  ===========
+west    met5   VDD             72
+west    met5   VSS             72
+north   met4   VDD             45
+north   met4   VSS             46
+east    met5   VDD             72
+east    met5   VSS             72
+south   met4   VDD             45
+south   met4   VSS             46
+======  =====  =====  ===========
+
+3. Reserved met4 tracks
+=======================
+
+Met4 tracks lie at x = 0.46 + 0.92 i um from the block's west edge, and
+the tracks with i mod 5 = 0 belong to the chip. These are the 636 tracks at
+x = 0.46 + 4.6 k um (k = 0 to 635). The flow blocks each of them with a
+met4 blockage of the minimum wire width (0.30 um), centred on the track,
+from the south to the north die edge. Where an SRAM stands the track is not
+reserved, which leaves 1,340 open spans over the 636 tracks.
+The block's met4 straps lie midway between reserved tracks, and its met4
+signal wires use the other tracks.
+
+The chip may route vertical met4 wires of 0.30 um on these tracks, centred
+on them, within the open spans. Such a wire has the size and place of the
+blockage that the block's router worked around. The chip must place no via
+on a reserved track inside the outline, because met3 and met5 there are the
+block's. A wider wire, or a wire over an SRAM, needs its own check against
+the block's GDS.
+
+Run signoff_01 found four block signal wires across the track at
+x = 124.66 um, at the west pin edges of the two ``u_ctx_hi`` macros. Until
+they are removed the chip must not use that track between y = 75 and 77 um
+or between y = 1,873 and 1,875 um.
+
+4. Supply
+=========
+
+The grid has met1 rails (0.48 um) under the cell rows, met4 vertical straps
+and met5 horizontal straps, all 1.6 um wide. Met4 straps come in VDD and
+VSS pairs on a 27.6 um pitch, and met5 straps in pairs on a 27.2 um pitch,
+with one more pair over the supply bars of each SRAM row. Each SRAM's met4
+supply pins connect to the met5 straps, and a 2 um halo is kept around it.
+
+The grid is fed only at the block boundary. The chip connects its supply to
+the ends of the met5 straps on the west and east edges and of the met4
+straps on the north and south edges (section 2.4). The sign-off power
+configuration takes exactly these strap ends as the sources of the static
+IR-drop analysis, so a chip grid that reaches fewer of them does not match
+the block's figure.
+
+The block takes 3% of the supply per rail (54 mV at 1.80 V) as its share
+of the chip's static IR-drop budget, measured from its boundary to any cell
+with each SRAM taken at 8 mW. Drops of the levels add, so the chip's grid
+must bring the supply to the block's boundary within the rest of the chip
+budget. The figures of run signoff_01 are given in this table.
+
+===================================  =================================
+Figure                               Value
+===================================  =================================
+Static IR drop, worst rail           0.60% (10.8 mV), limit 3%
+Power, func, typical corner          129.6 mW, 94.9 mW of it in SRAMs
+===================================  =================================
+
+5. Clocks
+=========
+
+``clk`` enters on the south edge at x = 1,447.85 um and ``hclk`` on the
+north edge at x = 1,496.61 um, both on met2. ``clk`` runs at 12.219 ns
+(81.84 MHz) and ``hclk`` at 20 ns (50 MHz) in mode func, and both at 40 ns
+in mode shift. The two clocks are asynchronous. Every crossing between them
+is inside the block, so the chip needs no relation between them.
+
+Each clock pin drives one ``sky130_fd_sc_hd__clkbuf_16`` beside the pin,
+the first buffer of the block's clock trunk. The clock arrival at the
+block's sinks, from the clock pin, is given in this table for each corner,
+in ns. Sinks are the register clock pins and,
+for ``clk``, the 16 SRAM clock pins. The figures are those of run
+signoff_01 on commit 90a5452, timed with the sign-off parasitics, and were
+the same in both modes. The ``clk`` figures stand in the run record of
+signoff_01, and the ``hclk`` figures come from the same clock check of that
+run. They must
+be replaced with the figures of the final sign-off run.
+
+======  ==============  ======  ========  ========  =====  =====================
+Clock   Corner          Sinks   Earliest  Latest    Skew   Limit (skew, latest)
+======  ==============  ======  ========  ========  =====  =====================
+clk     ss_100C_1v60    14,509  3.018     3.643     0.625  0.6, 3.5 (missed)
+clk     tt_025C_1v80    14,509  1.649     2.000     0.351  0.6, 3.5
+clk     ff_n40C_1v95    14,509  1.089     1.324     0.236  0.6, 3.5
+hclk    ss_100C_1v60       109  1.807     2.067     0.260  not set
+hclk    tt_025C_1v80       109  0.996     1.142     0.146  not set
+hclk    ff_n40C_1v95       109  0.665     0.767     0.102  not set
+======  ==============  ======  ========  ========  =====  =====================
+
+The latest arrival is the insertion delay that the chip balances against its
+other sinks. The SRAM clock pins are timed with the kit's typical-only
+model, so their figures are estimates.
+
+6. Resets
+=========
+
+``rst_n`` resets the core domain. It is asserted asynchronously and
+released through a two-stage synchronizer on ``clk``. ``hresetn`` resets
+the AHB domain. It is asserted asynchronously, must be released
+synchronously to ``hclk`` as AMBA requires, and is used directly. Both are
+active low. Each must be held low for at least 60 ns with both clocks
+running, which covers both synchronizers and one turn of the register
+handshake.
+
+The resets may be asserted and released in any order, alone or together.
+A reset of one domain leaves the other running. The effect of each is
+given in this table.
+
+===========  ==============================================================
+Reset        Effect
+===========  ==============================================================
+``rst_n``    Clears configuration, channel enables, queues, status, CRC
+             state and interrupts. SRAM contents are kept. ``dump_ready``,
+             ``dec_ready`` and ``sym_valid`` are low while it is asserted.
+             An AHB access gets an ERROR response until two ``hclk`` rising
+             edges after its release.
+``hresetn``  Clears the AHB slave, the request flag of the handshake and
+             ``irq``. Configuration and status are kept.
+===========  ==============================================================
+
+Configuration is lost on ``rst_n``, so software configures the channels
+again after every core reset. In mode shift ``test_mode`` bypasses the
+synchronizer and ``rst_n`` reaches the core registers directly, so it must
+be held high throughout.
+
+7. Port budgets
+===============
+
+Input delays are the time that the chip may take from its clock edge to the
+block's input pin. Output delays are the time that the chip needs from the
+block's output pin to its capturing edge. Both are relative to the mean
+clock arrival at the block's registers, so the block's insertion delay is
+not charged to them. Minimum delays are 0 ns, inputs are driven by
+``sky130_fd_sc_hd__buf_4`` and outputs see 10 fF. The budgets of each mode
+are given in this table, in ns.
+
+=========================================================================  =====  ========  =========  ========  =========
+Ports                                                                      Clock  func in   func out   shift in  shift out
+=========================================================================  =====  ========  =========  ========  =========
+``dump_valid``, ``dump_data``                                              clk    4.9                  6.1
+``dump_ready``                                                             clk              5.5                  5.5
+``sym_ready``                                                              clk    6.1                  6.1
+``sym_valid``, ``sym_data``, ``sym_channel``, ``sym_first``, ``sym_last``  clk              5.5                  5.5
+``dec_valid``, ``dec_bit``, ``dec_channel``, ``dec_last``                  clk    6.1                  6.1
+``dec_ready``                                                              clk              5.5                  5.5
+AHB inputs and ``hresetn``                                                 hclk   10.0                 10.0
+``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``irq``                  hclk             9.0                  9.0
+``scan_in[6:0]``, ``scan_out[6:0]``                                        clk    10.0      10.0       10.0      10.0
+``scan_in[7]``, ``scan_out[7]``                                            hclk   10.0      10.0       10.0      10.0
+=========================================================================  =====  ========  =========  ========  =========
+
+``rst_n`` has no clock. Its paths to the synchronizer, and in mode shift
+to the core registers, are held to 12.219 ns. ``scan_en`` and
+``test_mode`` are constants of each mode (0 and 0 in func, 1 and 1 in
+shift) and are not timed, so the chip must settle them before the first
+clock edge of a mode. The sign-off port check takes the func budgets of
+this table for the functional ports, and holds the scan ports in func, and
+every port in shift, to 4.9 ns input and 5.5 ns output.
+
+8. Scan
+=======
+
+Scan is full. The 14,602 flops are stitched by placement into eight
+chains, seven on ``clk`` and one on ``hclk``. Each chain runs from
+``scan_in[i]`` to ``scan_out[i]``, and its last flop drives ``scan_out[i]``
+directly. The chain lengths are given in this table. They were traced in
+the final netlist of run signoff_01 by the scan flush check, which then
+shifted a pattern through every chain with no bit lost.
+
+=====  =====  =====
+Chain  Clock  Flops
+=====  =====  =====
+0      clk    2,070
+1      clk    2,070
+2      clk    2,071
+3      clk    2,070
+4      clk    2,071
+5      clk    2,070
+6      clk    2,071
+7      hclk   109
+=====  =====  =====
+
+The chains are shifted as follows.
+
+1. Hold ``rst_n`` and ``hresetn`` high, and set ``test_mode`` and
+   ``scan_en`` to 1. This opens every clock gate.
+2. Run ``clk`` and ``hclk`` at 40 ns or slower. They need no phase
+   relation, since no chain crosses between them.
+3. Drive ``scan_in[i]`` before each rising edge of the chain's clock and
+   sample ``scan_out[i]`` at the falling edge after it. A bit driven before
+   rising edge k + 1 appears at ``scan_out[i]`` after edge k + L, where L
+   is the chain length, so the longest chain takes 2,071 edges (82.84 us)
+   to load.
+
+Only the shift is timed. A capture cycle, with ``test_mode`` high and
+``scan_en`` low, is in neither mode of the SDC.
+
+9. SRAM macros and views
+========================
+
+The block uses two macros of the sky130 SRAM kit, four instances each. The
+chip takes their views from the kit in ``$PDK_ROOT``. They are listed in
+this table.
+
+===================================  =========  ===================================
+Macro                                Instances  Use
+===================================  =========  ===================================
+sky130_sram_1kbyte_1rw1r_32x256_8    4          channel contexts, two per lane
+sky130_sram_2kbyte_1rw1r_32x512_8    4          deinterleaver banks
+===================================  =========  ===================================
+
+The chip needs these views of both macros.
+
+=========  ===============================  ===============================================
+View       Kit folder                       Use and note
+=========  ===============================  ===============================================
+GDS        ``gds/``                         stream-out, merged into the block's GDS by
+                                            the flow
+LEF        ``lef/``                         placement and routing, with an antenna gate
+                                            area of 0.06 um2 that the flow adds to every
+                                            input pin
+Liberty    ``lib/``                         timing at the typical corner only (TT, 1.8 V,
+                                            25 C), without the kit's 0.04 ns pin slew
+                                            limit, which the flow removes in favour of
+                                            the design limit of 1.5 ns
+SPICE      ``spice/``                       LVS
+Verilog    ``verilog/``                     simulation of the netlist
+=========  ===============================  ===============================================
+
+The block times the macros at every corner with the typical model and twice
+the standard derate (0.90 early, 1.10 late), so every macro path figure is
+an estimate. Power and IR drop take 8 mW per macro.
+
+10. Rule checks
+===============
+
+10.1 Checks
+-----------
+
+Three scripts check the rules of section 1 on a database or DEF. They are
+the same scripts that the block's own sign-off runs. The checks are given
+in this table.
+
+=======  ================================================  ==========================================
+Check    Measured                                          Pass
+=======  ================================================  ==========================================
+tracks   met4 wires and vias of the block's nets, and      no shape on a reserved track within an
+         supply straps, that overlap a reserved track's    open span, every track on the met4 grid,
+         0.30 um wire within its open spans                and on the block's own database a
+                                                           blockage on every track
+layers   every routed shape of the trunk nets and of the   trunk nets routed on met4 and met5, and
+         block's other nets                                below met4 only within 2.0 um of a pin
+                                                           of their net, and other nets on met1 to
+                                                           met4
+padding  the site on each side of every placed cell of a   every such site empty or holding fill or
+         master that the flow pads                         decap
+=======  ================================================  ==========================================
+
+Trunk nets are the nets on any pin of a trunk cell (``clock_trunk_*``).
+These are the nets of the clock pins and of the eight root gates that feed
+the trunk buffers, and every net that the trunk buffers and delay cells
+drive, up to the enable gates and the ``clock_leaf_*`` buffers. The block
+has 1,294 of them. The 2.0 um allowance is the via stack from met4 down to
+a cell or macro pin, and a trunk wire below met4 beyond it fails. The layer
+check fails when it finds no trunk net, as on a chip database where the
+block's prefix was left out of the trunk cell pattern.
+
+10.2 Commands
+-------------
+
+``scripts/check_rules.sh`` runs the checks in turn and ends with one line,
+``CHECK rules PASS`` or ``CHECK rules FAIL`` with each failed check's
+reason, and exits non-zero on a failure. Without options it checks the
+block's final database. Its options are given in this table.
+
+=============================  ==============================================================
+Option                         Meaning
+=============================  ==============================================================
+``--db FILE.odb``              OpenROAD database
+``--def FILE.def``             DEF, read with the ``--lef`` files
+``--lef FILE``                 LEF file, technology LEF first, repeated for each file (the
+                               flow's sky130hd LEFs and the kit's SRAM LEFs by default)
+``--checks LIST``              comma-separated subset of tracks, layers, padding
+``--scope GLOB``               instance names of the block's cells in a chip database
+``--outline "X0 Y0 X1 Y1"``    block outline in um in the chip, needed with ``--scope``
+                               by the track check
+``--trunk-cells GLOB``         trunk cells, ``clock_trunk_*`` by default
+``--trunk-nets GLOB``          further trunk nets by name
+``--hooks DIR``                folder of the flow's ``padding.tcl``
+=============================  ==============================================================
+
+On a chip database with the block instantiated as ``u_nsd`` the command
+is::
+
+    scripts/check_rules.sh --db chip.odb --scope 'u_nsd/*' \
+      --outline '100.0 200.0 3025.36 2150.24' --trunk-cells 'u_nsd/clock_trunk_*'
+
+The make target ``check-rules`` takes the same settings as variables
+(``DB``, ``DEF``, ``LEF``, ``SCOPE``, ``OUTLINE``, ``TRUNK_CELLS``,
+``TRUNK_NETS`` and ``CHECKS``), for example ``make check-rules DB=chip.odb
+SCOPE='u_nsd/*' ...``. The targets ``check-tracks``, ``check-layers`` and
+``check-padding`` run one check each on the block's final database.
+
+10.3 Limits of the checks on a chip database
+--------------------------------------------
+
+With ``--scope``, a net is the block's only when all of its cell pins are,
+so nets that cross the block's boundary are counted and reported but not
+judged. The outline places the reserved tracks, so it must be given with the
+block in orientation N or FS, whose x positions are the block's own. The
+reserved tracks must then fall on the chip's met4 track grid, or the track
+check stops with an error. The blockage criterion is judged only on the block's own database, because the
+chip routes on these tracks and the flow's final DEF carries no blockages.
+On the block, the DEF and the database give the same figures otherwise.
+
+10.4 Bad inputs
+---------------
+
+Each check is seen to fail on a bad input. The targets are given in this
+table, and each succeeds only when its check fails for the reason given.
+
+=======================  ==============================================  ========================================
+Target                   Bad input                                       Reason required
+=======================  ==============================================  ========================================
+``check-tracks-bad``     a signal, a clock and a supply met4 shape on    more met4 shapes on reserved tracks
+                         three reserved tracks at the die centre         than on the final database
+``check-layers-bad``     a signal wire on met5 and a ``clk`` trunk wire  more shapes outside met1 to met4 on
+                         on met3, far from any pin                       other nets than on the final database
+``check-padding-bad``    a cell moved against a padded neighbour         more padding sites taken by other cells
+                                                                         than on the final database
+``check-trunks-bad``     the layer check with a trunk cell pattern       no trunk net found
+                         that matches nothing
+=======================  ==============================================  ========================================
+
+11. Sign-off run signoff_01 (commit 90a5452)
+============================================
+
+Run signoff_01 ran the whole sign-off command in modes func and shift on
+the routed design of commit 90a5452. Its verdict was SIGNOFF FAIL, and
+every miss stands in the list of open items with its figure. This section
+is replaced with the figures of each later sign-off run. The main figures
+are given in this table.
+
+===================================  ==============================================
+Figure                               signoff_01 on 90a5452
+===================================  ==============================================
+Die area                             5,705,154 um2 (2,925.36 x 1,950.24 um)
+Utilization (cells, taps, macros)    50.46%
+Placed cells                         74,195
+Setup WNS, func, ss / tt / ff        -0.949 / 0.828 / 1.189 ns
+Setup WNS, shift, ss / tt / ff       5.651 / 8.587 / 9.866 ns
+Hold WHS, both modes, ss / tt / ff   0.055 / -0.030 / -0.042 ns
+clk skew, ss / tt / ff               0.625 / 0.351 / 0.236 ns (limit 0.6 ns)
+clk insertion delay, ss / tt / ff    3.643 / 2.000 / 1.324 ns (limit 3.5 ns)
+Static IR drop                       0.60% (10.8 mV), limit 3%
+Power, func, typical                 129.6 mW
+Router violations                    20, all on macro pins
+DRC (deck)                           15 (m4.1 14, m4.2 1)
+LVS                                  1 short
+Antenna                              123 nets
+===================================  ==============================================
+
+The rule checks gave these results on its final database. They were run
+again with ``scripts/check_rules.sh`` on the same database and gave the
+same figures.
+
+=======  ======  ====================================================
+Check    Result  Figure
+=======  ======  ====================================================
+tracks   fail    4 signal met4 wires on reserved tracks
+layers   fail    6,371 trunk wires below met4 over 2.0 um from a pin
+                 (worst 743 um), and 58 signal shapes on met5
+padding  pass    24,564 padded cells, no padding site taken
+=======  ======  ====================================================
