@@ -359,8 +359,18 @@ module nsd_crc24q
   // All flags share one enable, raised by a verdict, a take or a flush, so
   // that the 96 flops sit behind one clock gate while the decoder is idle.
   logic flag_update;
+  logic any_take;
 
-  assign flag_update = result_valid_q | (take != '0) | (flush_q != '0);
+  // Taken from the lanes' requests, not from the decoded channel mask, so
+  // that the queue head's channel bits stay off the gate's enable path
+  always_comb begin
+    any_take = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      any_take = any_take | verdict_take[l];
+    end
+  end
+
+  assign flag_update = result_valid_q | any_take | (flush_q != '0);
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_flag
     logic set_confirm;

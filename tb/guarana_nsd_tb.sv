@@ -193,9 +193,11 @@ module guarana_nsd_tb;
     reset_errors = 0;
   end
 
-  // Sampled mid-cycle, as rst_n may fall on a rising edge of clk.
+  // Sampled mid-cycle, as rst_n may fall on a rising edge of clk. The fall of
+  // clk at time 0 is its first assignment and races the reset's first action
+  // in a netlist started from random flop values, so it is not sampled.
   always @(negedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && $realtime > 0.0) begin
       reset_checks++;
       if (dump_ready || dec_ready || sym_valid) begin
         reset_errors++;

@@ -11,6 +11,12 @@ set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
 
 # ---------------------------------------------------------------- coarse
 
+# Per-channel arrays become word registers here, before the coarse memory
+# pass would merge sixteen words into one wide row. The wide rows renamed the
+# CRC state (bit_count_q[1][0] held channel 16), so the registers no longer
+# matched their RTL names in the equivalence check.
+yosys proc
+yosys memory -nowiden
 synth -run :fine
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$synth_args
