@@ -777,8 +777,8 @@ used, so the bound leaves more than one period of margin.
 The outline is a 1.5:1 rectangle whose core gives 46% utilization, counted
 as standard cells and macros over the core area on the synthesized netlist.
 The eight macros take 1.901 mm2 (four of 479.78 x 397.5 um and four of
-683.1 x 416.54 um). The outline is computed from the synthesized cell area
-in section 13.
+683.1 x 416.54 um). The outline was fixed at RTL freeze from the
+synthesized cell area (section 13).
 
 The data flows west to east. The macros stand in two rows along the north
 and south edges, lane 0's context macros and banks 0 and 1 in the north row,
@@ -787,8 +787,36 @@ degrees, so its met4 data pins lie on vertical edges, and each such edge is
 placed midway between two reserved met4 tracks. Met4 tracks lie at
 x = 0.46 + 0.92 i um, and the tracks with i mod 5 = 0 are reserved for the
 chip. In R0 no x position keeps all met4 pins of either macro off the
-reserved tracks. Read ports face the lane logic, and every macro edge with
-pins has a channel of at least 60 um.
+reserved tracks.
+
+Each macro has used pins on all four edges. The read controls (``addr1``,
+``csb1``, ``clk1``) face the central band, where the lane logic stands,
+because read data follows the falling edge and has half a cycle. The read
+data (``dout1``) faces the channel between the two macros of a pair, which
+opens onto the central band. The write data faces the outer channel or the
+gap, and the write controls (``addr0``, ``csb0``, ``web0``) face a routing
+band along the core's north or south edge. The bands hold no rows, so no
+cell, rail or strap lies in the way of those pins. The table gives the
+channels and the pins that face them, counted from the placed floorplan.
+Vertical channels count met2 tracks at 0.46 um and met4 tracks at 0.92 um
+less the reserved fifth, and the bands count met3 tracks at 0.68 um.
+
+=========================  ============  ==========  ==========================
+Channel                    Width (um)    Tracks      Pins facing it (largest)
+=========================  ============  ==========  ==========================
+West and east edge         114 to 115    345 to 348  41 (write data)
+Inside a pair              140 to 141    425 to 427  33 and 34 (read data)
+Gap                        766           2,331       41 (write data)
+Routing band, south        30.22         44          9 (write controls)
+Routing band, north        28.36         41          9 (write controls)
+=========================  ============  ==========  ==========================
+
+Global routing uses routing cells of 6.9 um from the origin
+(0, 6.6) um. The macros' outer ends lie on routing cell edges, and the rows
+are cut around each macro out to the first routing cell edge at least 2 um
+away, so that no routing cell that a macro enters also holds cells. Every
+channel count above is at least twice the pins facing it, which the
+floorplan script checks.
 
 The central band holds, west to east, the dump queue and dispatcher, the
 lanes beside their macros, the configuration table, the deinterleaver, and
@@ -798,7 +826,8 @@ root clock gates stand at the centre of the band.
 
 Pins use met3 on the west and east edges and met2 on the north and south
 edges. Signals route on met1 to met4. The grid uses met1 rails, met4
-vertical straps between reserved tracks and met5 horizontal straps, and is
+vertical straps between reserved tracks and met5 horizontal straps, one
+pair of which lies on the supply bars along the macros' outer ends, and is
 fed only at the block boundary. Every cell with five or more signal pins
 gets one site of placement padding on each side.
 

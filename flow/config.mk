@@ -57,11 +57,17 @@ export NSD_GATE_MIN_FLOPS  = 4
 export PRE_FLOORPLAN_TCL   = $(NSD_FLOW)/outline.tcl
 export NSD_UTILIZATION     = 46
 export NSD_ASPECT          = 1.5
+# Outline fixed at RTL freeze (specification, section 13)
+export NSD_DIE_WIDTH       = 2925.36
+export NSD_DIE_HEIGHT      = 1950.24
 export FOOTPRINT_TCL       = $(NSD_FLOW)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(NSD_FLOW)/scan.tcl
 export POST_TAPCELL_TCL    = $(NSD_FLOW)/root_gates.tcl
 export PDN_TCL             = $(NSD_FLOW)/pdn.tcl
 export POST_PDN_TCL        = $(NSD_FLOW)/reserved_tracks.tcl
+# Routing cells are 6.9 um square from this origin (dbu). The floorplan puts
+# the SRAMs' outer ends and halos on their edges.
+export NSD_GCELL_ORIGIN    = 6600
 export MAX_ROUTING_LAYER   = met4
 export MIN_CLK_ROUTING_LAYER = met3
 

@@ -191,9 +191,10 @@ foreach inst $macros {
 
 # ---------------------------------------------------------------- channels
 
-# Every edge with met4 pins, and every edge with met3 pins that faces the core,
-# keeps 60 um to the next SRAM or the core edge. An edge on the core edge must
-# be flush with it (rows under 14 um would get no taps).
+# Every edge with pins keeps 60 um to the next SRAM or the core edge, except
+# an end that faces the core's north or south edge, which keeps a routing
+# band of four routing cells (27.6 um) without rows. The ends beside the bands
+# lie on routing cell edges.
 proc pin_edges {inst} {
   set box [$inst getBBox]
   set edges {}
@@ -238,14 +239,28 @@ foreach inst $macros {
         north { if {$beside_x && [$obox yMin] >= [$box yMax]} { set to_macro [expr {min($to_macro, [$obox yMin] - [$box yMax])}] } }
       }
     }
-    set flush_allowed [expr {$edge in {south north} && $to_core == 0}]
-    if {[um $to_macro] < 60.0 || ([um $to_core] < 60.0 && !$flush_allowed)} {
+    set band [expr {$edge in {south north} && $to_macro > 1e11}]
+    if {[um $to_macro] < 60.0 || ([um $to_core] < 60.0 && !$band) || ($band && [um $to_core] < 27.6 - 1e-3)} {
       fail channels [format "%s %s edge has %.1f um of channel" [$inst getName] $edge \
         [um [expr {min($to_core, $to_macro)}]]]
     }
   }
-  if {[$box yMin] != [$core yMin] && [$box yMax] != [$core yMax]} {
-    fail channels "[$inst getName] is not flush with the core's north or south edge"
+  set origin [setting NSD_GCELL_ORIGIN]
+  set gcell  [expr {round(6.9 * $dbu)}]
+  set outer  [expr {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax] ? [$box yMin] : [$box yMax]}]
+  if {($outer - $origin) % $gcell != 0} {
+    fail channels [format "%s outer end at y = %.3f um is off the routing cells" [$inst getName] [um $outer]]
+  }
+}
+
+# No row enters a routing band
+set south_band [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] yMin}]]
+set north_band [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] yMax}]]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < $south_band || [$box yMax] > $north_band} {
+    fail channels [format "row %s at y = %.2f um lies in a routing band" [$row getName] [um [$box yMin]]]
+    break
   }
 }
 

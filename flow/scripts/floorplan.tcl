@@ -74,21 +74,22 @@ foreach lane [lsort -integer [dict keys $lanes]] {
 
 # ---------------------------------------------------------------- orientation
 
-# Every SRAM is turned by 90 degrees. Of the four such orientations, the one
-# chosen puts the read port on the side that faces its pair's inner channel
-# and the nine met3 write controls (addr0, csb0, web0) on the end towards the
-# central band. The end on the core edge then holds only four met3 read
-# controls (addr1[3:1], csb1), which are reached through the core margin.
-proc orient_sram {inst read_side control_end} {
+# Every SRAM is turned by 90 degrees, so that its met4 data pins lie on
+# vertical edges clear of the reserved tracks. Of the four such orientations,
+# the one chosen puts the read data on the side that faces its pair's inner
+# channel and the read controls (addr1, csb1, clk1) on the end that faces the
+# central band. The write controls (addr0, csb0, web0) take the end towards
+# the core edge, which faces a routing band.
+proc orient_sram {inst read_side read_end} {
   foreach orient {R90 R270 MXR90 MYR90} {
     $inst setOrient $orient
     $inst setLocation 0 0
     set box  [$inst getBBox]
     set read [[$inst findITerm {dout1[0]}] getBBox]
-    set ctrl [[$inst findITerm csb0] getBBox]
+    set ctrl [[$inst findITerm csb1] getBBox]
     set side [expr {[$read xMin] < [$box xMax] / 2 ? "west" : "east"}]
     set end  [expr {[$ctrl yMin] < [$box yMax] / 2 ? "south" : "north"}]
-    if {$side eq $read_side && $end eq $control_end} {
+    if {$side eq $read_side && $end eq $read_end} {
       return $orient
     }
   }
@@ -135,13 +136,46 @@ proc track_shift {spans x} {
   return [list $best_shift $best_clearance]
 }
 
+# ---------------------------------------------------------------- routing cells
+
+# Global routing uses 6.9 um routing cells from x = 0 and y = NSD_GCELL_ORIGIN.
+set ::gcell        6.9
+set ::gcell_origin [expr {$::env(NSD_GCELL_ORIGIN) / 1000.0}]
+set gcell          $::gcell
+
+proc gcell_above {y} {
+  expr {$::gcell_origin + ceil(($y - $::gcell_origin) / $::gcell - 1e-9) * $::gcell}
+}
+
+proc gcell_below {y} {
+  expr {$::gcell_origin + floor(($y - $::gcell_origin) / $::gcell + 1e-9) * $::gcell}
+}
+
+proc gcell_right {x} {
+  expr {ceil($x / $::gcell - 1e-9) * $::gcell}
+}
+
+proc gcell_left {x} {
+  expr {floor($x / $::gcell + 1e-9) * $::gcell}
+}
+
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+
 # ---------------------------------------------------------------- rows
 
 # West to east in each row: a context pair, the gap (AHB slave in the north,
 # clock entry in the south), a bank pair. Pairs face each other across their
-# inner channel.
+# inner channel. Each row stands off the core edge by a routing band of at
+# least four routing cells, which the write controls use, and its outer ends
+# lie on a routing cell edge.
 set north [list [lindex $contexts 0 0] [lindex $contexts 0 1] [lindex $banks 0] [lindex $banks 1]]
 set south [list [lindex $contexts 1 0] [lindex $contexts 1 1] [lindex $banks 2] [lindex $banks 3]]
+
+set band_min      [expr {4 * $gcell}]
+set south_outer   [gcell_above [expr {$core_y0 + $band_min}]]
+set north_outer   [gcell_below [expr {$core_y1 - $band_min}]]
 
 set widths 0.0
 foreach inst $north {
@@ -155,27 +189,20 @@ if {$gap < 70.0} {
   utl::error FLW 905 "floorplan: core too narrow for the SRAM rows ([format %.1f $gap] um gap)"
 }
 
-proc snap {value step} {
-  expr {round($value / $step) * $step}
-}
-
 set report {}
 foreach row {north south} {
   set x [expr {$core_x0 + $edge_channel}]
-  set control_end [expr {$row eq "north" ? "south" : "north"}]
+  set read_end [expr {$row eq "north" ? "south" : "north"}]
   foreach inst [set $row] side {east west east west} space [list $inner_channel $gap $inner_channel 0.0] {
-    set orient [orient_sram $inst $side $control_end]
+    set orient [orient_sram $inst $side $read_end]
     set width  [um [[$inst getMaster] getHeight]]
     set height [um [[$inst getMaster] getWidth]]
     lassign [track_shift [met4_pin_spans $inst] $x] shift clearance
     set left [snap [expr {$x + $shift}] 0.005]
-
-    # Flush with the core edge, so that no short untapped rows remain and
-    # the outer supply bars of every SRAM in a row share one height.
     if {$row eq "north"} {
-      set bottom [expr {$core_y1 - $height}]
+      set bottom [expr {$north_outer - $height}]
     } else {
-      set bottom $core_y0
+      set bottom $south_outer
     }
     set bottom [snap $bottom 0.005]
 
@@ -190,21 +217,144 @@ foreach row {north south} {
 foreach line $report {
   utl::report "floorplan: $line"
 }
+utl::report [format "floorplan: routing bands %.2f um (south) and %.2f um (north)" \
+  [expr {$south_outer - $core_y0}] [expr {$core_y1 - $north_outer}]]
+
+# ---------------------------------------------------------------- halos and bands
+
+# Rows are removed from the routing bands, and cut around each SRAM out to
+# the first routing cell edge at least 2 um away. A routing cell that an SRAM
+# enters then holds no cells, so its remaining capacity serves the SRAM's
+# pins and the wires that pass. The taps follow the cut rows.
+set keepouts [list \
+  [list $core_x0 $core_y0 $core_x1 $south_outer] \
+  [list $core_x0 $north_outer $core_x1 $core_y1]]
+foreach inst [concat $north $south] {
+  set box [$inst getBBox]
+  lappend keepouts [list \
+    [gcell_left  [expr {[um [$box xMin]] - 2.0}]] [gcell_below [expr {[um [$box yMin]] - 2.0}]] \
+    [gcell_right [expr {[um [$box xMax]] + 2.0}]] [gcell_above [expr {[um [$box yMax]] + 2.0}]]]
+}
+
+set removed 0
+set created 0
+foreach row [$block getRows] {
+  set box  [$row getBBox]
+  set site [$row getSite]
+  set site_width [um [$site getWidth]]
+  set row_x0 [um [$box xMin]]
+  set row_x1 [um [$box xMax]]
+  set row_y0 [um [$box yMin]]
+  set row_y1 [um [$box yMax]]
+  set spans [list [list $row_x0 $row_x1]]
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    if {$ky1 <= $row_y0 || $row_y1 <= $ky0} continue
+    set left_over {}
+    foreach span $spans {
+      lassign $span sx0 sx1
+      if {$kx1 <= $sx0 || $sx1 <= $kx0} {
+        lappend left_over $span
+        continue
+      }
+      if {$kx0 > $sx0} { lappend left_over [list $sx0 $kx0] }
+      if {$kx1 < $sx1} { lappend left_over [list $kx1 $sx1] }
+    }
+    set spans $left_over
+  }
+  if {[llength $spans] == 1 && [lindex $spans 0] eq [list $row_x0 $row_x1]} continue
+
+  set name   [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  incr removed
+  set index 0
+  foreach span $spans {
+    lassign $span sx0 sx1
+    set first [expr {ceil(($sx0 - $row_x0) / $site_width - 1e-9)}]
+    set last  [expr {floor(($sx1 - $row_x0) / $site_width + 1e-9)}]
+    set sites [expr {int($last - $first)}]
+    if {$sites < 30} continue
+    odb::dbRow_create $block ${name}_$index $site [dbu [expr {$row_x0 + $first * $site_width}]] \
+      [dbu $row_y0] $orient HORIZONTAL $sites [$site getWidth]
+    incr index
+    incr created
+  }
+}
+utl::report "floorplan: $removed rows cut into $created around the SRAMs and out of the bands"
 
 # ---------------------------------------------------------------- blockages
 
 # Soft blockages keep the global placer out of the channel inside each pair,
 # which it would otherwise fill until global routing overflows at its mouth.
-# Buffers may still go there. Tapcell cuts the rows 2 um around each SRAM.
-set halo 4.0
+# Buffers may still go there.
 foreach row {north south} {
   foreach {left right} [set $row] {
     set lbox [$left getBBox]
     set rbox [$right getBBox]
     set blockage [odb::dbBlockage_create $block \
-      [expr {[$lbox xMax] + [dbu $halo]}] [expr {max([$lbox yMin], [$rbox yMin])}] \
-      [expr {[$rbox xMin] - [dbu $halo]}] [expr {min([$lbox yMax], [$rbox yMax])}]]
+      [dbu [gcell_right [expr {[um [$lbox xMax]] + 2.0}]]] [expr {max([$lbox yMin], [$rbox yMin])}] \
+      [dbu [gcell_left [expr {[um [$rbox xMin]] - 2.0}]]] [expr {min([$lbox yMax], [$rbox yMax])}]]
     $blockage setSoft
+  }
+}
+
+# ---------------------------------------------------------------- channel capacity
+
+# Signal pins on each SRAM edge against the routing tracks of the channel
+# that the edge faces. Met4 counts without its reserved tracks (one in five).
+proc edge_pins {inst} {
+  set box [$inst getBBox]
+  set counts {west 0 east 0 south 0 north 0}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set distances [list west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}] \
+      south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]]
+    set nearest [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    dict incr counts $nearest
+  }
+  return $counts
+}
+foreach inst [concat $north $south] {
+  set box [$inst getBBox]
+  set counts [edge_pins $inst]
+  foreach edge {west east south north} {
+    set pins [dict get $counts $edge]
+    if {$pins == 0} continue
+    switch $edge {
+      west  { set channel [expr {[um [$box xMin]] - $core_x0}] }
+      east  { set channel [expr {$core_x1 - [um [$box xMax]]}] }
+      south { set channel [expr {[um [$box yMin]] - $core_y0}] }
+      north { set channel [expr {$core_y1 - [um [$box yMax]]}] }
+    }
+    foreach other [concat $north $south] {
+      if {$other eq $inst} continue
+      set obox [$other getBBox]
+      set beside_y [expr {[$obox yMin] < [$box yMax] && [$box yMin] < [$obox yMax]}]
+      set beside_x [expr {[$obox xMin] < [$box xMax] && [$box xMin] < [$obox xMax]}]
+      if {$edge eq "west" && $beside_y && [$obox xMax] <= [$box xMin]} {
+        set channel [expr {min($channel, [um [expr {[$box xMin] - [$obox xMax]}]])}]
+      } elseif {$edge eq "east" && $beside_y && [$obox xMin] >= [$box xMax]} {
+        set channel [expr {min($channel, [um [expr {[$obox xMin] - [$box xMax]}]])}]
+      } elseif {$edge eq "south" && $beside_x && [$obox yMax] <= [$box yMin]} {
+        set channel [expr {min($channel, [um [expr {[$box yMin] - [$obox yMax]}]])}]
+      } elseif {$edge eq "north" && $beside_x && [$obox yMin] >= [$box yMax]} {
+        set channel [expr {min($channel, [um [expr {[$obox yMin] - [$box yMax]}]])}]
+      }
+    }
+    # Vertical channels: met2 at 0.46 um and met4 at 0.92 um less one track
+    # in five. Horizontal channels: met3 at 0.68 um.
+    if {$edge in {west east}} {
+      set tracks [expr {int($channel / 0.46) + int(0.8 * $channel / 0.92)}]
+    } else {
+      set tracks [expr {int($channel / 0.68)}]
+    }
+    utl::report [format "floorplan: %-44s %-5s %3d pins, channel %7.2f um, %4d tracks" \
+      [$inst getName] $edge $pins $channel $tracks]
+    if {$tracks < 2 * $pins} {
+      utl::error FLW 908 "floorplan: [$inst getName] $edge edge has $pins pins for $tracks tracks"
+    }
   }
 }
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# outline.tcl : die and core from the synthesized area
+# outline.tcl : die and core of the frozen outline
 # ============================================================================
 
 # ---------------------------------------------------------------- areas
@@ -19,8 +19,6 @@ foreach inst [$block getInsts] {
 }
 
 set utilization [expr {$::env(NSD_UTILIZATION) / 100.0}]
-set aspect      $::env(NSD_ASPECT)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
 # ---------------------------------------------------------------- grid
 
@@ -34,19 +32,14 @@ proc snap {value step} {
 
 # ---------------------------------------------------------------- outline
 
-# Height of a die of the given aspect whose core, after even margins, has
-# the target area.
-set sum    [expr {2.0 * $margin * ($aspect + 1.0)}]
-set height [expr {($sum + sqrt($sum ** 2 \
-  - 4.0 * $aspect * (4.0 * $margin ** 2 - $core_target))) / (2.0 * $aspect)}]
-
-# The core starts on the row grid, which initialize_floorplan enforces.
+# The die was fixed at RTL freeze from the synthesized area then, at the
+# target utilization and aspect. The core is inset by the margin on the row
+# and site grids.
+set die_width   $::env(NSD_DIE_WIDTH)
+set die_height  $::env(NSD_DIE_HEIGHT)
 set core_y0     [snap $margin $row_height]
-set rows        [expr {round(($height - 2.0 * $core_y0) / $row_height)}]
+set rows        [expr {int(($die_height - 2.0 * $core_y0) / $row_height + 1e-6)}]
 set core_height [expr {$rows * $row_height}]
-set die_height  [snap [expr {$core_height + 2.0 * $core_y0}] 0.005]
-set die_width   [snap [expr {$aspect * $die_height}] 0.005]
-
 set core_width  [snap [expr {$die_width - 2.0 * $core_y0}] $site_width]
 set core_x0     [snap [expr {($die_width - $core_width) / 2.0}] $site_width]
 set core_x1     [expr {$core_x0 + $core_width}]
@@ -55,7 +48,7 @@ set core_y1     [expr {$core_y0 + $core_height}]
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
 
-utl::report [format "outline: cells %.0f um2, macros %.0f um2, core %.0f x %.0f um, utilization %.2f%%" \
+utl::report [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f%% (target %.0f%%)" \
   $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $utilization}]]
 utl::report "outline: DIE_AREA $::env(DIE_AREA), CORE_AREA $::env(CORE_AREA)"

@@ -30,16 +30,26 @@ set met4_offset [expr {fmod(0.46 + 2.3 - $core_x0, 4.6)}]
 if {$met4_offset < 0} { set met4_offset [expr {$met4_offset + 4.6}] }
 set met4_offset [expr {$met4_offset + 2 * 4.6}]
 
-# The SRAMs are flush with the core's top and bottom edges. Turned by 90
-# degrees, each has its met4 supply bars along those edges, VSS centred
-# 2.23 um and VDD 5.63 um in. One met5 strap lies on each bar line across the
-# core, and the regular met5 straps fill the height between them.
+# Turned by 90 degrees, each SRAM has its met4 supply bars along its two
+# ends, VSS centred 2.23 um and VDD 5.63 um in. The outer ends of each row
+# share one height beside the routing band, and one met5 strap lies on each
+# of their bar lines across the core. The regular met5 straps fill the height
+# between them.
+set south_end $height
+set north_end 0.0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set south_end [expr {min($south_end, double([$box yMin] - [$core yMin]) / $dbu)}]
+  set north_end [expr {max($north_end, double([$box yMax] - [$core yMin]) / $dbu)}]
+}
 set bar_vss 2.23
 set bar_vdd 5.63
 set met5_pitch  27.2
-set met5_clear  [expr {$bar_vdd + $width + 4.0}]
-set met5_pairs  [expr {int(($height - 2.0 * $met5_clear) / $met5_pitch)}]
-set met5_offset [expr {($height - ($met5_pairs - 0.5) * $met5_pitch) / 2.0}]
+set met5_low    [expr {$south_end + $bar_vdd + $width + 4.0}]
+set met5_high   [expr {$north_end - $bar_vdd - $width - 4.0}]
+set met5_pairs  [expr {int(($met5_high - $met5_low) / $met5_pitch)}]
+set met5_offset [expr {($met5_low + $met5_high - ($met5_pairs - 0.5) * $met5_pitch) / 2.0}]
 
 # ---------------------------------------------------------------- core grid
 
@@ -51,7 +61,7 @@ add_pdn_stripe -grid core -layer met5 -width $width -pitch $met5_pitch \
   -offset $met5_offset -spacing [expr {$met5_pitch / 2.0 - $width}] \
   -number_of_straps $met5_pairs -extend_to_boundary
 
-foreach {first centre} [list GROUND $bar_vss POWER [expr {$height - $bar_vdd}]] {
+foreach {first centre} [list GROUND [expr {$south_end + $bar_vss}] POWER [expr {$north_end - $bar_vdd}]] {
   add_pdn_stripe -grid core -layer met5 -width $width -starts_with $first \
     -offset $centre -spacing [expr {$bar_vdd - $bar_vss - $width}] \
     -pitch 20.0 -number_of_straps 1 -extend_to_boundary
