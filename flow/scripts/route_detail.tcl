@@ -8,6 +8,5 @@
 set_routing_layers -signal met1-met5 -clock met4-met5
 
 # Antenna repair after detailed routing may route its diodes globally again,
-# on the same grid as the global routing stage and with its overflow allowed.
+# on the same grid as the global routing stage.
 grt::set_grid_origin 0 $::env(NSD_GCELL_ORIGIN)
-grt::set_allow_congestion 1

@@ -322,3 +322,38 @@ foreach net [$block getNets] {
   }
 }
 utl::report "scan stitch: $total flops on [llength $chains] chains, $unused hold nets without a load"
+
+# ---------------------------------------------------------------- port buffers
+
+# The scan ports join the chains after the flow's port buffering, so each
+# gets its own buffer beside its pin, as every other port has.
+set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax])}]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_port_buffer_$buffered"]
+  set inner [odb::dbNet_create $block "scan_port_net_$buffered"]
+  if {[string match scan_in* $name]} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+utl::report "scan stitch: $buffered scan port buffers"
