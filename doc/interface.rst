@@ -2,9 +2,9 @@
 .. interface.rst : Guarana-NSD ports and registers
 .. ============================================================================
 
-==================================
+===================================
 Guarana-NSD interface specification
-==================================
+===================================
 
 1. Overview
 ===========
@@ -71,6 +71,8 @@ Port                   Dir   Edge   Input (ns)  Output    Function
 2.3 Clocks, resets and scan
 ---------------------------
 
+The clock, reset and scan ports are listed in this table.
+
 =====================  ====  =====  ====================================
 Port                   Dir   Edge   Function
 =====================  ====  =====  ====================================
@@ -92,11 +94,10 @@ In the RTL ``scan_out`` is driven low. Scan insertion connects the chains.
 A transfer is taken where ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 are high. IDLE and BUSY transfers get a zero-wait OKAY response. Each taken
 transfer inserts wait states until the core has acknowledged it through the
-handshake: two ``hclk`` edges to synchronize the acknowledge, after the
-request has crossed two ``clk`` edges and the core has answered in the next
-cycle. A transfer that follows at once also waits until the previous
-acknowledge has been seen low. Bursts are served as single
-transfers.
+handshake. The request crosses two ``clk`` edges, the core answers in the
+next cycle, and the acknowledge takes two ``hclk`` edges to synchronize. A
+transfer that follows at once also waits until the previous acknowledge has
+been seen low. Bursts are served as single transfers.
 
 Sizes of byte, halfword and word are supported. A halfword must be aligned
 to two bytes and a word to four. A larger size or a misaligned address gets
@@ -104,8 +105,9 @@ an ERROR response and no effect. A write updates only the bytes that it
 addresses, and a read returns the whole word. For a write-one-to-clear
 register only the ones in the addressed bytes clear.
 
-An ERROR response takes two cycles: ``ahb_hreadyout`` low with
-``ahb_hresp`` high, then both high. ERROR is given for:
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low
+and ``ahb_hresp`` high and the second with both high. ERROR is given for
+the following cases:
 
 - an unsupported size or a misaligned address,
 - a write to a configuration register of an enabled channel,
@@ -119,6 +121,8 @@ Unmapped addresses read as zero and ignore writes, with an OKAY response.
 
 4.1 Global registers
 --------------------
+
+The global registers are listed in this table.
 
 =======  ================  ======  =========================================
 Offset   Name              Access  Function
@@ -136,6 +140,8 @@ Offset   Name              Access  Function
 4.2 Interrupt bits
 ------------------
 
+``IRQ_STATUS`` and ``IRQ_ENABLE`` share the bit assignment in this table.
+
 ========  ============  ===================================================
 Bit       Name          Event
 ========  ============  ===================================================
@@ -152,6 +158,7 @@ Bit       Name          Event
 
 Channel c has six registers at ``0x100 + 0x20 c``. All are readable.
 Registers +0x00 to +0x10 are writable only while the channel is disabled.
+Their fields are given in this table.
 
 =======  ================  ======================================================
 Offset   Name              Fields
@@ -172,9 +179,9 @@ Offset   Name              Fields
 
 Bits not listed read as zero and ignore writes. Every field resets to zero.
 The supported ranges are ``DUMPS_PER_SYMBOL`` 1 to 20, ``SEC_LENGTH`` 0 to
-25, ``PRE_LENGTH`` 1 to 16, ``ROWS`` 2, 4, 6 or 8, and ``COLUMNS`` 1 to 64. Other values
-are stored as written, and the channel's behaviour with them is not
-specified.
+25, ``PRE_LENGTH`` 1 to 16, ``ROWS`` 2, 4, 6 or 8, and ``COLUMNS`` 1 to
+64. Other values are stored as written, and the channel's behaviour with
+them is not specified.
 
 5. Where requests meet
 ======================
@@ -182,39 +189,54 @@ specified.
 The outcome, or that the order is free, is given in this table for every
 case where two requests can meet on one address or resource.
 
-==============================================  ==============================================
-Case                                            Outcome
-==============================================  ==============================================
-Configuration write to an enabled channel       ERROR response, nothing written
-Write of ``CHAN_ENABLE`` that disables a        The slot in flight completes with the
-channel during its slot                         configuration copied at its start. Later
-                                                dumps of the channel are dropped at the
-                                                queue head
-Write-one-to-clear meeting a new event on       The event wins, the bit stays set
-the same bit in the same cycle
-Write of ``IRQ_ENABLE`` with a pending event    ``irq`` follows the new enables
-Start dump while a page of the channel is       The page being read is sent out whole. Its
-read out                                        decoded bits are ignored as stale
-Start dump while a page of the channel is       The page is abandoned, its buffer is reused
-being written                                   by the channel's next page
-Page write reaching a page still being read     Overrun: status and event set, the whole
-                                                page is dropped, the page being read is
-                                                unaffected
-Both lanes writing the deinterleaver in one     Different banks: both in the same cycle.
-cycle                                           The same bank: the lower lane first, the
-                                                other in the next cycle. Both complete
-Verdict flag set in the cycle the lane clears   The new flag wins and is read at the
-it                                              channel's next slot
-Confirm and reject both pending at slot start   Reject wins
-Flush request and a page completion of the      The completion is counted first, so that
-same channel in one cycle                       page is marked stale
-``dec_last`` of a channel with no page          The page's bits are checked as usual and
-outstanding                                     the count stays at zero
-AHB access during a core reset                  ERROR response without waiting
-``hresetn`` during an access in flight          The access is abandoned. A write either
-                                                takes effect whole or not at all. The next
-                                                access waits until the acknowledge of the
-                                                abandoned one has fallen
-Sub-word write                                  Only the addressed bytes change
-Dump for a disabled channel                     Taken and dropped
-==============================================  ==============================================
++-----------------------------------------------+---------------------------------------------+
+| Case                                          | Outcome                                     |
++===============================================+=============================================+
+| Configuration write to an enabled channel     | ERROR response, nothing written             |
++-----------------------------------------------+---------------------------------------------+
+| Write of ``CHAN_ENABLE`` that disables a      | The slot in flight completes with the       |
+| channel during its slot                       | configuration copied at its start. Later    |
+|                                               | dumps of the channel are dropped at the     |
+|                                               | queue head                                  |
++-----------------------------------------------+---------------------------------------------+
+| Write-one-to-clear meeting a new event on     | The event wins, the bit stays set           |
+| the same bit in the same cycle                |                                             |
++-----------------------------------------------+---------------------------------------------+
+| Write of ``IRQ_ENABLE`` with a pending event  | ``irq`` follows the new enables             |
++-----------------------------------------------+---------------------------------------------+
+| Start dump while a page of the channel is     | The page being read is sent out whole. Its  |
+| read out                                      | decoded bits are ignored as stale           |
++-----------------------------------------------+---------------------------------------------+
+| Start dump while a page of the channel is     | The page is abandoned, its buffer is reused |
+| being written                                 | by the channel's next page                  |
++-----------------------------------------------+---------------------------------------------+
+| Page write reaching a page still being read   | Overrun: status and event set, the whole    |
+|                                               | page is dropped, the page being read is     |
+|                                               | unaffected                                  |
++-----------------------------------------------+---------------------------------------------+
+| Both lanes writing the deinterleaver in one   | Different banks: both in the same cycle.    |
+| cycle                                         | The same bank: the lower lane first, the    |
+|                                               | other in the next cycle. Both complete      |
++-----------------------------------------------+---------------------------------------------+
+| Verdict flag set in the cycle the lane clears | The new flag wins and is read at the        |
+| it                                            | channel's next slot                         |
++-----------------------------------------------+---------------------------------------------+
+| Confirm and reject both pending at slot start | Reject wins                                 |
++-----------------------------------------------+---------------------------------------------+
+| Flush request and a page completion of the    | The completion is counted first, so that    |
+| same channel in one cycle                     | page is marked stale                        |
++-----------------------------------------------+---------------------------------------------+
+| ``dec_last`` of a channel with no page        | The page's bits are checked as usual and    |
+| outstanding                                   | the count stays at zero                     |
++-----------------------------------------------+---------------------------------------------+
+| AHB access during a core reset                | ERROR response without waiting              |
++-----------------------------------------------+---------------------------------------------+
+| ``hresetn`` during an access in flight        | The access is abandoned. A write either     |
+|                                               | takes effect whole or not at all. The next  |
+|                                               | access waits until the acknowledge of the   |
+|                                               | abandoned one has fallen                    |
++-----------------------------------------------+---------------------------------------------+
+| Sub-word write                                | Only the addressed bytes change             |
++-----------------------------------------------+---------------------------------------------+
+| Dump for a disabled channel                   | Taken and dropped                           |
++-----------------------------------------------+---------------------------------------------+

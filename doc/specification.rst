@@ -650,24 +650,24 @@ chips of the E1C secondary code are the first 25 bits of the hexadecimal
 string 380AD90, most significant bit first. ``SEC_CODE`` holds chip ``i`` in
 bit ``i``, which gives 0x09B501C.
 
-====================  ======================================================
-Field                 Value
-====================  ======================================================
-``PILOT``             1
-``DUMPS_PER_SYMBOL``  1
-``SEC_LENGTH``        25
-``SEC_THRESHOLD``     25
-``PRE_PATTERN``       ``0101100000`` sent left to right, 0x01A
-``PRE_LENGTH``        10
-``PRE_THRESHOLD``     test-dependent, 60 for noiseless symbols at +/-7
-``ROWS``, ``COLUMNS`` 8, 30
-``TWO_PAGES``         1
-``FIRST_BITS``        114
-``SECOND_BITS``       106
-``MARK_POS``          0
-``MARK_VALUE``        0
-``MARK_CHECK``        1
-====================  ======================================================
+=====================  ======================================================
+Field                  Value
+=====================  ======================================================
+``PILOT``              1
+``DUMPS_PER_SYMBOL``   1
+``SEC_LENGTH``         25
+``SEC_THRESHOLD``      25
+``PRE_PATTERN``        ``0101100000`` sent left to right, 0x01A
+``PRE_LENGTH``         10
+``PRE_THRESHOLD``      test-dependent, 60 for noiseless symbols at +/-7
+``ROWS``, ``COLUMNS``  8, 30
+``TWO_PAGES``          1
+``FIRST_BITS``         114
+``SECOND_BITS``        106
+``MARK_POS``           0
+``MARK_VALUE``         0
+``MARK_CHECK``         1
+=====================  ======================================================
 
 9. Clock gating, scan and power structure
 =========================================

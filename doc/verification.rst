@@ -119,11 +119,11 @@ check-bound   cycles from each dump's acceptance to its last        RTL copies w
               context write, and from the port for a dump that      two extra write stages
               finds its lane idle, over every bench run
 check-scan    a marked pseudo-random pattern shifted through each   unstitched netlist, two
-              chain of the gate netlist; chain lengths against      links swapped, a gate's
-              the netlist, every scan flop on one chain             test enable tied low
+              chain of the gate netlist, chain lengths against      links swapped, a gate's
+              the netlist and every scan flop on one chain          test enable tied low
 check-xprop   four-state simulation of the gate netlist through     core reset, AHB reset or
-              both resets: no control output unknown, register      both left out
-              reads correct
+              both resets, with no control output unknown and       both left out
+              register reads correct
 power-idle    idle-to-full standard-cell power and the share of     every gate enable tied
               gated flops                                           high
 ============  ====================================================  ==========================
@@ -140,8 +140,8 @@ without delays in combinational and clock cells.
 
 An event meeting a write-one-to-clear in exactly the same cycle cannot be
 forced from the ports. The ``flow`` run clears at random times against a
-stream of overrun events and checks that no event is lost. Two mutants survive.
-Histogram bins that keep counting after lock have no effect that the ports
+stream of overrun events and checks that no event is lost. Two mutants
+survive. Histogram bins that keep counting after lock have no effect that the ports
 show, because bins matter only before lock and lock lasts until the context
 is cleared. A register handshake that repeats an access in the next cycle
 or two changes only a write-one-to-clear that meets a new event in that

@@ -34,13 +34,13 @@ to the centre alone. The latest arrival before balancing fell to 3.23 ns.
 Run 2 balanced by comparing siblings, with delay guesses that were too
 small (0.15 ns for a clkbuf_1 that measured 0.29 to 0.31 ns). Delay once
 added is never taken out, so the overshoots raised the latest arrival round
-by round, and errors of up to one delay cell added up over the levels: the
+by round, and errors of up to one delay cell added up over the levels. The
 slow-corner skew after repair was 0.817 ns. Balancing now runs top down
 towards the clock's latest arrival, giving each tree cell the delay that
 the latest register below it can take, less what its ancestors took. Delay
 cells are taken at the largest delay measured for their kind.
 
-Run 3 stopped in repair with RSZ-3006: the gates had been set dont_touch to
+Run 3 stopped in repair with RSZ-3006. The gates had been set dont_touch to
 keep their size, and a dont_touch load blocks buffering of its net. Only the
 trunk, delay and leaf buffers are kept from repair now. Run 4 used mean
 delay estimates and left an SRAM clock pin 0.375 ns past the target (four

@@ -81,6 +81,6 @@ ratios, found 1,524 nets and inserted 8,608 diodes in five rounds (5,118,
 ==============
 
 The floorplan that faces the north macros' read-port pins to the die edge
-has not been changed: that needs a new floorplan and placement. The setup
+has not been changed, because that needs a new floorplan and placement. The setup
 paths behind the -1.12 ns were not read at this stage, and no timing repair
 ran after global routing.

@@ -2,9 +2,9 @@
 .. place_04.rst : placement without the kit's adder map
 .. ============================================================================
 
-=============================================
+===============================================
 place_04: placement without the kit's adder map
-=============================================
+===============================================
 
 The committed RTL near 0fd69fd was run with ``make place`` after the
 changes of place_01: no adder map, padding of every cell in global

@@ -25,9 +25,9 @@ the idle target::
 
 Of the 652 ungated flops, 2.18 mW of the 2.81 mW idle power came from their
 clock pins. Most were per-channel state, not the synchronizers and handshake
-flops that the plan leaves on the free clock: the deinterleaver's page
-bookkeeping (288 flops) and the CRC unit's verdict flags, frame lock and
-flush register (128 flops). Each of those bits had an enable of its own, so
+flops that are meant to stay on the free clock. The largest groups were the
+deinterleaver's page bookkeeping (288 flops) and the CRC unit's verdict
+flags, frame lock and flush register (128 flops). Each of those bits had an enable of its own, so
 synthesis found groups below its minimum of four flops for a gate.
 
 2. Fix

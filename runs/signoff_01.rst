@@ -1,5 +1,5 @@
 .. ============================================================================
-.. signoff_01.rst : first whole sign-off run and own checks on the routed design
+.. signoff_01.rst : first whole sign-off run on the routed design
 .. ============================================================================
 
 =========================================================
@@ -53,8 +53,8 @@ shift  ff_n40C_1v95    9.866    -0.042
 =====  ==============  =======  =======
 
 The own clock check read the sign-off SPEF of each corner. This table gives
-its clk figures over 14,493 registers and 16 SRAM clock pins, in ns; both
-modes gave the same.
+its clk figures over 14,493 registers and 16 SRAM clock pins, in ns. Both
+modes gave the same figures.
 
 ==============  =======  =========  =====  ======================
 Corner          Skew     Insertion  Limit  Result
@@ -89,16 +89,16 @@ power          fail    OpenSTA rejected the script's SAIF of the final
 2. Diagnosis
 ============
 
-Setup misses at the slow corner come after global routing: the tree stage
-estimated -0.19 ns, global routing -1.12 ns, and no timing repair ran after
-it. The hold misses sit on ``dump_data`` inputs at the typical and fast
+Setup misses at the slow corner come after global routing. The tree stage
+estimated -0.19 ns and global routing -1.12 ns, and no timing repair ran
+after it. The hold misses sit on ``dump_data`` inputs at the typical and fast
 corners. The clock-pin slew at the typical corner (630 ps against 150 ps)
 comes from the gate clones and leaf buffers that drive up to 16 registers
-each. The routing, DRC and LVS faults all sit on macro pins; the north
-macros' read ports face the die edge (runs/route_01.rst). The gate-level
+each. The routing, DRC and LVS faults all sit on macro pins, where the north
+macros' read ports face the die edge (run route_01). The gate-level
 simulation of the synthesized netlist fails every bench run once flops
 start at random values, and the RTL comparison finds 71 registers whose
-next state differs; neither has been traced yet.
+next state differs. Neither has been traced yet.
 
 3. Not checked
 ==============
@@ -107,11 +107,11 @@ After the run, the unread inputs that the specification ignores were listed
 under [[allow]] and the crossings under [[crossing]] (the synchronizers,
 the core reset and the held handshake words, as qualified data).
 ``signoff run --only structure,crossings`` then passed both, 7 of 7 and 6 of
-6 items. No recorded run exists yet. The
-idle power ratio of the final netlist was not measured.
+6 items. No recorded run exists yet. The idle power ratio of the final
+netlist was not measured.
 
 The power check's bad input (every gate enable tied high, on the
 synthesized netlist) made the check fail, but on a bench failure and not on
-the idle ratio: the gates carry the registers' enables, so tying them high
+the idle ratio. The gates carry the registers' enables, and tying them high
 changes the function. ``make power-idle-bad`` therefore fails, a listed miss
 until the bad input keeps the function.

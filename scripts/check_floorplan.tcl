@@ -2,12 +2,6 @@
 # check_floorplan.tcl : placed design against floorplan and scan targets
 # ============================================================================
 
-# Run by 'make ci-floorplan'. NSD_FAULT=<check> plants one fault in the loaded
-# copy first, and the run must then fail that check. Each fault was seen to
-# fail its own check on the placed database of place_04, run as
-#   for f in utilization channels pins orientation blockages access layers \
-#            padding spacing scan; do NSD_FAULT=$f make ci-floorplan; done
-
 set root   [file normalize [file join [file dirname [info script]] ..]]
 source [file join $root scripts layout_rules.tcl]
 set fault  [expr {[info exists ::env(NSD_FAULT)] ? $::env(NSD_FAULT) : ""}]
@@ -78,6 +72,9 @@ proc track_clearance {low high} {
 
 # ---------------------------------------------------------------- planted faults
 
+# NSD_FAULT=<check> plants one fault in the loaded copy, and the run must then
+# fail that check. Each fault was seen to fail its own check on the placed
+# database of place_04.
 switch $fault {
   "" {}
   utilization {

@@ -4,8 +4,8 @@
 
 source [file join [file dirname [info script]] layout_rules.tcl]
 
-# Via-stack allowance: a trunk wire below met4 counts as the stack down to a
-# pin (a stub) when it stays within this distance of a pin shape of its net.
+# A trunk wire below met4 counts as the via stack down to a pin (a stub)
+# when it stays within this distance of a pin shape of its net.
 set stub_limit 2.0
 
 # Faults by kind, each printed with up to ten examples

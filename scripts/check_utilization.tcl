@@ -24,10 +24,11 @@ run_check utilization {
 
   # ---------------------------------------------------------------- floorplan
 
-  # The judged figure is the one that the outline is derived from: the
-  # synthesized standard cells and the macros over the floorplan's core. The
-  # figure with the floorplan's taps, and that of the floorplan database
-  # itself, which holds the scan flops and root gates, are shown only.
+  # The judged figure is the one that the outline is derived from, which
+  # counts the synthesized standard cells and the macros over the floorplan's
+  # core. The figure with the floorplan's taps, and that of the floorplan
+  # database itself, which holds the scan flops and root gates, are shown
+  # only.
   set floorplan_path [env NSD_FLOORPLAN_DB]
   set synth_path     [env NSD_SYNTH_DB]
   set floorplan [read_block $floorplan_path]
