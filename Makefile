@@ -46,6 +46,7 @@ CTS_HOOKS        := $(addprefix $(HOOKS)/,clock_tree.tcl scan_stitch.tcl clock_t
 GRT_HOOKS        := $(addprefix $(HOOKS)/,global_route.tcl route_layers.tcl route_repair.tcl padding.tcl \
                     global_connect.tcl) $(ROOT)/flow/backend.mk
 ROUTE_HOOKS      := $(HOOKS)/route_detail.tcl $(ROOT)/flow/backend.mk
+ECO_HOOKS        := $(addprefix $(HOOKS)/,route_eco.tcl route_detail.tcl padding.tcl)
 
 # ---------------------------------------------------------------- SRAM views
 
@@ -90,16 +91,18 @@ $(eval $(call stage_key,place,,$(PLACE_HOOKS),$(STAGES)/floorplan.key))
 $(eval $(call stage_key,cts,,$(CTS_HOOKS) $(SDC_FILES),$(STAGES)/place.key))
 $(eval $(call stage_key,grt,,$(GRT_HOOKS),$(STAGES)/cts.key))
 $(eval $(call stage_key,route,,$(ROUTE_HOOKS),$(STAGES)/grt.key))
+$(eval $(call stage_key,eco,,$(ECO_HOOKS),$(STAGES)/route.key))
 
 # ---------------------------------------------------------------- stages
 
-.PHONY: synth floorplan place cts grt route final
+.PHONY: synth floorplan place cts grt route eco final
 synth:     $(STAGES)/1_synth.v
 floorplan: $(STAGES)/2_floorplan.odb
 place:     $(STAGES)/3_place.odb
 cts:       $(STAGES)/4_cts.odb
 grt:       $(STAGES)/5_1_grt.odb
 route:     $(STAGES)/5_route.odb
+eco:       $(STAGES)/5_eco.odb
 final:     $(STAGES)/6_final.gds
 
 $(STAGES)/1_synth.v: $(STAGES)/synth.key
@@ -146,10 +149,22 @@ $(STAGES)/5_route.odb: $(STAGES)/route.key $(STAGES)/5_1_grt.odb
 	cp $(ORFS_RESULTS)/5_route.sdc $(STAGES)/5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
-# Final report, netlist, DEF and the streamed GDS. The GDS is streamed from
-# the flow's results folder, where the layer file finds the LEFs.
-$(STAGES)/6_final.gds: $(STAGES)/5_route.odb
+# The last repairs on the routed database are a stage of their own.
+$(STAGES)/5_eco.odb: $(STAGES)/eco.key $(STAGES)/5_route.odb
 	cp $(STAGES)/5_route.odb $(STAGES)/5_route.sdc $(ORFS_RESULTS)/
+	rm -f $(ORFS_RESULTS)/5_eco.odb $(ORFS_RESULTS)/5_eco.sdc
+	$(ORFS) run RUN_SCRIPT=$(HOOKS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	! grep -E '^\[ERROR|^Error' $(ORFS_LOGS)/5_4_eco.log
+	test -s $(ORFS_RESULTS)/5_eco.odb
+	cp $(ORFS_RESULTS)/5_eco.sdc $(STAGES)/5_eco.sdc
+	cp $(ORFS_RESULTS)/5_eco.odb $@
+
+# Final report, netlist, DEF and the streamed GDS. The GDS is streamed from
+# the flow's results folder, where the layer file finds the LEFs. The flow's
+# finishing stage reads the repaired database under the routed name.
+$(STAGES)/6_final.gds: $(STAGES)/5_eco.odb
+	cp $(STAGES)/5_eco.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(STAGES)/5_eco.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	for file in 6_final.odb 6_final.v 6_final.def 6_final.sdc 6_final.spef; do \
@@ -169,37 +184,6 @@ place-timing: $(STAGES)/3_place.odb
 	  | tee $(BUILD)/timing/place_$(RUN).log
 
 # ================================================================ checks
-
-# ---------------------------------------------------------------- flow through global placement
-
-.PHONY: ci-flow
-# Placement here is not timing-driven: the checks judge constraints, macros
-# and supplies, and the resizer inside the placer would take most of CI's time.
-ci-flow: $(STAGES)/2_floorplan.odb
-	$(ORFS) GPL_TIMING_DRIVEN=0 do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	cp $(ORFS_RESULTS)/3_3_place_gp.odb $(STAGES)/3_3_place_gp.odb
-	for sdc in $(SDC_FILES); do \
-	  NSD_DB=$(STAGES)/3_3_place_gp.odb NSD_VIEWS=$(VIEWS) NSD_SDC_FILES=$$sdc NSD_OUT=$(STAGES) \
-	    openroad -no_init -threads 8 -exit $(ROOT)/flow/scripts/check_setup.tcl \
-	    | tee $(STAGES)/check_setup_$$(basename $$sdc .sdc).log; \
-	done
-
-# ---------------------------------------------------------------- early sign-off
-
-.PHONY: ci-early
-ci-early: $(STAGES)/3_place.odb
-	signoff run signoff/$(DESIGN).toml --early $< --out $(BUILD)/signoff_early
-
-# ---------------------------------------------------------------- floorplan and scan targets
-
-.PHONY: ci-floorplan
-ci-floorplan: $(STAGES)/3_place.odb
-	NSD_STAGE=place NSD_DB=$< NSD_SYNTH_DB=$(STAGES)/1_synth.odb NSD_VIEWS=$(VIEWS) \
-	  openroad -no_init -threads 8 -exit $(ROOT)/scripts/check_floorplan.tcl \
-	  | tee $(STAGES)/check_floorplan.log
-
-.PHONY: ci
-ci: verify check-bound ci-flow ci-early ci-floorplan
 
 # ---------------------------------------------------------------- supply feed points
 
@@ -273,6 +257,7 @@ include $(ROOT)/mk/power.mk
 include $(ROOT)/mk/layout_checks.mk
 include $(ROOT)/mk/netlist_sims.mk
 include $(ROOT)/mk/bound.mk
+include $(ROOT)/mk/ci.mk
 
 # ================================================================ housekeeping
 

@@ -11,9 +11,11 @@ model-check:
 
 # ---------------------------------------------------------------- sign-off of sources
 
+VERIFY_JOBS ?= 6
+
 # The bench, its coverage and mutants, and the lock, as CI runs them (coverage
 # joined at RTL freeze)
 .PHONY: verify
 verify: model-check
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff_verify -j 6
+	  --out $(BUILD)/signoff_verify -j $(VERIFY_JOBS)
