@@ -208,8 +208,8 @@ layout-picture: $(STAGES)/6_final.gds
 # input. Every step runs, and the target fails if one of them failed.
 FINAL_DB      := $(STAGES)/6_final.odb
 FINAL_NETLIST := $(STAGES)/6_final.v
-OWN_CHECKS    := floorplan utilization clock tracks layers padding scan xprop power bound
-OWN_BAD       := check-layout-bad check-netlist-sims-bad check-bound-bad power-idle-bad
+OWN_CHECKS    := floorplan utilization clock tracks layers padding scan xprop power bound views
+OWN_BAD       := check-layout-bad check-netlist-sims-bad check-bound-bad power-idle-bad check-views-bad
 
 own_make = $(MAKE) --no-print-directory LAYOUT_FINAL=$(FINAL_DB) SIMS_NETLIST=$(FINAL_NETLIST) \
            POWER_NETLIST=$(FINAL_NETLIST)
@@ -242,12 +242,12 @@ own-checks-bad:
 	exit $$status
 
 .PHONY: own-floorplan own-utilization own-clock own-tracks own-layers own-padding own-scan \
-        own-xprop own-power own-bound
+        own-xprop own-power own-bound own-views
 own-floorplan:
 	NSD_STAGE=final NSD_DB=$(FINAL_DB) NSD_SYNTH_DB=$(STAGES)/1_synth.odb NSD_VIEWS=$(VIEWS) \
 	  openroad -no_init -threads 8 -exit $(ROOT)/scripts/check_floorplan.tcl \
 	  | tee $(BUILD)/own/floorplan.log
-own-utilization own-clock own-tracks own-layers own-padding own-scan own-xprop own-bound: own-%: check-%
+own-utilization own-clock own-tracks own-layers own-padding own-scan own-xprop own-bound own-views: own-%: check-%
 own-power: power-idle
 
 # ================================================================ verification and power
@@ -258,6 +258,7 @@ include $(ROOT)/mk/layout_checks.mk
 include $(ROOT)/mk/netlist_sims.mk
 include $(ROOT)/mk/bound.mk
 include $(ROOT)/mk/ci.mk
+include $(ROOT)/mk/handoff.mk
 
 # ================================================================ housekeeping
 
