@@ -41,7 +41,7 @@ HOOKS            := $(ROOT)/flow/scripts
 FLOORPLAN_HOOKS  := $(addprefix $(HOOKS)/,outline.tcl floorplan.tcl scan.tcl root_gates.tcl \
                     pdn.tcl reserved_tracks.tcl)
 PLACE_HOOKS      := $(addprefix $(HOOKS)/,padding.tcl global_connect.tcl place_repair.tcl)
-CTS_HOOKS        := $(addprefix $(HOOKS)/,clock_tree.tcl scan_stitch.tcl clock_trunk.tcl \
+CTS_HOOKS        := $(addprefix $(HOOKS)/,clock_tree.tcl scan_stitch.tcl clock_leaf.tcl clock_trunk.tcl \
                     clock_balance.tcl padding.tcl global_connect.tcl) $(ROOT)/flow/backend.mk
 GRT_HOOKS        := $(addprefix $(HOOKS)/,global_route.tcl route_layers.tcl route_repair.tcl padding.tcl \
                     global_connect.tcl) $(ROOT)/flow/backend.mk
@@ -182,6 +182,13 @@ place-timing: $(STAGES)/3_place.odb
 	NSD_DB=$< NSD_OUT=$(BUILD)/timing/place_$(RUN) NSD_VIEWS=$(VIEWS) NSD_SDC=$(ROOT)/constraints/func.sdc \
 	  openroad -no_init -threads 8 -exit $(ROOT)/flow/scripts/report_placed.tcl \
 	  | tee $(BUILD)/timing/place_$(RUN).log
+
+# ---------------------------------------------------------------- cell counts
+
+.PHONY: cell-counts
+cell-counts:
+	NSD_SYNTH_DB=$(STAGES)/1_synth.odb NSD_DB=$(STAGES)/6_final.odb \
+	  openroad -no_init -threads 1 -exit $(ROOT)/scripts/cell_counts.tcl | grep '^cells'
 
 # ================================================================ checks
 

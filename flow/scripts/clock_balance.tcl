@@ -14,20 +14,21 @@ set dbu   [$block getDbUnitsPerMicron]
 set balance_scene     slow
 set balance_tolerance 0.12
 set balance_rounds    6
-set delay_masters     {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
-                       sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkbuf_2
-                       sky130_fd_sc_hd__clkbuf_1}
 
-# First guesses of each delay cell's delay in ns, as measured at the slow
-# corner on the first full tree and refined from each round. Delay once added
-# is never taken out, so a guess that is too small only costs a round, and
-# one that is too large adds skew and insertion delay.
+# Every delay cell is a clkbuf_8, in series where more delay is due. Global
+# routing holds the short trunk nets to met4 and met5 and can lead them
+# round a loop (an 11 um net took 47 fF), and a weak delay cell then adds
+# far more than the rounds measure on placement estimates: a clkbuf_2 gave
+# 0.59 ns there against 0.35 ns. The clkbuf_8 gives about 0.27 ns at a
+# light load and 0.36 ns at 50 fF, at the slow corner.
+set delay_masters     {sky130_fd_sc_hd__clkbuf_8}
+
+# First guess of the delay cell's delay in ns at the slow corner, refined
+# from each round. Delay once added is never taken out, so a guess that is
+# too small only costs a round, and one that is too large adds skew and
+# insertion delay.
 set delay_estimate {
-  sky130_fd_sc_hd__clkdlybuf4s50_1 0.91
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.59
-  sky130_fd_sc_hd__clkdlybuf4s15_1 0.47
-  sky130_fd_sc_hd__clkbuf_2        0.25
-  sky130_fd_sc_hd__clkbuf_1        0.30
+  sky130_fd_sc_hd__clkbuf_8 0.28
 }
 
 # ---------------------------------------------------------------- arrivals

@@ -10,12 +10,16 @@ load_design 3_place.odb 3_place.sdc
 set hooks [file dirname [info script]]
 source $hooks/padding.tcl
 
+# Repair chooses from the platform's cells less its dont-use list
+set_dont_use $::env(DONT_USE_CELLS)
+
 # ---------------------------------------------------------------- scan chains
 
 source $hooks/scan_stitch.tcl
 
-# ---------------------------------------------------------------- clock trunks
+# ---------------------------------------------------------------- clock trunks and leaf trees
 
+source $hooks/clock_leaf.tcl
 source $hooks/clock_trunk.tcl
 
 # The trunks are routed on met4 and met5, not on the platform's clock layer

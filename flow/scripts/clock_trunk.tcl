@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_trunk.tcl : clock trunks, gate clones and leaf clusters
+# clock_trunk.tcl : clock chains and matched trunks below the roots
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -9,29 +9,31 @@ set core  [$block getCoreArea]
 
 # ---------------------------------------------------------------- settings
 
-set ::trunk_master  [$db findMaster sky130_fd_sc_hd__clkbuf_16]
-set ::leaf_master   [$db findMaster sky130_fd_sc_hd__clkbuf_4]
-set ::gate_master   [$db findMaster sky130_fd_sc_hd__sdlclkp_4]
-set ::leaf_fanout   16
-set ::small_gate_fanout 8
-set ::leaf_span     [expr {200 * $dbu}]
-set ::dbu           $dbu
+set ::trunk_master [$db findMaster sky130_fd_sc_hd__clkbuf_16]
+set ::dbu          $dbu
 
-# Name, largest fanout and largest half perimeter in um of each trunk level.
-# A net of a clkbuf_16 that spans the die (0.86 pF) took 1.07 ns at the slow
-# corner, so every level has a span, and the long wires from the driver to
-# the feeders each get a spine buffer of their own.
-set ::trunk_levels {
-  {tile   16  400}
-  {feeder  6  800}
-}
+# Below each root the trunk halves the core in x and in y at every level,
+# so that every path from a root to a region runs the same length over the
+# same number of buffers. Each buffer stands at its node and drives one arm
+# to the centre of a quadrant. Three levels give regions of about 363 by
+# 241 um on the present core. A last-level buffer drives its arm and at most
+# eight units of its region, within 120 fF of estimated load. A buffer of the
+# first level feeds up to eight buffers below it, and of the second up to
+# four. A dense region thus gets more buffers at each level but no extra
+# level, and a root gate drives few first-level buffers.
+set ::trunk_depth    3
+set ::trunk_fanout   {8 4}
+set ::region_fanout  8
+set ::region_load    120
+set ::unit_cap       4.0
 
 # One buffer at the port drives the met4 and met5 wire to the centre. The
 # wire's delay is small against a buffer stage halfway.
 set ::chain_step    [expr {4000 * $dbu}]
 set ::core_box      [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set ::block         $block
-set ::created       {trunk 0 leaf 0 clone 0}
+set ::created       {trunk 0 unit 0 leaf 0 clone 0}
+set ::trunk_index   {}
 
 set ::macros {}
 foreach inst [$block getInsts] {
@@ -149,147 +151,94 @@ proc is_gate {inst} {
   string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]
 }
 
-# ---------------------------------------------------------------- gate clones
+# ---------------------------------------------------------------- trunk
 
-# An enable gate with more loads than a leaf cluster is cloned, each clone
-# with the same enable and test enable, so that every gate drives its
-# registers directly and no tree is needed below the gates. A gate with more
-# than eight loads takes the stronger cell.
-proc clone_gate {gate prefix} {
-  set output [[$gate findITerm GCLK] getNet]
-  set items {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[is_gate [$iterm getInst]]} {
-      utl::error FLW 941 "clock trunk: gate [[$iterm getInst] getName] behind gate [$gate getName]"
-    }
-    lassign [pin_point $iterm] x y
-    lappend items [list $x $y $iterm]
-  }
-  set groups [bisect $items $::leaf_fanout $::leaf_span]
-  set gates [list $gate]
-  set index 0
-  foreach group [lrange $groups 1 end] {
-    incr index
-    set name "[$gate getName]_clone_$index"
-    set points {}
-    set loads {}
-    foreach item $group {
-      lappend points [lrange $item 0 1]
-      lappend loads [lindex $item 2]
-    }
-    lassign [legal_point [centroid $points]] x y
-    set clone [odb::dbInst_create $::block [$gate getMaster] $name]
-    $clone setLocation $x $y
-    $clone setPlacementStatus PLACED
-    foreach pin {GATE SCE} {
-      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-    }
-    set net [odb::dbNet_create $::block "${name}_clock"]
-    $net setSigType CLOCK
-    [$clone findITerm GCLK] connect $net
-    move_loads $loads $net
-    lappend gates $clone
-    dict incr ::created clone
-  }
-  foreach copy $gates group $groups {
-    if {[llength $group] > $::small_gate_fanout} {
-      $copy swapMaster $::gate_master
-    }
-  }
-  if {[llength $groups] > 1} {
-    set points {}
-    foreach item [lindex $groups 0] {
-      lappend points [lrange $item 0 1]
-    }
-    lassign [legal_point [centroid $points]] x y
-    $gate setLocation $x $y
-  }
-  return $gates
+proc quadrant_of {x y box} {
+  lassign $box x0 y0 x1 y1
+  expr {($x >= ($x0 + $x1) / 2 ? 1 : 0) + ($y >= ($y0 + $y1) / 2 ? 2 : 0)}
 }
 
-# ---------------------------------------------------------------- distribution
+proc quadrant_box {box index} {
+  lassign $box x0 y0 x1 y1
+  set xm [expr {($x0 + $x1) / 2}]
+  set ym [expr {($y0 + $y1) / 2}]
+  list [expr {$index & 1 ? $xm : $x0}] [expr {$index & 2 ? $ym : $y0}] \
+    [expr {$index & 1 ? $x1 : $xm}] [expr {$index & 2 ? $y1 : $ym}]
+}
 
-# From one driver to its loads: a spine, the trunk levels, and then the enable gates or a leaf buffer for each cluster of
-# registers and macro clock pins.
+proc box_centre {box} {
+  lassign $box x0 y0 x1 y1
+  list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+
+# Buffers at one node, built from the last level up, one group of buffers
+# for each quadrant that holds units. Returns the inputs of the node's
+# buffers.
+proc branch {point box units prefix level} {
+  set parts {}
+  foreach unit $units {
+    lassign $unit x y
+    dict lappend parts [quadrant_of $x $y $box] $unit
+  }
+  set inputs {}
+  foreach index [lsort -integer [dict keys $parts]] {
+    set quadrant [quadrant_box $box $index]
+    if {$level < $::trunk_depth} {
+      set below [branch [box_centre $quadrant] $quadrant [dict get $parts $index] $prefix [expr {$level + 1}]]
+      set fanout [lindex $::trunk_fanout [expr {$level - 1}]]
+      set count [expr {int(ceil(double([llength $below]) / $fanout))}]
+      set groups {}
+      for {set group 0} {$group < $count} {incr group} {
+        lappend groups [lrange $below [expr {$group * [llength $below] / $count}] \
+          [expr {($group + 1) * [llength $below] / $count - 1}]]
+      }
+    } else {
+      set groups {}
+      foreach group [bisect_load [dict get $parts $index] $::unit_cap $::region_load $::region_fanout] {
+        lappend groups [lmap unit $group {lindex $unit 2}]
+      }
+    }
+    foreach group $groups {
+      if {![llength $group]} continue
+      dict incr ::trunk_index $prefix
+      set number [dict get $::trunk_index $prefix]
+      set buffer [new_buffer $::trunk_master "clock_trunk_${prefix}_h${level}_$number" $point]
+      move_loads $group [buffer_output_net $buffer]
+      lappend inputs [buffer_input $buffer]
+      dict incr ::created trunk
+    }
+  }
+  return $inputs
+}
+
+# From one root to its loads: a leaf tree below every enable gate and below
+# each cluster of the root's own registers and macro clock pins, then the
+# trunk from the root down to those units.
 proc distribute {driver_net prefix} {
   set gates {}
-  set leaves {}
-  foreach iterm [$driver_net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
+  set sinks {}
+  foreach item [sink_items $driver_net] {
+    set inst [[lindex $item 2] getInst]
     if {[is_gate $inst]} {
       lappend gates $inst
     } else {
-      lassign [pin_point $iterm] x y
-      lappend leaves [list $x $y $iterm]
+      lappend sinks $item
     }
   }
-
-  # Units to be fed: enable gates with their clones, and leaf buffers
   set units {}
   foreach gate $gates {
-    foreach copy [clone_gate $gate $prefix] {
-      lappend units [concat [pin_point [$copy findITerm CLK]] [list [$copy findITerm CLK]]]
-    }
+    lappend units {*}[gate_tree $gate]
   }
-  set index 0
-  foreach group [bisect $leaves $::leaf_fanout $::leaf_span] {
-    if {![llength $group]} continue
-    set points {}
-    set loads {}
-    foreach item $group {
-      lappend points [lrange $item 0 1]
-      lappend loads [lindex $item 2]
-    }
-    set buffer [new_buffer $::leaf_master "clock_leaf_${prefix}_$index" [centroid $points]]
-    move_loads $loads [buffer_output_net $buffer]
-    lappend units [concat [pin_point [buffer_input $buffer]] [list [buffer_input $buffer]]]
-    dict incr ::created leaf
-    incr index
+  if {[llength $sinks]} {
+    lappend units {*}[leaf_tree $sinks $prefix]
   }
-
-  # Buffers over ever larger clusters, tiles and then feeders. Every driver
-  # gets both levels, so that every register sits the same number of stages
-  # below its root.
-  foreach level $::trunk_levels {
-    lassign $level name fanout span
-    set index 0
-    set next {}
-    foreach group [bisect $units $fanout [expr {$span * $::dbu}]] {
-      set points {}
-      set loads {}
-      foreach unit $group {
-        lappend points [lrange $unit 0 1]
-        lappend loads [lindex $unit 2]
-      }
-      set buffer [new_buffer $::trunk_master "clock_trunk_${prefix}_${name}_$index" [centroid $points]]
-      move_loads $loads [buffer_output_net $buffer]
-      lappend next [concat [pin_point [buffer_input $buffer]] [list [buffer_input $buffer]]]
-      dict incr ::created trunk
-      incr index
-    }
-    set units $next
-  }
-  set feeders {}
-  foreach unit $units {
-    lappend feeders [lindex $unit 2]
-  }
-
-  # The spines sit at the driver, one for each feeder, so that the gate or
-  # balance buffer drives one short net and each spine one long wire.
   foreach iterm [$driver_net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     }
   }
-  set index 0
-  foreach feeder $feeders {
-    set spine [new_buffer $::trunk_master "clock_trunk_${prefix}_spine_$index" [pin_point $driver]]
-    move_loads [list $feeder] [buffer_output_net $spine]
-    [buffer_input $spine] connect $driver_net
-    dict incr ::created trunk
-    incr index
+  foreach input [branch [pin_point $driver] $::core_box $units $prefix 1] {
+    $input connect $driver_net
   }
 }
 
@@ -302,10 +251,10 @@ foreach inst [$block getInsts] {
   lappend root_gates $inst
 }
 
-# Each clock port feeds its root buffer through a chain of buffers, the
-# first at the port. The root buffer drives the root gates,
-# beside a balance buffer that stands in for a root gate on the way to the
-# port's own ungated loads.
+# Each clock port feeds its root net through a chain of buffers, the first
+# at the port, that ends in the middle of the root gates. The root net drives
+# the root gates, beside a balance buffer that stands in for a root gate on
+# the way to the port's own ungated loads.
 foreach port {clk hclk} {
   set bterm [$block findBTerm $port]
   set port_net [$bterm getNet]
@@ -323,7 +272,7 @@ foreach port {clk hclk} {
   set box [$bterm getBBox]
   set start [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   if {[llength $roots]} {
-    set root_point [pin_point [lindex $roots 0]]
+    set root_point [centroid [lmap iterm $roots {pin_point $iterm}]]
   } else {
     set root_point [centroid $points]
   }
@@ -363,4 +312,5 @@ foreach gate $root_gates {
   distribute [[$gate findITerm GCLK] getNet] $prefix
 }
 
-utl::report "clock trunk: [dict get $::created trunk] trunk buffers, [dict get $::created leaf] leaf buffers, [dict get $::created clone] gate clones"
+utl::report [format "clock trunk: %d trunk buffers, %d cluster buffers, %d leaf buffers, %d gate clones" \
+  [dict get $::created trunk] [dict get $::created unit] [dict get $::created leaf] [dict get $::created clone]]
