@@ -85,3 +85,79 @@ passed on the synthesized netlist (run power_01, 7.84% idle power). On the
 final netlist 98.38% of the flops are gated, but the idle ratio could not be
 measured there (OpenSTA rejected the power script's SAIF), so R15 stays open
 for the final netlist.
+
+3. Findings of the floorplan and clock tree review
+==================================================
+
+The turned SRAMs with their routing bands and the three-level clock trunk,
+as written in sections 9 and 12 of the specification and in the flow
+scripts, fail the requirements in the cases of this table.
+
+=====  ========  ==============================================  ===============================================  ==============================  ========
+Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
+=====  ========  ==============================================  ===============================================  ==============================  ========
+F1     high      Insertion delay has no room left for routing.   One stage less on every path (two trunk levels   clock check on the routed       open
+                 Seven cells lie between port and register       with parallel buffers at each node), and the     layout at ss, tt and ff
+                 (port buffer, root gate, three trunk levels,    tree accepted only when its global-route figure
+                 unit, leaf), which gave 3.410 ns at ss on       plus the measured rise to routed parasitics
+                 global-route parasitics on the earlier          stays under 3.5 ns
+                 floorplan, and the tree before it rose
+                 0.425 ns from placement to routed parasitics
+                 (3.218 ns in run cts_01, 3.643 ns in run
+                 signoff_01)
+F2     high      Trunk wires below met4. The same routing-layer  Cause found on the signoff_01 database (guides   trunk-layer check on the        open
+                 setting left 6,371 trunk wires below met4       against wires of the worst net), trunk nets      global-route guides and on the
+                 (worst 743 um) in run signoff_01, and the new   routed in a step of their own on met4 and met5   routed layout
+                 tree, with arms of up to 1,208 um, routes       ahead of the signal nets, and their guides
+                 under that setting with nothing added to hold   checked at global routing
+                 it
+F3     high      Gate enables lose one leaf stage. Every gate    CRC flag gate enable formed from registered      sign-off setup at ss in func,   open
+                 and clone now takes its clock one clkbuf_16     take requests, and a clone beside the enable     including the clock-gating
+                 stage ahead of its registers and of the flops   logic for any gate whose enable path still       checks of every clone
+                 that launch its enable, on paths that already   misses
+                 miss, since the worst setup path of run
+                 signoff_01 (-0.949 ns) ends at a clone of a
+                 CRC enable gate
+F4     medium    Idle power of the free-running tree is          Free-running flops and their enable gates        idle-power script on the final  open
+                 unmeasured. The balance buffer now feeds a      placed near the root gates so that their trunk   netlist
+                 full three-level trunk (arms of 1,208, 604 and  stays in the central regions, and the idle
+                 about 300 um) to every region with a            ratio measured on the netlist with the tree
+                 free-running unit, and the whole hclk tree
+                 runs always, but 7.84% was measured on the
+                 synthesized netlist without a tree (run
+                 power_01) and the run on the final netlist
+                 stops on its SAIF
+F5     medium    Trunk nodes fall on macros. All four level-2    Node points chosen once from the floorplan in    clock check (skew) at ss and    open
+                 nodes move 32 to 62 um and six of the sixteen   the central band and the gap, the same for       ff on global-route parasitics
+                 level-3 nodes 4 to 173 um, six nodes into       every root, and clock buffers kept out of the
+                 inner channels beside the read data, so paths   inner channels
+                 from a root to its regions differ in length
+F6     medium    Inner SRAM ends are not fed. Only the           A met5 bar-line pair on the inner ends of each   sign-off static IR at 8 mW per  open
+                 outer-end bars get a met5 pair, no regular      row's context and bank macros, as on the outer   SRAM, via count at both ends
+                 met5 strap lies on an inner-end bar of its own  ends                                             of every macro in the
+                 net (closest miss 0.13 um), and the core met4                                                    floorplan check
+                 straps stop at the halo, so each inner end is
+                 fed through the ring's met3 side bars, 480 to
+                 683 um long
+F7     low       hclk takes the whole-core trunk. Its loads      Each clock branched over the bounding box of     clock check for hclk,           open
+                 stand in the north gap, but its trunk halves    its own units, hclk over the gap                 idle-power script
+                 the core, so its first arms run out to the
+                 north quadrant centres (on lane 0's ctx_lo
+                 macro and beside bank 0) and back, about 1 mm
+                 of free-running wire for a local domain
+F8     low       Pin sides are misstated. In the macro           Section 12 written from the abstracts' pin       floorplan check in CI           open
+                 abstracts addr1 is split (3 of 8 bits of a      groups, and the floorplan report and check
+                 context macro and 5 of 9 of a bank at the       listing each edge's pins by name
+                 central-band end, the rest and clk1 on the
+                 side edges), and one or two addr0 bits, wmask0
+                 and the context clk0 lie on the outer edge,
+                 while the orientation test reads only dout1[0]
+                 and csb1
+=====  ========  ==============================================  ===============================================  ==============================  ========
+
+The 3.410 ns of F1 is the global-route figure recorded with commit 5b3abf5,
+taken on the placement of the earlier floorplan. The node positions of F5
+and the strap positions of F6 follow from the trunk and grid scripts with
+the macro positions of the placed floorplan, and the pin sides of F8 from
+the macro abstracts. None of the cases has been run again on the new
+floorplan.
