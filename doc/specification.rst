@@ -704,6 +704,28 @@ own enable gates at synthesis instead.
 Scan is full, stitched by placement into eight chains, seven on ``clk`` and
 one on ``hclk``. No chain ends on a synchronizer's first stage.
 
+The clock tree is built by the flow's own stage. Each clock port drives a
+clkbuf_16 at the pin, which carries ``clk`` on met4 and met5 to the root
+gates at the core centre. Below every root gate, and below a balance buffer
+that stands in for one on the way to the ungated loads, the trunk halves the
+core in x and y three times. A clkbuf_16 stands at every node and drives one
+arm to the centre of its quadrant, so every path from a root to a region
+has the same length and the same cells. The last regions measure one eighth
+of the core in each direction. Dense regions take parallel buffers at a
+node, never an extra level.
+
+Every register hangs on a leaf buffer (clkbuf_16, at most 16 clock pins and
+80 fF) below a unit. A unit is an enable gate or a clone of it
+(sdlclkp_4), or a clkbuf_4 cluster buffer where a root gate drives
+registers directly, and it drives only its leaf buffers (at most 4 and
+50 fF). A gate therefore sits one leaf stage above its registers, and its
+clock arrives that much earlier, which its enable path must allow for. Each
+SRAM clock pin has a leaf of its own. Delay cells (clkbuf_8) at the inputs
+of tree cells balance what the structure leaves, at the slow corner. The
+trunk, from the ports to the units, routes on met4 and met5. The tree's
+cells are named ``clock_trunk_*`` and ``clock_leaf_*`` and are kept from
+every later repair.
+
 10. Synchronization state machines
 ==================================
 
@@ -789,13 +811,16 @@ x = 0.46 + 0.92 i um, and the tracks with i mod 5 = 0 are reserved for the
 chip. In R0 no x position keeps all met4 pins of either macro off the
 reserved tracks.
 
-Each macro has used pins on all four edges. The read controls (``addr1``,
-``csb1``, ``clk1``) face the central band, where the lane logic stands,
-because read data follows the falling edge and has half a cycle. The read
-data (``dout1``) faces the channel between the two macros of a pair, which
-opens onto the central band. The write data faces the outer channel or the
-gap, and the write controls (``addr0``, ``csb0``, ``web0``) face a routing
-band along the core's north or south edge. The bands hold no rows, so no
+Each macro has used pins on all four edges. The read end, with ``csb1``
+and three of the eight (context) or five of the nine (bank) ``addr1`` bits,
+faces the central band, where the lane logic stands, because read data
+follows the falling edge and has half a cycle. The read data (``dout1``),
+``clk1`` and one (context) or two (bank) ``addr1`` bits lie on the side
+that faces the channel between the two macros of a pair, which opens onto
+the central band. The write data, ``wmask0``, the remaining ``addr1`` bits
+and, on the context macros, ``clk0`` face the outer channel or the gap. The
+write end, with seven ``addr0`` bits, ``csb0``, ``web0`` and, on the banks,
+``clk0``, faces a routing band along the core's north or south edge. The bands hold no rows, so no
 cell, rail or strap lies in the way of those pins. The table gives the
 channels and the pins that face them, counted from the placed floorplan.
 Vertical channels count met2 tracks at 0.46 um and met4 tracks at 0.92 um
@@ -807,16 +832,21 @@ Channel                    Width (um)    Tracks      Pins facing it (largest)
 West and east edge         114 to 115    345 to 348  41 (write data)
 Inside a pair              140 to 141    425 to 427  33 and 34 (read data)
 Gap                        766           2,331       41 (write data)
-Routing band, south        30.22         44          9 (write controls)
-Routing band, north        28.36         41          9 (write controls)
+Routing band, south        31.82         46          9 (write controls)
+Routing band, north        33.66         49          9 (write controls)
 =========================  ============  ==========  ==========================
 
-Global routing uses routing cells of 6.9 um from the origin
-(0, 6.6) um. The macros' outer ends lie on routing cell edges, and the rows
-are cut around each macro out to the first routing cell edge at least 2 um
-away, so that no routing cell that a macro enters also holds cells. Every
-channel count above is at least twice the pins facing it, which the
-floorplan script checks.
+Global routing uses routing cells of 6.9 um from the origin. A macro end
+that lies on a routing cell edge puts the pins along it into a routing cell
+that the macro covers whole, which has no routing capacity. Every end that
+faces up therefore stands 1.3 um past a routing cell edge (the north row's
+outer ends, the banks' inner ends in the south row), so that its pins share
+a routing cell with the channel in front of them. The south row's outer ends
+follow from the banks' height of 99 routing cells, and the south context
+macros' inner ends stand 4.98 um past a cell edge. The rows are cut around
+each macro out to the first routing cell edge at least 2 um away, so that no
+routing cell that a macro enters also holds cells. Every channel count above
+is at least twice the pins facing it, which the floorplan script checks.
 
 The central band holds, west to east, the dump queue and dispatcher, the
 lanes beside their macros, the configuration table, the deinterleaver, and

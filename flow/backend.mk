@@ -19,8 +19,8 @@ export CAP_MARGIN             = 20
 
 export PRE_GLOBAL_ROUTE_TCL  = $(NSD_FLOW)/route_layers.tcl
 
-# Global routing is the stage script global_route.tcl, on the routing cells
-# that the floorplan aligns the SRAMs to (NSD_GCELL_ORIGIN in config.mk).
+# Global routing is the stage script global_route.tcl, on 6.9 um routing
+# cells from the origin, which the floorplan places the SRAMs against.
 export POST_GLOBAL_ROUTE_TCL = $(NSD_FLOW)/route_repair.tcl
 
 # The trunks' guides reach met5, above the signal layers of the database.

@@ -65,9 +65,10 @@ export POST_FLOORPLAN_TCL  = $(NSD_FLOW)/scan.tcl
 export POST_TAPCELL_TCL    = $(NSD_FLOW)/root_gates.tcl
 export PDN_TCL             = $(NSD_FLOW)/pdn.tcl
 export POST_PDN_TCL        = $(NSD_FLOW)/reserved_tracks.tcl
-# Routing cells are 6.9 um square from this origin (dbu). The floorplan puts
-# the SRAMs' outer ends and halos on their edges.
-export NSD_GCELL_ORIGIN    = 6600
+# Routing cells are 6.9 um square from the origin. The SRAMs' ends that face
+# up stand this far (um) past a routing cell edge, and their halos end on
+# cell edges.
+export NSD_MACRO_END       = 1.3
 export MAX_ROUTING_LAYER   = met4
 export MIN_CLK_ROUTING_LAYER = met3
 

@@ -190,8 +190,7 @@ foreach inst $macros {
 
 # Every edge with pins keeps 60 um to the next SRAM or the core edge, except
 # an end that faces the core's north or south edge, which keeps a routing
-# band of four routing cells (27.6 um) without rows. The ends beside the bands
-# lie on routing cell edges.
+# band of four routing cells (27.6 um) without rows.
 proc pin_edges {inst} {
   set box [$inst getBBox]
   set edges {}
@@ -242,11 +241,13 @@ foreach inst $macros {
         [um [expr {min($to_core, $to_macro)}]]]
     }
   }
-  set origin [setting NSD_GCELL_ORIGIN]
+  # An end that faces up with pins stands NSD_MACRO_END past a routing cell
+  # edge, so that its pins share a routing cell with the channel
+  set offset [expr {round([setting NSD_MACRO_END] * $dbu)}]
   set gcell  [expr {round(6.9 * $dbu)}]
-  set outer  [expr {[$box yMin] - [$core yMin] < [$core yMax] - [$box yMax] ? [$box yMin] : [$box yMax]}]
-  if {($outer - $origin) % $gcell != 0} {
-    fail channels [format "%s outer end at y = %.3f um is off the routing cells" [$inst getName] [um $outer]]
+  if {"north" in [pin_edges $inst] && ([$box yMax] - $offset) % $gcell != 0} {
+    fail channels [format "%s north end at y = %.3f um is not %s um past a routing cell edge" \
+      [$inst getName] [um [$box yMax]] [setting NSD_MACRO_END]]
   }
 }
 

@@ -138,17 +138,21 @@ proc track_shift {spans x} {
 
 # ---------------------------------------------------------------- routing cells
 
-# Global routing uses 6.9 um routing cells from x = 0 and y = NSD_GCELL_ORIGIN.
-set ::gcell        6.9
-set ::gcell_origin [expr {$::env(NSD_GCELL_ORIGIN) / 1000.0}]
-set gcell          $::gcell
+# Global routing uses 6.9 um routing cells from the origin (0, 0). A macro
+# end that lies on a routing cell edge puts the pins along it into a routing
+# cell that the macro covers whole, where global routing has no capacity, so
+# every end that faces up stands NSD_MACRO_END um past a cell edge. Its pins
+# then share a routing cell with the channel in front of them.
+set ::gcell      6.9
+set ::gcell_end  $::env(NSD_MACRO_END)
+set gcell        $::gcell
 
 proc gcell_above {y} {
-  expr {$::gcell_origin + ceil(($y - $::gcell_origin) / $::gcell - 1e-9) * $::gcell}
+  expr {ceil($y / $::gcell - 1e-9) * $::gcell}
 }
 
 proc gcell_below {y} {
-  expr {$::gcell_origin + floor(($y - $::gcell_origin) / $::gcell + 1e-9) * $::gcell}
+  expr {floor($y / $::gcell + 1e-9) * $::gcell}
 }
 
 proc gcell_right {x} {
@@ -168,14 +172,17 @@ proc snap {value step} {
 # West to east in each row: a context pair, the gap (AHB slave in the north,
 # clock entry in the south), a bank pair. Pairs face each other across their
 # inner channel. Each row stands off the core edge by a routing band of at
-# least four routing cells, which the write controls use, and its outer ends
-# lie on a routing cell edge.
+# least four routing cells, which the write controls use. The north row's
+# outer ends face up, and so do the south banks' inner ends, which fixes the
+# south row's outer ends on the same offset (the banks are 99 routing cells
+# tall). The south context macros' inner ends then stand 4.98 um past a cell
+# edge.
 set north [list [lindex $contexts 0 0] [lindex $contexts 0 1] [lindex $banks 0] [lindex $banks 1]]
 set south [list [lindex $contexts 1 0] [lindex $contexts 1 1] [lindex $banks 2] [lindex $banks 3]]
 
 set band_min      [expr {4 * $gcell}]
-set south_outer   [gcell_above [expr {$core_y0 + $band_min}]]
-set north_outer   [gcell_below [expr {$core_y1 - $band_min}]]
+set south_outer   [expr {[gcell_above [expr {$core_y0 + $band_min - $::gcell_end}]] + $::gcell_end}]
+set north_outer   [expr {[gcell_below [expr {$core_y1 - $band_min - $::gcell_end}]] + $::gcell_end}]
 
 set widths 0.0
 foreach inst $north {

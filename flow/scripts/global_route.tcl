@@ -19,7 +19,7 @@ source $hooks/route_layers.tcl
 # No overflow is allowed in any step, so the stage stops on congestion.
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 30 -grid_origin [list 0 $::env(NSD_GCELL_ORIGIN)] -verbose
+  -congestion_iterations 30 -verbose
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

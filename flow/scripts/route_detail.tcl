@@ -7,6 +7,3 @@
 # Signal guides stop at met4, and the router keeps to its guides.
 set_routing_layers -signal met1-met5 -clock met4-met5
 
-# Antenna repair after detailed routing may route its diodes globally again,
-# on the same grid as the global routing stage.
-grt::set_grid_origin 0 $::env(NSD_GCELL_ORIGIN)
