@@ -241,13 +241,15 @@ foreach inst $macros {
         [um [expr {min($to_core, $to_macro)}]]]
     }
   }
-  # An end that faces up with pins stands NSD_MACRO_END past a routing cell
-  # edge, so that its pins share a routing cell with the channel
+  # An end that faces up with pins stands at least NSD_MACRO_END past a
+  # routing cell edge and as far short of the next, so that its pins share a
+  # routing cell with the channel
   set offset [expr {round([setting NSD_MACRO_END] * $dbu)}]
   set gcell  [expr {round(6.9 * $dbu)}]
-  if {"north" in [pin_edges $inst] && ([$box yMax] - $offset) % $gcell != 0} {
-    fail channels [format "%s north end at y = %.3f um is not %s um past a routing cell edge" \
-      [$inst getName] [um [$box yMax]] [setting NSD_MACRO_END]]
+  set into   [expr {[$box yMax] % $gcell}]
+  if {"north" in [pin_edges $inst] && ($into < $offset || $into > $gcell - $offset)} {
+    fail channels [format "%s north end at y = %.3f um stands %.3f um past a routing cell edge, not %s to %.1f um" \
+      [$inst getName] [um [$box yMax]] [um $into] [setting NSD_MACRO_END] [expr {6.9 - [setting NSD_MACRO_END]}]]
   }
 }
 
