@@ -149,7 +149,9 @@ $(STAGES)/5_route.odb: $(STAGES)/route.key $(STAGES)/5_1_grt.odb
 	cp $(ORFS_RESULTS)/5_route.sdc $(STAGES)/5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
-# The last repairs on the routed database are a stage of their own.
+# The last repairs on the routed database are a stage of their own, run by
+# hand with make eco. Its result is not yet the final stage's input: the
+# script has not run on a routed database.
 $(STAGES)/5_eco.odb: $(STAGES)/eco.key $(STAGES)/5_route.odb
 	cp $(STAGES)/5_route.odb $(STAGES)/5_route.sdc $(ORFS_RESULTS)/
 	rm -f $(ORFS_RESULTS)/5_eco.odb $(ORFS_RESULTS)/5_eco.sdc
@@ -160,11 +162,9 @@ $(STAGES)/5_eco.odb: $(STAGES)/eco.key $(STAGES)/5_route.odb
 	cp $(ORFS_RESULTS)/5_eco.odb $@
 
 # Final report, netlist, DEF and the streamed GDS. The GDS is streamed from
-# the flow's results folder, where the layer file finds the LEFs. The flow's
-# finishing stage reads the repaired database under the routed name.
-$(STAGES)/6_final.gds: $(STAGES)/5_eco.odb
-	cp $(STAGES)/5_eco.odb $(ORFS_RESULTS)/5_route.odb
-	cp $(STAGES)/5_eco.sdc $(ORFS_RESULTS)/5_route.sdc
+# the flow's results folder, where the layer file finds the LEFs.
+$(STAGES)/6_final.gds: $(STAGES)/5_route.odb
+	cp $(STAGES)/5_route.odb $(STAGES)/5_route.sdc $(ORFS_RESULTS)/
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	for file in 6_final.odb 6_final.v 6_final.def 6_final.sdc 6_final.spef; do \
@@ -229,8 +229,13 @@ signoff: $(STAGES)/6_final.gds
 	$(MAKE) --no-print-directory own-checks-bad || status=1; \
 	exit $$status
 
+# The whole run records its figures in runs/signoff.csv, which is committed
+# with the run's record. CI never runs it.
+SIGNOFF_JOBS ?= 14
+
 signoff-run:
-	signoff run signoff/$(DESIGN).toml --out $(BUILD)/signoff/$(DESIGN) | tee $(BUILD)/signoff.log
+	signoff run signoff/$(DESIGN).toml --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN) \
+	  | tee $(BUILD)/signoff.log
 
 own-checks:
 	mkdir -p $(BUILD)/own

@@ -45,7 +45,7 @@ R11    medium    Channels run on cleared configuration after a   Enable resets t
 R12    medium    Configuration changes take effect mid-flight    Writable only while disabled, geometry latched   ``flow`` run                    pass
                                                                  per page, overrun rule
 R13    medium    Reset lengths unstated                          60 ns minimum for each reset                     ``resets`` run                  pass
-R14    high      Reserved met4 tracks fall on SRAM pins in R0    Macros turned 90 degrees, pin edges midway       floorplan check in CI,          open
+R14    high      Reserved met4 tracks fall on SRAM pins in R0    Macros turned 90 degrees, pin edges midway       floorplan check in CI,          pass
                                                                  between reserved tracks                          routed reserved-track check
 R15    medium    85% gating does not reach 15% idle power        Root gates over lanes, read side and storage,    idle-power script on the        open
                                                                  95% of flops gated                               synthesized netlist
@@ -76,15 +76,14 @@ S6     medium    An AHB reset during a configuration write can   Level request, 
                  write a partly cleared word to another channel  words without reset and stable                  cycle of a register write
 =====  ========  ==============================================  ==============================================  ==============================  ========
 
-R14 and R15 rest partly on layout runs. The pin-access check of R14 passes
-at the floorplan, where the closest used met4 pin lies 1.030 um from a
-reserved track and all 636 reserved tracks carry a blockage. On the routed layout of
-run signoff_01 the reserved-track check found 4 signal met4 wires on
-reserved tracks and none of the clock or grid, so R14 stays open. R15
-passed on the synthesized netlist (run power_01, 7.84% idle power). On the
-final netlist 98.38% of the flops are gated, but the idle ratio could not be
-measured there (OpenSTA rejected the power script's SAIF), so R15 stays open
-for the final netlist.
+R14 and R15 rest partly on layout runs. R14 passes: the pin-access check
+passes at the floorplan (closest used met4 pin 1.030 um from a reserved
+track, all 636 reserved tracks blocked), and on the routed layout of run
+signoff_02 the reserved-track check found no wire on a reserved track. R15
+passes on the synthesized netlist (7.86%) but stays open on the final
+netlist of run signoff_02, where the idle ratio is 20.83% against 15% with
+98.38% of the flops gated. The free-running part of the clock tree above
+the gates burns most of the idle power.
 
 3. Findings of the floorplan and clock tree review
 ==================================================
@@ -145,7 +144,7 @@ F7     low       hclk takes the whole-core trunk. Its loads      Each clock bran
                  north quadrant centres (on lane 0's ctx_lo
                  macro and beside bank 0) and back, about 1 mm
                  of free-running wire for a local domain
-F8     low       Pin sides are misstated. In the macro           Section 12 written from the abstracts' pin       floorplan check in CI           open
+F8     low       Pin sides are misstated. In the macro           Section 12 written from the abstracts' pin       floorplan check in CI           pass
                  abstracts addr1 is split (3 of 8 bits of a      groups, and the floorplan report and check
                  context macro and 5 of 9 of a bank at the       listing each edge's pins by name
                  central-band end, the rest and clk1 on the
@@ -161,3 +160,10 @@ and the strap positions of F6 follow from the trunk and grid scripts with
 the macro positions of the placed floorplan, and the pin sides of F8 from
 the macro abstracts. None of the cases has been run again on the new
 floorplan.
+
+The floorplan and tree of these findings were built and signed off in run
+signoff_02. F8 is settled in section 12 of the specification. F1, F2 and F3
+are confirmed by that run: routed, the trunk nets lay on met1 to met3 with
+detours, and clk skew and insertion delay reached 2.035 and 5.089 ns at the
+slow corner. F4 is measured there at 20.83%. F5, F6 and F7 were not
+measured apart.

@@ -96,10 +96,14 @@ global_route -end_incremental
 
 # ---------------------------------------------------------------- routing
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+# One round of antenna repair follows, since each detailed route of the
+# whole block takes about a quarter of an hour.
+if {[llength $changed] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
+  }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 

@@ -10,38 +10,46 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 
 ![Routed layout](runs/layout_final.png)
 
-The design is not signed off. It has been taken through scan stitching, its
-own clock tree, routing and GDS, and `signoff run` has been run whole on it
-in modes func and shift, with the verdict SIGNOFF FAIL
-(`runs/signoff_01.rst`). Every miss stands in `signoff/pending` with its
-figure. RTL freeze is declared at commit c26785d: the outline of 2,925.36 x
-1,950.24 um (5,705,154 um2) comes from 46.01% utilization of the
-synthesized cells and macros over the core, at 1.5:1. After freeze, an RTL
-change needs a reason from a report, a review or a failing test.
+The design is not signed off. The last whole sign-off run, signoff_02
+(`runs/signoff_02.rst`), ran in modes func and shift on the routed and
+streamed design of the floorplan with routing bands (bc3f373) and the new
+clock tree, and gave SIGNOFF FAIL. Every miss stands in `signoff/pending`
+with its figure. Closed since the first run: global routing without
+overflow, LVS, clock-pin slew, gate-level simulation, the RTL next-state
+check, port buffers and reserved-track wires. Open: the clock trunk nets are
+routed on met1 to met3 with detours, which puts skew and insertion delay far
+over their limits and with them setup and hold; slew and capacitance; 3
+antenna nets; 28 router violations at the context macros' pin edges; trunk
+and signal layers; padding beside 52 diodes; idle power. RTL freeze is at
+commit c26785d, and the outline of 2,925.36 x 1,950.24 um (5,705,154 um2)
+is fixed. After freeze, an RTL change needs a reason from a report, a review
+or a failing test (one such change, 9033568, is named in its commit).
 
 ## Targets and measured results
 
-Routed figures are from the run of 90a5452 (`runs/signoff_01.rst`).
+Routed figures are from run signoff_02 on the commit that holds its record
+(`runs/signoff_02.rst`), unless the row names another run.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | WNS >= 0 | -0.949 ns, 200 endpoints | 90a5452, `runs/signoff_01.rst` |
-| Setup, func, tt / ff | WNS >= 0 | 0.828 / 1.189 ns | 90a5452, `runs/signoff_01.rst` |
-| Setup, shift, ss / tt / ff | WNS >= 0 | 5.651 / 8.587 / 9.866 ns | 90a5452, `runs/signoff_01.rst` |
-| Hold, both modes, ss / tt / ff | WHS >= 0 | 0.055 / -0.030 / -0.042 ns | 90a5452, `runs/signoff_01.rst` |
-| Clock skew, clk, ss / tt / ff | 0.6 ns | 0.625 / 0.351 / 0.236 ns | 90a5452, own clock check |
-| Insertion delay, clk, ss / tt / ff | 3.5 ns | 3.643 / 2.000 / 1.324 ns | 90a5452, own clock check |
-| Static IR drop | 3% per rail | 0.60% (10.8 mV), fed at the boundary | 90a5452, `runs/signoff_01.rst` |
-| DRC, LVS | none | 15 deck violations, 1 LVS short | 90a5452, `runs/signoff_01.rst` |
-| Router violations, antennas | none | 20, 123 nets | 90a5452, `runs/route_01.rst` |
-| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | own bound check, `make check-bound` |
-| Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | 90a5452, sign-off bench check |
-| Cells | about 37,000 planned, 74,000 ceiling | 60,389 at synthesis, 74,195 placed | 90a5452, `runs/signoff_01.rst` |
-| Utilization | 46% at the floorplan | 46.01%; 50.46% at the end | own utilization check |
-| Idle power, standard cells | at most 15% of full load | 7.84%, synthesized netlist; final netlist not measured | 64527cf, `runs/power_01.rst` |
-| Flops behind clock gates | at least 85% | 98.38% (14,366 of 14,602), final netlist | 90a5452, own power check |
-| Bench mutants | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | f423dfc, `--only mutants` |
-| RTL coverage | 90% of lines and branches | 100% of lines, 99.03% of branches | f423dfc, `--only coverage` |
+| Setup, func, ss_100C_1v60 | WNS >= 0 | -3.848 ns, 341 endpoints | signoff_02 |
+| Hold, both modes, ss / tt / ff | WHS >= 0 | -1.089 / -0.743 / -0.458 ns | signoff_02 |
+| Clock skew, clk, ss / tt / ff | 0.6 ns | 2.035 / 1.181 / 0.719 ns | signoff_02, own clock check |
+| Insertion delay, clk, ss / tt / ff | 3.5 ns | 5.089 / 2.855 / 1.820 ns | signoff_02, own clock check |
+| Clock-pin slew at tt | 150 ps | pass | signoff_02 (clocks, 16 of 16) |
+| Global routing overflow | none, none allowed | 0 | grt_13 |
+| LVS | clean | pass (11 of 11) | signoff_02 |
+| Router violations, antennas | none | 28, 3 nets | signoff_02 |
+| Slew / capacitance | library limits | 346 / 33 pins at ss | signoff_02 |
+| Reserved tracks, trunk and signal layers | none on reserved tracks, trunks on met4 and met5 | 0 on reserved tracks; 5,599 trunk wires below met4, 2,802 shapes on met5 | signoff_02, own checks |
+| Gate-level simulation, RTL next state | pass | 24 of 24, 7 of 7 | signoff_02 |
+| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | own bound check, signoff_02 |
+| Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | signoff_02 bench |
+| Cells | synthesized at most 1.5 x 74,000 | 61,619 synthesized; 75,942 placed without taps and fill (57,873 logic, 3,263 clock tree, 202 port buffers, 6,628 repair buffers, 7,976 diodes) | signoff_02, `make cell-counts` |
+| Outline | 5,705,154 um2, 1.5:1 | 2,925.36 x 1,950.24 um | frozen at c26785d |
+| Utilization | 46% at the floorplan | 46.13% | own utilization check, signoff_02 |
+| Idle power, standard cells | at most 15% of full load | 20.83% on the final netlist (idle 8.50 mW, full 40.80 mW) | signoff_02, own power check |
+| Flops behind clock gates | at least 85% | 98.38% (14,366 of 14,602) | signoff_02, own power check |
 
 The specification (doc/specification.rst) derives the widths, the schedule,
 the budgets and the floorplan; doc/interface.rst gives the ports and
@@ -67,13 +75,16 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-checks and the check of the committed test cases
-against their generator, `signoff run --only lock,design,bench,coverage,mutants`,
-the 14-cycle bound check, the flow through global placement with its
-constraint, macro and supply checks, `signoff run --early` on the placed
-database, and the floorplan and scan check (`scripts/check_floorplan.tcl`).
-Before coverage and the bound check joined, it took 48 minutes on a clean
-checkout (`runs/ci_01.rst`).
+It runs three branches side by side under `make -j6`: the model's
+self-checks, the case check and `signoff run --only
+lock,design,bench,coverage,mutants`; the 14-cycle bound check; and the
+layout branch, which builds the product floorplan, places a CI variant of
+its own (neither timing- nor routability-driven) and runs the setup check,
+`signoff run --early` and the floorplan and scan check on it, each with its
+bad inputs. Timed in pieces on clean clones under load, the branches took
+501 s (layout), 551 s (verify at three jobs) and 133 s (bound); the whole
+`.ci/run` was not timed by hand. The last CI run before this change took
+55 minutes (3,331 s).
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
@@ -82,7 +93,10 @@ then each own check on its bad input. The own checks cover what the
 sign-off command does not measure: utilization, clock skew and insertion
 delay per corner and mode, reserved tracks, trunk and signal layers,
 padding, the scan chain flush, the four-state reset simulation, the idle
-power ratio and gated-flop share, and the 14-cycle bound.
+power ratio and gated-flop share, the 14-cycle bound, and the hand-off views
+against the routed design. The whole run records its figures in
+`runs/signoff.csv`. For release 1.0 the same result is then judged with
+`signoff run signoff/guarana_nsd.toml --release`.
 
 Open items stand in `signoff/pending`, a row each with its figure.
 
@@ -93,6 +107,12 @@ Open items stand in `signoff/pending`, a row each with its figure.
 | `make power-idle` | idle-to-full power ratio and gated-flop share |
 | `make verify` | model checks, bench, coverage and mutants |
 | `make cts`, `grt`, `route`, `final` | the stages after placement, up to the GDS |
+| `make eco` | repair on the routed database (`flow/scripts/route_eco.tcl`), not yet in the chain |
+| `make handoff` | views under `build/handoff/`: GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC |
+| `make check-views` | the views against the routed design |
+| `make check-rules DB=...` | reserved-track, trunk-layer, signal-layer and padding checks on any database or DEF (`scripts/check_rules.sh`) |
+| `make cell-counts` | synthesized and placed cell counts by kind |
+| `make power-sources` | the supply feed points of `signoff/guarana_nsd.power.toml` from the floorplan |
 | `make signoff` | the whole sign-off and the own checks |
 | `make layout-picture` | `runs/layout_final.png` from the GDS |
 
