@@ -42,27 +42,29 @@ Core       (11.04, 10.88) to (2,914.56, 1,939.36)    5,599,380
 =========  ========================================  ==============
 
 The tables of this section are printed by ``scripts/pin_table.tcl`` from the
-final database of run signoff_01 (``make pin-table``, or ``make pin-table
+final database of run signoff_02 (``make pin-table``, or ``make pin-table
 DB=FILE.odb`` for another database). They must be printed again after every
 change of the floorplan.
 
 2.2 Macros
 ----------
 
-The SRAMs stand in a north and a south row, turned by 90 degrees. Their
+The SRAMs stand in a north and a south row, turned by 90 degrees. Each
+row is held off the core edge by a routing band for the macro pins that
+face the edge, 31.82 um wide on the south and 33.66 um on the north. The
 positions are given in this table.
 
 ====================================  ==================================  ======  ==================  ==================
 Instance                              Master                              Orient  x (um)              y (um)
 ====================================  ==================================  ======  ==================  ==================
-``g_lane[1].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R270     126.01 to  523.51    10.88 to  490.66
-``g_lane[0].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MXR90    126.01 to  523.51  1459.58 to 1939.36
-``g_lane[1].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MYR90    664.21 to 1061.71    10.88 to  490.66
-``g_lane[0].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R90      664.21 to 1061.71  1459.58 to 1939.36
-``u_deint/u_bank_2/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R270    1827.69 to 2244.23    10.88 to  693.98
-``u_deint/u_bank_0/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   MXR90   1827.69 to 2244.23  1256.26 to 1939.36
-``u_deint/u_bank_3/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   MYR90   2384.29 to 2800.83    10.88 to  693.98
-``u_deint/u_bank_1/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R90     2384.29 to 2800.83  1256.26 to 1939.36
+``g_lane[1].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MXR90    126.01 to  523.51    42.70 to  522.48
+``g_lane[0].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R270     126.01 to  523.51  1425.92 to 1905.70
+``g_lane[1].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R90      664.21 to 1061.71    42.70 to  522.48
+``g_lane[0].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MYR90    664.21 to 1061.71  1425.92 to 1905.70
+``u_deint/u_bank_2/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   MXR90   1827.69 to 2244.23    42.70 to  725.80
+``u_deint/u_bank_0/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R270    1827.69 to 2244.23  1222.60 to 1905.70
+``u_deint/u_bank_3/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R90     2384.29 to 2800.83    42.70 to  725.80
+``u_deint/u_bank_1/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   MYR90   2384.29 to 2800.83  1222.60 to 1905.70
 ====================================  ==================================  ======  ==================  ==================
 
 2.3 Signal pins
@@ -77,9 +79,9 @@ are listed in this table.
 ======  =====  =====================  ======  ====  ==========  ==========  =========
 Side    Layer  Port                   Dir     Pins  From (um)   To (um)     First bit
 ======  =====  =====================  ======  ====  ==========  ==========  =========
-west    met3   ``dump_valid``         input      1      851.02      851.02         --
-west    met3   ``dump_ready``         output     1      854.42      854.42         --
-west    met3   ``dump_data[71:0]``    input     72      857.82     1099.22          0
+west    met3   ``dump_valid``         input      1      850.34      850.34         --
+west    met3   ``dump_ready``         output     1      853.74      853.74         --
+west    met3   ``dump_data[71:0]``    input     72      857.14     1098.54          0
 north   met2   ``ahb_hsel``           input      1     1248.21     1248.21         --
 north   met2   ``ahb_haddr[11:0]``    input     12     1252.35     1297.89          0
 north   met2   ``ahb_htrans[1:0]``    input      2     1302.03     1306.17          0
@@ -95,17 +97,17 @@ north   met2   ``irq``                output     1     1500.75     1500.75      
 north   met2   ``ahb_hrdata[31:0]``   output    32     1504.89     1633.23          0
 north   met2   ``ahb_hreadyout``      output     1     1637.37     1637.37         --
 north   met2   ``ahb_hresp``          output     1     1641.51     1641.51         --
-east    met3   ``sym_valid``          output     1      924.46      924.46         --
-east    met3   ``sym_ready``          input      1      928.54      928.54         --
-east    met3   ``sym_data[7:0]``      output     8      932.62      961.18          0
-east    met3   ``sym_channel[4:0]``   output     5      965.26      981.58          0
-east    met3   ``sym_first``          output     1      985.66      985.66         --
-east    met3   ``sym_last``           output     1      989.74      989.74         --
-east    met3   ``dec_valid``          input      1      993.82      993.82         --
-east    met3   ``dec_ready``          output     1      997.90      997.90         --
-east    met3   ``dec_bit``            input      1     1001.98     1001.98         --
-east    met3   ``dec_channel[4:0]``   input      5     1006.06     1022.38          0
-east    met3   ``dec_last``           input      1     1026.46     1026.46         --
+east    met3   ``sym_valid``          output     1      923.78      923.78         --
+east    met3   ``sym_ready``          input      1      927.86      927.86         --
+east    met3   ``sym_data[7:0]``      output     8      931.94      960.50          0
+east    met3   ``sym_channel[4:0]``   output     5      964.58      980.90          0
+east    met3   ``sym_first``          output     1      984.98      984.98         --
+east    met3   ``sym_last``           output     1      989.06      989.06         --
+east    met3   ``dec_valid``          input      1      993.14      993.14         --
+east    met3   ``dec_ready``          output     1      997.22      997.22         --
+east    met3   ``dec_bit``            input      1     1001.30     1001.30         --
+east    met3   ``dec_channel[4:0]``   input      5     1005.38     1021.70          0
+east    met3   ``dec_last``           input      1     1025.78     1025.78         --
 south   met2   ``scan_in[7:0]``       input      8     1388.05     1429.91          0
 south   met2   ``scan_en``            input      1     1435.89     1435.89         --
 south   met2   ``rst_n``              input      1     1441.87     1441.87         --
@@ -123,12 +125,12 @@ edges. The strap ends on each edge are counted in this table.
 ======  =====  =====  ===========
 Side    Layer  Net    Strap ends
 ======  =====  =====  ===========
-west    met5   VDD             72
-west    met5   VSS             72
+west    met5   VDD             69
+west    met5   VSS             69
 north   met4   VDD             45
 north   met4   VSS             46
-east    met5   VDD             72
-east    met5   VSS             72
+east    met5   VDD             69
+east    met5   VSS             69
 south   met4   VDD             45
 south   met4   VSS             46
 ======  =====  =====  ===========
@@ -152,10 +154,10 @@ on a reserved track inside the outline, because met3 and met5 there are the
 block's. A wider wire, or a wire over an SRAM, needs its own check against
 the block's GDS.
 
-Run signoff_01 found four block signal wires across the track at
-x = 124.66 um, at the west pin edges of the two ``u_ctx_hi`` macros. Until
-they are removed the chip must not use that track between y = 75 and 77 um
-or between y = 1,873 and 1,875 um.
+On the final database of run signoff_02 the track check found no met4
+wire or via of the block on a reserved track within the open spans. It
+examined 19,298 signal, 8,917 clock and 55,597 supply met4 shapes, and
+found the flow's blockage on all 636 tracks.
 
 4. Supply
 =========
@@ -169,22 +171,33 @@ supply pins connect to the met5 straps, and a 2 um halo is kept around it.
 The grid is fed only at the block boundary. The chip connects its supply to
 the ends of the met5 straps on the west and east edges and of the met4
 straps on the north and south edges (section 2.4). The sign-off power
-configuration takes exactly these strap ends as the sources of the static
-IR-drop analysis, so a chip grid that reaches fewer of them does not match
-the block's figure.
+configuration takes these strap ends as the sources of the static IR-drop
+analysis, 228 on VDD and 230 on VSS, so a chip grid that reaches fewer of
+them does not match the block's figure.
 
 The block takes 3% of the supply per rail (54 mV at 1.80 V) as its share
 of the chip's static IR-drop budget, measured from its boundary to any cell
 with each SRAM taken at 8 mW. Drops of the levels add, so the chip's grid
 must bring the supply to the block's boundary within the rest of the chip
-budget. The figures of run signoff_01 are given in this table.
+budget.
 
-===================================  =================================
+The static drop has not been measured on the present design. Run
+signoff_02 stopped its IR analysis with an error, because its power
+configuration still held the feed points of the previous grid. The feed
+points were generated again from the new floorplan after the run. No
+block drop figure is available to the chip until a sign-off run has
+measured it with these feed points. The supply figures of the present
+design are given in this table. The power figures come from the block's own
+power check on the final netlist of run signoff_02.
+
+===================================  ==============================================
 Figure                               Value
-===================================  =================================
-Static IR drop, worst rail           0.60% (10.8 mV), limit 3%
-Power, func, typical corner          129.6 mW, 94.9 mW of it in SRAMs
-===================================  =================================
+===================================  ==============================================
+Static IR drop, worst rail           not measured, limit 3% (54 mV)
+Standard cells, full load, typical   40.80 mW (on the final netlist with its SPEF)
+Standard cells, idle, typical        8.50 mW, 20.83% of full load (limit 15%)
+SRAMs, typical (kit Liberty)         30.75 mW in all
+===================================  ==============================================
 
 5. Clocks
 =========
@@ -198,24 +211,26 @@ is inside the block, so the chip needs no relation between them.
 Each clock pin drives one ``sky130_fd_sc_hd__clkbuf_16`` beside the pin,
 the first buffer of the block's clock trunk. The clock arrival at the
 block's sinks, from the clock pin, is given in this table for each corner,
-in ns. Sinks are the register clock pins and,
-for ``clk``, the 16 SRAM clock pins. The figures are those of run
-signoff_01 on commit 90a5452, timed with the sign-off parasitics, and were
-the same in both modes. The ``clk`` figures stand in the run record of
-signoff_01, and the ``hclk`` figures come from the same clock check of that
-run. They must
-be replaced with the figures of the final sign-off run.
+in ns. Sinks are the register clock pins and, for ``clk``, the 16 SRAM
+clock pins. The figures were measured by the block's clock check on the
+final database of run signoff_02 with that run's sign-off parasitics, and
+were the same in modes func and shift.
 
-======  ==============  ======  ========  ========  =====  =====================
+======  ==============  ======  ========  ========  =====  ==========================
 Clock   Corner          Sinks   Earliest  Latest    Skew   Limit (skew, latest)
-======  ==============  ======  ========  ========  =====  =====================
-clk     ss_100C_1v60    14,509  3.018     3.643     0.625  0.6, 3.5 (missed)
-clk     tt_025C_1v80    14,509  1.649     2.000     0.351  0.6, 3.5
-clk     ff_n40C_1v95    14,509  1.089     1.324     0.236  0.6, 3.5
-hclk    ss_100C_1v60       109  1.807     2.067     0.260  not set
-hclk    tt_025C_1v80       109  0.996     1.142     0.146  not set
-hclk    ff_n40C_1v95       109  0.665     0.767     0.102  not set
-======  ==============  ======  ========  ========  =====  =====================
+======  ==============  ======  ========  ========  =====  ==========================
+clk     ss_100C_1v60    14,509  3.054     5.089     2.035  0.6, 3.5 (both missed)
+clk     tt_025C_1v80    14,509  1.675     2.855     1.181  0.6, 3.5 (skew missed)
+clk     ff_n40C_1v95    14,509  1.101     1.820     0.719  0.6, 3.5 (skew missed)
+hclk    ss_100C_1v60       109  2.293     2.771     0.478  not set
+hclk    tt_025C_1v80       109  1.274     1.522     0.248  not set
+hclk    ff_n40C_1v95       109  0.858     1.009     0.151  not set
+======  ==============  ======  ========  ========  =====  ==========================
+
+The ``clk`` tree misses its skew limit at every corner and its insertion
+limit at ss_100C_1v60. Its trunk nets were routed partly on met1 to met3
+with long detours, so these figures are expected to change when the block
+is routed again.
 
 The latest arrival is the insertion delay that the chip balances against its
 other sinks. The SRAM clock pins are timed with the kit's typical-only
@@ -292,9 +307,9 @@ every port in shift, to 4.9 ns input and 5.5 ns output.
 
 Scan is full. The 14,602 flops are stitched by placement into eight
 chains, seven on ``clk`` and one on ``hclk``. Each chain runs from
-``scan_in[i]`` to ``scan_out[i]``, and its last flop drives ``scan_out[i]``
-directly. The chain lengths are given in this table. They were traced in
-the final netlist of run signoff_01 by the scan flush check, which then
+``scan_in[i]`` to ``scan_out[i]``, with one port buffer on each of the 16
+scan pins. The chain lengths are given in this table. They were traced in
+the final netlist of run signoff_02 by the scan flush check, which then
 shifted a pattern through every chain with no bit lost.
 
 =====  =====  =====
@@ -387,10 +402,10 @@ padding  the site on each side of every placed cell of a   every such site empty
 =======  ================================================  ==========================================
 
 Trunk nets are the nets on any pin of a trunk cell (``clock_trunk_*``).
-These are the nets of the clock pins and of the eight root gates that feed
-the trunk buffers, and every net that the trunk buffers and delay cells
-drive, up to the enable gates and the ``clock_leaf_*`` buffers. The block
-has 1,294 of them. The 2.0 um allowance is the via stack from met4 down to
+These are the nets of the clock pins and of the root gates that feed the
+trunk buffers, and every net that the trunk buffers and delay cells drive,
+up to the enable gates and the ``clock_leaf_*`` buffers. The block has 723
+of them, on 368 trunk buffers and 308 delay cells. The 2.0 um allowance is the via stack from met4 down to
 a cell or macro pin, and a trunk wire below met4 beyond it fails. The layer
 check fails when it finds no trunk net, as on a chip database where the
 block's prefix was left out of the trunk cell pattern.
@@ -462,43 +477,57 @@ Target                   Bad input                                       Reason 
                          that matches nothing
 =======================  ==============================================  ========================================
 
-11. Sign-off run signoff_01 (commit 90a5452)
-============================================
+11. Sign-off run signoff_02
+===========================
 
-Run signoff_01 ran the whole sign-off command in modes func and shift on
-the routed design of commit 90a5452. Its verdict was SIGNOFF FAIL, and
-every miss stands in the list of open items with its figure. This section
-is replaced with the figures of each later sign-off run. The main figures
-are given in this table.
+Run signoff_02 ran the whole sign-off command in modes func and shift on
+the routed design of the new floorplan and clock tree. Its verdict was
+SIGNOFF FAIL, so the block is not signed off. The routed-database repair
+stage was not run, so slew, capacitance and hold were not repaired after
+routing. Every miss stands in the list of open items with its figure. This
+section is replaced with the figures of each later sign-off run. The main
+figures are given in this table.
 
 ===================================  ==============================================
-Figure                               signoff_01 on 90a5452
+Figure                               signoff_02
 ===================================  ==============================================
 Die area                             5,705,154 um2 (2,925.36 x 1,950.24 um)
-Utilization (cells, taps, macros)    50.46%
-Placed cells                         74,195
-Setup WNS, func, ss / tt / ff        -0.949 / 0.828 / 1.189 ns
-Setup WNS, shift, ss / tt / ff       5.651 / 8.587 / 9.866 ns
-Hold WHS, both modes, ss / tt / ff   0.055 / -0.030 / -0.042 ns
-clk skew, ss / tt / ff               0.625 / 0.351 / 0.236 ns (limit 0.6 ns)
-clk insertion delay, ss / tt / ff    3.643 / 2.000 / 1.324 ns (limit 3.5 ns)
-Static IR drop                       0.60% (10.8 mV), limit 3%
-Power, func, typical                 129.6 mW
-Router violations                    20, all on macro pins
-DRC (deck)                           15 (m4.1 14, m4.2 1)
-LVS                                  1 short
-Antenna                              123 nets
+Utilization (cells, taps, macros)    51.38%
+Placed cells without taps and fill   75,942
+Setup WNS, func, ss / tt / ff        -3.848 / 0.749 / 1.118 ns (341 endpoints
+                                     missed at ss)
+Setup WNS, shift, ss / tt / ff       4.655 / 8.115 / 9.591 ns
+Hold WHS, both modes, ss / tt / ff   -1.089 / -0.743 / -0.458 ns (missed)
+clk skew, ss / tt / ff               2.035 / 1.181 / 0.719 ns (limit 0.6 ns)
+clk insertion delay, ss / tt / ff    5.089 / 2.855 / 1.820 ns (limit 3.5 ns)
+Slew / capacitance pins, ss          346 / 33 over the limit
+Static IR drop                       not measured (old feed points)
+Idle power, standard cells, tt       20.83% of full load (limit 15%)
+Router violations                    28, at the context macros' outer edges
+DRC (deck)                           not finished when the run was recorded
+LVS                                  pass (11 of 11)
+Antenna                              3 nets, at bank SRAM ``addr1`` and
+                                     ``addr0`` pins
+Gate-level simulation                24 of 24 pass
 ===================================  ==============================================
 
-The rule checks gave these results on its final database. They were run
-again with ``scripts/check_rules.sh`` on the same database and gave the
-same figures.
+The placed cells are 57,873 logic cells, 3,263 clock tree cells, 202 port
+buffers, 6,628 repair buffers and 7,976 antenna diodes.
+
+The rule checks of section 10 gave these results on the final database of
+the run, run with ``scripts/check_rules.sh``.
 
 =======  ======  ====================================================
 Check    Result  Figure
 =======  ======  ====================================================
-tracks   fail    4 signal met4 wires on reserved tracks
-layers   fail    6,371 trunk wires below met4 over 2.0 um from a pin
-                 (worst 743 um), and 58 signal shapes on met5
-padding  pass    24,564 padded cells, no padding site taken
+tracks   pass    no met4 wire or via on a reserved track, blockage on
+                 all 636 tracks
+layers   fail    5,599 trunk wires below met4 over 2.0 um from a pin
+                 (worst 700 um), and 2,802 shapes on met5 on signal
+                 and leaf clock nets
+padding  fail    52 padding sites taken by antenna diodes, of 25,232
+                 padded cells
 =======  ======  ====================================================
+
+The diodes that take padding sites were placed by the antenna repair after
+detailed routing, which does not keep the padding.
