@@ -181,19 +181,17 @@ with each SRAM taken at 8 mW. Drops of the levels add, so the chip's grid
 must bring the supply to the block's boundary within the rest of the chip
 budget.
 
-The static drop has not been measured on the present design. Run
-signoff_02 stopped its IR analysis with an error, because its power
+Run signoff_02 stopped its IR analysis with an error, because its power
 configuration still held the feed points of the previous grid. The feed
-points were generated again from the new floorplan after the run. No
-block drop figure is available to the chip until a sign-off run has
-measured it with these feed points. The supply figures of the present
-design are given in this table. The power figures come from the block's own
-power check on the final netlist of run signoff_02.
+points were generated again from the new floorplan, and a sign-off run of
+the IR check alone on the same design (``signoff run --only ir``) then
+measured the drop in this table. The power figures come from the block's
+own power check on the final netlist of run signoff_02.
 
 ===================================  ==============================================
 Figure                               Value
 ===================================  ==============================================
-Static IR drop, worst rail           not measured, limit 3% (54 mV)
+Static IR drop, worst rail           0.66% (VDD, 11.9 mV), limit 3% (54 mV)
 Standard cells, full load, typical   40.80 mW (on the final netlist with its SPEF)
 Standard cells, idle, typical        8.50 mW, 20.83% of full load (limit 15%)
 SRAMs, typical (kit Liberty)         30.75 mW in all

@@ -9,3 +9,11 @@ cts_05,527cab6-dirty,4_cts_run5,-0.19,-0.32,0.00,,,,
 grt_09,90a5452,5_1_grt,-1.12,-101.41,-0.03,14,,,
 route_01,90a5452,5_route,,,,,20,,
 signoff_01,90a5452,6_final,-0.949,-60.66,-0.042,,15,863302,74195
+place_07,24fb39a,3_place,-0.084,-0.244,,,,,
+cts_02,24fb39a,4_cts,-0.55,-1.20,0.05,,,,
+grt_11,dd49d60,5_1_grt,,,,31,,,
+grt_12,dd49d60,5_1_grt,,,,31,,,
+place_08,bc3f373,3_place,-0.206,-0.237,0.018,,,,
+grt_13,bc3f373,5_1_grt,-0.30,-5.87,-0.06,0,,,
+route_02,bc3f373,5_route,,,,,28,,
+signoff_02,4a79051,6_final,-3.848,-121.4,-1.089,0,,2877125,75942

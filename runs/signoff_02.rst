@@ -83,6 +83,8 @@ clk skew / insertion at ff (ns)         0.236 / 1.324         0.719 / 1.820
 Clock-pin slew at tt                    630 ps, 10,364 pins   pass (clocks 16/16)
 Global routing overflow                 14 cells, allowed     0, not allowed
 Router violations                       20                    28
+DRC (deck)                              15 (m4.1, m4.2)       12 (m4.1)
+Static IR drop, worst rail              0.60%                 0.66% (VDD, 11.9 mV)
 LVS                                     1 short               pass (11 of 11)
 Antenna nets                            123                   3
 Slew / capacitance pins at ss           867 / 105             346 / 33
@@ -100,10 +102,13 @@ synthesized standard cells (``make cell-counts``).
 
 Passed: design, size, structure, bench, equiv, crossings, grid, placement,
 coverage, parasitics, corners, macros, exceptions, constrained, clocks, sdc,
-power, gatesim, mutants, rtl and lvs. Failed: antenna, electrical, slack and
-routing. The IR check stopped with an error: the committed supply feed
-points were still those of the old grid. They were generated again from the
-new floorplan (``make power-sources``) after the run.
+power, gatesim, mutants, rtl, lvs and goals. Failed: antenna, electrical,
+slack, routing and drc (12 of m4.1, at the same macro edges as the router's
+faults). The IR check stopped with an error, because the committed supply
+feed points were still those of the old grid. They were generated again
+from the new floorplan (``make power-sources``), and ``signoff run --only
+ir`` on the same design then passed with 0.597% (VSS) and 0.659% (VDD,
+11.9 mV) of drop. The record check wrote 20 figures to ``runs/signoff.csv``.
 
 Own checks on the final design: utilization, tracks, scan flush, xprop,
 bound and views pass. Clock, layers, padding, floorplan (spacing only) and

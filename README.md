@@ -39,6 +39,8 @@ Routed figures are from run signoff_02 on the commit that holds its record
 | Clock-pin slew at tt | 150 ps | pass | signoff_02 (clocks, 16 of 16) |
 | Global routing overflow | none, none allowed | 0 | grt_13 |
 | LVS | clean | pass (11 of 11) | signoff_02 |
+| DRC | clean | 12 of m4.1 at the context macros' pin edges | signoff_02 |
+| Static IR drop | 3% per rail | 0.66% (VDD, 11.9 mV), 0.60% (VSS), fed at the boundary | signoff_02 design, `--only ir` |
 | Router violations, antennas | none | 28, 3 nets | signoff_02 |
 | Slew / capacitance | library limits | 346 / 33 pins at ss | signoff_02 |
 | Reserved tracks, trunk and signal layers | none on reserved tracks, trunks on met4 and met5 | 0 on reserved tracks; 5,599 trunk wires below met4, 2,802 shapes on met5 | signoff_02, own checks |
