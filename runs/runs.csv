@@ -17,3 +17,4 @@ place_08,bc3f373,3_place,-0.206,-0.237,0.018,,,,
 grt_13,bc3f373,5_1_grt,-0.30,-5.87,-0.06,0,,,
 route_02,bc3f373,5_route,,,,,28,,
 signoff_02,4a79051,6_final,-3.848,-121.4,-1.089,0,,2877125,75942
+release_01,82d568c,6_final,-3.848,-121.4,-1.089,0,,2877125,75942

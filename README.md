@@ -10,7 +10,10 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 
 ![Routed layout](runs/layout_final.png)
 
-The design is not signed off. The last whole sign-off run, signoff_02
+The design is not signed off. Release 1.0 was judged by `signoff run
+--release` on the result of run signoff_02 (`runs/release_01.rst`): SIGNOFF
+FAIL, 25 checks passed, failed routing, antenna, drc, slack and electrical.
+The last whole sign-off run, signoff_02
 (`runs/signoff_02.rst`), ran in modes func and shift on the routed and
 streamed design of the floorplan with routing bands (bc3f373) and the new
 clock tree, and gave SIGNOFF FAIL. Every miss stands in `signoff/pending`
