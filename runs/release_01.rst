@@ -6,8 +6,8 @@
 release_01: release run on the design of signoff_02
 ===================================================
 
-``signoff run signoff/guarana_nsd.toml --release -j 6`` ran on the built
-result of run signoff_02 (the same final database, GDS, netlists and
+``signoff run signoff/guarana_nsd.toml --release -j 6`` ran on commit
+82d568c, on the built result of run signoff_02 (the same final database, GDS, netlists and
 SPEFs), after the supply feed points had been generated again and while
 the sign-off run itself ended. The release bars admit no open item, so
 every row of ``signoff/pending`` counts as a failure.

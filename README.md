@@ -30,8 +30,10 @@ or a failing test (one such change, 9033568, is named in its commit).
 
 ## Targets and measured results
 
-Routed figures are from run signoff_02 on the commit that holds its record
-(`runs/signoff_02.rst`), unless the row names another run.
+Routed figures are from run signoff_02 (`runs/signoff_02.rst`), whose
+design was built from the flow of bc3f373 and whose record, open items and
+release run (`runs/release_01.rst`) stand at commit 82d568c, unless the row
+names another run.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
