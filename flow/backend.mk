@@ -27,5 +27,7 @@ export POST_GLOBAL_ROUTE_TCL = $(NSD_FLOW)/route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(NSD_FLOW)/route_detail.tcl
 export DETAILED_ROUTE_ARGS   = -or_seed 1 -verbose 1 -drc_report_iter_step 5
 # Antennas that the routed wires still break get diodes and a reroute, up
-# to three rounds.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# to three rounds, in route_antennas.tcl: the flow's own rounds would route
+# the repaired nets globally with the detailed router's layer range.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(NSD_FLOW)/route_antennas.tcl

@@ -60,6 +60,13 @@ source $hooks/route_repair.tcl
 
 estimate_parasitics -global_routing
 report_metrics 5 "global route"
+
+# ---------------------------------------------------------------- trunk guides
+
+# The trunk nets get their own guides on met4 and met5, written with the
+# database; the guide file and the parasitics above are from the global
+# router's routes.
 write_guides $::env(RESULTS_DIR)/route.guide
+source $hooks/clock_guides.tcl
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

@@ -1,9 +1,20 @@
 # ============================================================================
-# route_detail.tcl : routing layers of the detailed router
+# route_detail.tcl : routing layers of the global and the detailed router
 # ============================================================================
 
-# The detailed router takes its layers from the signal range alone and stops
-# at a guide above it (DRT-0155), so the range reaches met5 for the trunks.
-# Signal guides stop at met4, and the router keeps to its guides.
-set_routing_layers -signal met1-met5 -clock met4-met5
+# Signals, and the leaf nets below the clock gates, route on met1 to met4.
+# Every incremental global route (antenna repair, repair on the routed
+# database) keeps to that range.
+proc routing_layers_global {} {
+  set_routing_layers -signal met1-met4 -clock met4-met5
+}
 
+# The detailed router takes its layers from the signal range alone and stops
+# at a guide above it (DRT-0155), so for it the range reaches met5, where the
+# trunks' guides lie. Signal guides stop at met4, and the router keeps to
+# its guides.
+proc routing_layers_detailed {} {
+  set_routing_layers -signal met1-met5 -clock met4-met5
+}
+
+routing_layers_detailed

@@ -40,6 +40,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+routing_layers_global
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup_margin 0.05 -hold_margin 0.03 -verbose
@@ -93,6 +94,7 @@ foreach net [dict values $nets] {
 }
 utl::report "eco: [dict size $nets] nets rerouted"
 global_route -end_incremental
+routing_layers_detailed
 
 # ---------------------------------------------------------------- routing
 
@@ -101,7 +103,9 @@ global_route -end_incremental
 if {[llength $changed] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
   if {[check_antennas]} {
+    routing_layers_global
     repair_antennas
+    routing_layers_detailed
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
   }
 }

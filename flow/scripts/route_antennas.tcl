@@ -1,0 +1,23 @@
+# ============================================================================
+# route_antennas.tcl : antenna repair after detailed routing
+# ============================================================================
+
+# Nets that still break an antenna rule on their drawn wires get diodes,
+# placed with the padding of their neighbours, and a global route on the
+# signal layers; the detailed router then routes them again. Up to three
+# rounds.
+set hooks [file dirname [info script]]
+if {![info exists ::all_args]} {
+  utl::error FLW 960 "antennas: the detailed router's arguments (all_args) are not set"
+}
+set rounds 3
+for {set round 1} {$round <= $rounds} {incr round} {
+  set violations [check_antennas]
+  utl::report "antennas: round $round, $violations nets break a rule"
+  if {!$violations} break
+  routing_layers_global
+  source $hooks/padding.tcl
+  repair_antennas
+  routing_layers_detailed
+  detailed_route {*}$::all_args
+}
