@@ -197,6 +197,7 @@ if {$gap < 70.0} {
 }
 
 set report {}
+set placed {}
 foreach row {north south} {
   set x [expr {$core_x0 + $edge_channel}]
   set read_end [expr {$row eq "north" ? "south" : "north"}]
@@ -216,11 +217,81 @@ foreach row {north south} {
     $inst setOrient $orient
     $inst setLocation [dbu $left] [dbu $bottom]
     $inst setPlacementStatus FIRM
-    lappend report [format "%-6s %-48s %-6s x %9.3f y %9.3f track clearance %.3f um" \
-      $row [$inst getName] $orient $left $bottom $clearance]
+    lappend placed [list $row $inst $orient $left $bottom $clearance]
     set x [expr {$left + $width + $space}]
   }
 }
+
+# ---------------------------------------------------------------- met3 track alignment
+
+# Met4 pins that stand 0.68 um apart on an SRAM's long edge (the read
+# address) leave the edge through a column of via3s to met3. Off the met3
+# tracks (the platform's 0.34 + 0.68 i um) each via needs a jog that the
+# router could not fit between the edge and the next reserved track. Each
+# row therefore moves up by the least step, under one track pitch, that puts
+# those pins' centres on met3 tracks; the ends then stand further past their
+# routing cell edges, within the floorplan check's range.
+proc clustered_offsets {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+    if {"met4" ni $layers} continue
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  }
+  set offsets {}
+  foreach pin $pins {
+    lassign $pin x y
+    foreach other $pins {
+      lassign $other ox oy
+      if {$other ne $pin && $ox == $x && abs($oy - $y) < 0.7} {
+        lappend offsets [expr {fmod($y - 0.34 + 1000 * 0.68, 0.68)}]
+        break
+      }
+    }
+  }
+  return $offsets
+}
+
+foreach row {north south} {
+  set offsets {}
+  foreach item $placed {
+    lassign $item item_row inst
+    if {$item_row ne $row} continue
+    $inst setOrient [lindex $item 2]
+    lappend offsets {*}[clustered_offsets $inst]
+  }
+  set step 0.0
+  if {[llength $offsets]} {
+    set first [lindex $offsets 0]
+    foreach offset $offsets {
+      set apart [expr {abs($offset - $first)}]
+      if {min($apart, 0.68 - $apart) > 0.005} {
+        utl::error FLW 906 "floorplan: the $row row's paired met4 pins lie on different met3 track phases"
+      }
+    }
+    set step [snap [expr {fmod(0.68 - $first, 0.68)}] 0.005]
+  }
+  dict set row_step $row $step
+  utl::report [format "floorplan: %s row moved up %.3f um, %d paired met4 pins on met3 tracks" \
+    $row $step [llength $offsets]]
+}
+
+foreach item $placed {
+  lassign $item row inst orient left bottom clearance
+  set bottom [snap [expr {$bottom + [dict get $row_step $row]}] 0.005]
+  $inst setLocation [dbu $left] [dbu $bottom]
+  lappend report [format "%-6s %-48s %-6s x %9.3f y %9.3f track clearance %.3f um" \
+    $row [$inst getName] $orient $left $bottom $clearance]
+}
+set north_outer [expr {$north_outer + [dict get $row_step north]}]
+set south_outer [expr {$south_outer + [dict get $row_step south]}]
 foreach line $report {
   utl::report "floorplan: $line"
 }
