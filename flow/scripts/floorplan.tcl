@@ -216,7 +216,6 @@ foreach row {north south} {
 
     $inst setOrient $orient
     $inst setLocation [dbu $left] [dbu $bottom]
-    $inst setPlacementStatus FIRM
     lappend placed [list $row $inst $orient $left $bottom $clearance]
     set x [expr {$left + $width + $space}]
   }
@@ -287,6 +286,7 @@ foreach item $placed {
   lassign $item row inst orient left bottom clearance
   set bottom [snap [expr {$bottom + [dict get $row_step $row]}] 0.005]
   $inst setLocation [dbu $left] [dbu $bottom]
+  $inst setPlacementStatus FIRM
   lappend report [format "%-6s %-48s %-6s x %9.3f y %9.3f track clearance %.3f um" \
     $row [$inst getName] $orient $left $bottom $clearance]
 }
