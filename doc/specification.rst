@@ -722,7 +722,13 @@ registers directly, and it drives only its leaf buffers (at most 4 and
 clock arrives that much earlier, which its enable path must allow for. Each
 SRAM clock pin has a leaf of its own. Delay cells (clkbuf_8) at the inputs
 of tree cells balance what the structure leaves, at the slow corner. The
-trunk, from the ports to the units, routes on met4 and met5. The tree's
+trunk, from the ports to the units, routes on met4 and met5. The global
+router gives its clock layers only to nets that clock no register, and it
+counts a gate's clock pin as a register clock, so the trunk nets get their
+own guides. They are routed on a grid of 6.9 um routing cells with met4
+(north to south) and met5 (east to west) alone, within the tracks left by
+the SRAMs, the supply straps, the reserved tracks and three met4 tracks a
+column for the signals, and the detailed router follows those guides. The tree's
 cells are named ``clock_trunk_*`` and ``clock_leaf_*`` and are kept from
 every later repair.
 
@@ -839,11 +845,19 @@ Routing band, north        33.66         49          9 (write controls)
 Global routing uses routing cells of 6.9 um from the origin. A macro end
 that lies on a routing cell edge puts the pins along it into a routing cell
 that the macro covers whole, which has no routing capacity. Every end that
-faces up therefore stands 1.3 um past a routing cell edge (the north row's
-outer ends, the banks' inner ends in the south row), so that its pins share
-a routing cell with the channel in front of them. The south row's outer ends
-follow from the banks' height of 99 routing cells, and the south context
-macros' inner ends stand 4.98 um past a cell edge. The rows are cut around
+faces up therefore stands at least 1.3 um past a routing cell edge (the
+north row's outer ends, the banks' inner ends in the south row), so that its
+pins share a routing cell with the channel in front of them. The south row's
+outer ends follow from the banks' height of 99 routing cells.
+
+Four ``addr1`` pins of each context macro, and two of each bank, stand
+0.68 um apart on a long edge and leave it through a column of via3 to met3
+in the 1.2 um between the edge and the next reserved track. Each row
+therefore moves up by the least step that puts these pins on met3 tracks
+(y = 0.34 + 0.68 i um): 0.19 um for the north row and 0.29 um for the south
+row. The north row's outer ends then stand 1.49 um past a routing cell edge,
+the south banks' inner ends 1.59 um and the south context macros' inner ends
+5.27 um. The rows are cut around
 each macro out to the first routing cell edge at least 2 um away, so that no
 routing cell that a macro enters also holds cells. Every channel count above
 is at least twice the pins facing it, which the floorplan script checks.
