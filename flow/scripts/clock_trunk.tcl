@@ -237,9 +237,23 @@ proc distribute {driver_net prefix} {
       set driver $iterm
     }
   }
-  foreach input [branch [pin_point $driver] $::core_box $units $prefix 1] {
+  foreach input [branch [pin_point $driver] [trunk_box $prefix $units] $units $prefix 1] {
     $input connect $driver_net
   }
+}
+
+# Every clk path halves the whole core, so that all its regions are reached
+# over the same length. hclk's loads stand together in the north gap, so its
+# trunk halves only the box around its own units.
+proc trunk_box {prefix units} {
+  if {$prefix ne "hclk"} {
+    return $::core_box
+  }
+  set xs [lmap unit $units {lindex $unit 0}]
+  set ys [lmap unit $units {lindex $unit 1}]
+  set margin 1000
+  list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
 }
 
 # ---------------------------------------------------------------- roots
