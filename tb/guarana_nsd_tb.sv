@@ -184,7 +184,7 @@ module guarana_nsd_tb;
     failures.push_back(reason);
   endfunction
 
-  // ports held low by the core reset
+  // outputs in core reset
   int reset_checks;
   int reset_errors;
 
@@ -237,7 +237,7 @@ module guarana_nsd_tb;
   // Resets
   // ==========================================================================
 
-  // hresetn is released synchronously to hclk, rst_n at any time
+  // hresetn is released on an hclk edge, rst_n at any time.
   task automatic power_on();
     rst_n   = 1'b0;
     hresetn = 1'b0;
@@ -313,7 +313,7 @@ module guarana_nsd_tb;
     end
   endtask
 
-  // Read compared under a mask, counted into the given tally
+  // masked read check
   task automatic reg_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask,
                             inout int compared, inout int errors, input string what = "");
     logic [31:0] data;

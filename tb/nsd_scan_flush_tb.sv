@@ -24,7 +24,7 @@ module nsd_scan_flush_tb;
   always #(SHIFT_PERIOD / 2.0) clk = ~clk;
 
   // hclk lags clk by a quarter period, so that no edge of one chain meets an
-  // edge of another
+  // edge of another.
   initial begin
     #(SHIFT_PERIOD / 4.0);
     forever #(SHIFT_PERIOD / 2.0) hclk = ~hclk;

@@ -131,9 +131,9 @@ module nsd_tb_ahb
     finish_transfer(address, write, data, read_data, response);
   endtask
 
-  // Data phase from the edge that sampled the address phase, optionally with
-  // the next address and control on the bus as a pipelined master would
-  // drive them
+  // The data phase starts at the edge that sampled the address phase. The bus
+  // meanwhile carries random control, and with data_phase_noise a random
+  // address, as a pipelined master would drive.
   task automatic finish_transfer(input  logic [11:0] address,
                                  input  bit          write,
                                  input  logic [31:0] data,
@@ -215,7 +215,7 @@ module nsd_tb_ahb
     transfer(address, 1'b0, HSIZE_WORD, '0, data, response);
   endtask
 
-  // Sub-word write, data given in its byte lanes
+  // sub-word write in byte lanes
   task automatic write_part(input logic [11:0] address, input logic [2:0] size,
                             input logic [31:0] data, output int response);
     logic [31:0] unused;
@@ -237,7 +237,7 @@ module nsd_tb_ahb
     @(posedge hclk);
     accesses++;
 
-    // address phase of the other slave
+    // other slave address phase
     #1;
     hsel   <= 1'b0;
     haddr  <= other_address;
@@ -246,7 +246,7 @@ module nsd_tb_ahb
     hsize  <= HSIZE_WORD;
     @(posedge hclk);
 
-    // its data phase under wait states, this slave addressed meanwhile
+    // data phase under wait states
     #1;
     other_wait <= 1'b1;
     hwdata     <= other_data;

@@ -89,8 +89,8 @@ module nsd_tb_dec
     crafted[channel].push_back(page);
   endfunction
 
-  // A page returned for no page sent on sym_*, as from a decoder that
-  // lost track of its channels
+  // Returns a page for which no page was sent on sym_*, as a decoder that
+  // lost track of its channels would.
   function automatic void send(int channel, bit bits[$]);
     dec_page page;
     page         = new;
@@ -114,7 +114,7 @@ module nsd_tb_dec
     return count;
   endfunction
 
-  // Page of bits whose mark bit never starts a CRC word
+  // The mark bit is inverted, so that a filler page never starts a CRC word.
   function automatic dec_page filler(int channel);
     dec_page page;
     page         = new;
@@ -150,7 +150,7 @@ module nsd_tb_dec
     job_ready.push_back(cycle + $urandom_range(latency_min, latency_max));
   endfunction
 
-  // Oldest page that may go, keeping each channel's order
+  // A held channel, or one with an older page waiting, blocks its later pages.
   function automatic int pick();
     bit blocked[32];
     foreach (blocked[c])
@@ -178,7 +178,7 @@ module nsd_tb_dec
       while (link.notes.size() > 0)
         take_note(link.notes.pop_front());
 
-    // handshake
+    // bit taken by the port
     if (dec_valid && dec_ready && active != null) begin
       bits_returned++;
       position++;
@@ -202,7 +202,7 @@ module nsd_tb_dec
       end
     end
 
-    // offer the next bit, holding one that was refused
+    // offer or hold a bit
     offer = 1'b0;
     if (active != null)
       offer = (dec_valid && !dec_ready) || gap_percent == 0 ||

@@ -22,18 +22,18 @@ module nsd_tb_dump (
   int          hold_checks;
   int          hold_errors;
 
-  // first cycle where a dump was offered and refused
+  // first refused offer
   bit          stall_seen;
   longint      stall_first_cycle;
   int          stall_first_taken;
   realtime     stall_first_time;
 
-  // when the port took a given dump
+  // marked dump taken
   int          mark_taken;
   longint      mark_cycle;
   realtime     mark_time;
 
-  // start dumps and when they were taken
+  // start dump tracking
   int          start_channel;
   bit          start_waiting;
   longint      start_taken_cycle;
@@ -116,7 +116,7 @@ module nsd_tb_dump (
   always @(posedge clk) begin
     cycle++;
 
-    // handshake
+    // dump taken by the port
     if (dump_valid && dump_ready) begin
       taken++;
       if (taken == mark_taken) begin

@@ -81,7 +81,7 @@ package nsd_tb_pkg;
     return (int'(address) - CHAN_BASE) / CHAN_STRIDE;
   endfunction
 
-  // Writable bits of the five configuration registers
+  // writable configuration bits
   function automatic logic [31:0] config_mask(int offset);
     case (offset)
       CFG_SYNC:     return 32'h0FFF_FFFF;
@@ -112,7 +112,7 @@ package nsd_tb_pkg;
     return state;
   endfunction
 
-  // Bits 0 to covered-1 of a page pushed through the generator
+  // CRC of a page prefix
   function automatic logic [23:0] crc24q_page(logic [23:0] state, bit bits[$], int covered);
     for (int i = 0; i < covered; i++)
       state = crc24q_shift(state, bits[i]);
@@ -123,7 +123,7 @@ package nsd_tb_pkg;
   // Pages between the symbol receiver and the decoder
   // ==========================================================================
 
-  // Scoreboard mode of a channel
+  // channel scoreboard modes
   localparam int MODE_EXACT = 0;
   localparam int MODE_TRACK = 1;
   localparam int MODE_FREE  = 2;
@@ -134,7 +134,8 @@ package nsd_tb_pkg;
     int tag;
   endclass
 
-  // A page received on sym_*, with the case page it matched or -1
+  // A page received on sym_*. The page field holds the case page it matched,
+  // or -1.
   class page_note;
     int      channel;
     int      page;
@@ -175,7 +176,7 @@ package nsd_tb_pkg;
       problem = "";
     endfunction
 
-    // Hex file reader that skips '//' comments and blank lines
+    // Reads hex words, skipping '//' comments and blank lines.
     function automatic int read_hex(string path, ref logic [79:0] words[$]);
       int          fd;
       string       line;
@@ -203,7 +204,7 @@ package nsd_tb_pkg;
       logic [79:0] words[$];
       string       path;
 
-      // meta
+      // case metadata
       path = {folder, "/meta.hex"};
       if (read_hex(path, words) < 7) begin
         problem = {"cannot read ", path};
@@ -226,7 +227,7 @@ package nsd_tb_pkg;
         reg_init.push_back(words[i][47:0]);
       end
 
-      // dumps
+      // dump words
       path = {folder, "/dumps.hex"};
       if (read_hex(path, words) != int'(meta[1])) begin
         problem = $sformatf("%s holds %0d words, meta says %0d", path, words.size(), meta[1]);
@@ -270,7 +271,7 @@ package nsd_tb_pkg;
       return split();
     endfunction
 
-    // Per-channel dumps, pages and decoded bits
+    // per-channel streams and pages
     function automatic bit split();
       foreach (dumps[i]) begin
         int channel;
@@ -389,7 +390,7 @@ package nsd_tb_pkg;
         end
       end
 
-      // configuration
+      // register writes, enables last
       enables     = '0;
       irq_enables = '0;
       foreach (reg_init[i]) begin
@@ -412,7 +413,7 @@ package nsd_tb_pkg;
       writes.push_back({4'h1, REG_CHAN_ENABLE, enables});
       reg_init = writes;
 
-      // dumps
+      // interleaved dumps
       mine   = 0;
       theirs = 0;
       while (mine < dumps.size() || theirs < other.dumps.size()) begin
@@ -436,7 +437,7 @@ package nsd_tb_pkg;
         dec_page_start[c] = other.dec_page_start[c];
       end
 
-      // final registers: channel bits and events combine by OR
+      // Shared registers take the OR of the expected bits and masks of both cases.
       foreach (reg_final[i]) begin
         logic [11:0] address;
         address = reg_final[i][75:64];

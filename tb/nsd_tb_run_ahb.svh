@@ -2,13 +2,9 @@
 // nsd_tb_run_ahb.svh : register map and AHB-Lite response run
 // ============================================================================
 
-  // R7  configuration write to an enabled channel, word or byte, gets ERROR
-  //     and changes nothing, sub-word writes change only the addressed bytes
-  //     and W1C clears only the ones in the addressed bytes. Transfers to
-  //     another slave, and an address phase held by another slave's wait
-  //     states, leave the registers untouched
-  // R13 core reset alone at its minimum length with the bus active, and
-  //     the exact hclk edge from which the core answers after rst_n
+  // ==========================================================================
+  // Access helpers
+  // ==========================================================================
 
   int ahb_compared;
   int ahb_errors;
@@ -17,7 +13,7 @@
     reg_expect(address, expected, '1, ahb_compared, ahb_errors, what);
   endtask
 
-  // Access with a given size, data placed in its byte lanes
+  // sized write and response check
   task automatic sized_write(logic [11:0] address, logic [2:0] size, logic [31:0] value,
                              int expect_response, string what);
     int response;
@@ -34,7 +30,7 @@
     return config_mask(offset) & (32'h5A00_0000 + 32'h0001_0203 * (channel + 1) + offset * 32'h0110_1001);
   endfunction
 
-  // Read started 5 ns into a core reset
+  // read during core reset
   task automatic read_in_core_reset();
     logic [31:0] unused;
     int          response;
@@ -76,6 +72,10 @@
     wait_core_ready();
   endtask
 
+  // ==========================================================================
+  // Register map run
+  // ==========================================================================
+
   task automatic run_ahb();
     logic [31:0] data;
     logic [31:0] original;
@@ -101,7 +101,7 @@
         expect_reg(chan_addr(c, offset), '0, "reset");
     check("ahb_reset_values", ahb_compared, ahb_errors);
 
-    // writable bits, then a distinct value in every register
+    // writable bits and distinct values
     ahb_compared = 0;
     ahb_errors   = 0;
     for (int c = 0; c < 32; c += 7)
@@ -121,7 +121,7 @@
     expect_reg(REG_IRQ_ENABLE, 32'h5, "IRQ_ENABLE");
     check("ahb_config_map", ahb_compared, ahb_errors);
 
-    // read-only and write-one-to-clear with no event
+    // read-only and W1C registers
     ahb_compared = 0;
     ahb_errors   = 0;
     reg_write(REG_ID, '0);
@@ -170,7 +170,7 @@
     expect_reg(REG_CHAN_ENABLE, 32'h00A5_0081, "enable half");
     check("ahb_sub_word", ahb_compared, ahb_errors);
 
-    // configuration of an enabled channel: channels 0, 7, 16, 18, 21, 23
+    // configuration of enabled channels
     ahb_compared = 0;
     ahb_errors   = 0;
     for (int c = 0; c < 32; c++) begin
@@ -236,7 +236,7 @@
                  "after unmapped writes");
     check("ahb_unmapped", ahb_compared, ahb_errors);
 
-    // other address and control on the bus during data phases
+    // data phase noise
     noise_compared = 0;
     noise_errors   = 0;
     ahb.data_phase_noise = 1'b1;
@@ -253,7 +253,7 @@
     ahb.data_phase_noise = 1'b0;
     check("ahb_data_phase", noise_compared, noise_errors);
 
-    // transfers to another slave and address phases held by its wait states
+    // writes behind another slave
     ahb_compared = 0;
     ahb_errors   = 0;
     for (int waits = 0; waits < 4; waits++) begin
@@ -272,7 +272,7 @@
     end
     check("ahb_other_slave", ahb_compared, ahb_errors);
 
-    // accesses during a core reset of minimum length answer ERROR at once
+    // access during minimum core reset
     ahb_compared = 0;
     ahb_errors   = 0;
     fork
@@ -285,7 +285,7 @@
       expect_reg(chan_addr(c, CFG_SEC_CODE), '0, "after core reset");
     check("ahb_core_reset", ahb_compared, ahb_errors);
 
-    // the core leaves reset for the bus exactly two hclk edges after rst_n
+    // bus release after rst_n
     ahb_compared = 0;
     ahb_errors   = 0;
     for (int edge_number = 2; edge_number <= 3; edge_number++)

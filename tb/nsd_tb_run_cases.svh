@@ -6,10 +6,6 @@
   // Workload
   // ==========================================================================
 
-  // R1  every dump meets the 14-cycle assertion of the lanes, saturated
-  // R3  two symbols per cycle during every page (page rate check)
-  // R8  FIGURE lane_interval over the saturated window, at most 10.0
-
   localparam realtime IDLE_WINDOW = 100.0e3;
 
   task automatic run_workload();
@@ -92,13 +88,6 @@
   // Model cases
   // ==========================================================================
 
-  // R2  e1b_ref and crc_reject: a valid pair locks, one flipped bit rejects
-  // R3  e1b_ref (8 x 30) and page_8x61 compared with the model, page rate
-  // R4  false_preamble and crc_reject: copy of the sync pattern, recovery
-  // R5  mixed: back-to-back slots of channels with other configurations on
-  //     both lanes, and odd_first: slots of one channel right after its start
-  // R6  widths: full-scale dumps, 20 dumps per symbol, 16-symbol preamble at -8
-
   // Four cases on separate channels, so each lane interleaves pilot channels
   // of 1 and 20 dumps per symbol, 8 x 30 and 4 x 22 pages.
   localparam string MIXED_CASES = "widths+odd_first+crc_reject+false_preamble";
@@ -126,9 +115,9 @@
   // Disabled dumps between slots
   // ==========================================================================
 
-  // R8  dumps of a disabled channel leave the queue at its head while the
-  //     lane is busy, so slots of an enabled channel between them still
-  //     start every 10 cycles
+  // Dumps of a disabled channel leave the queue at its head while the lane
+  // is busy, so slots of an enabled channel between them still start every
+  // 10 cycles.
 
   localparam int DISABLED_PER_SLOT = 8;
   localparam int DISABLED_GROUPS   = 60;
@@ -145,7 +134,7 @@
       int  window_dumps;
       real interval;
 
-      // one enabled and one disabled channel on the lane, the other lane idle
+      // one enabled, one disabled channel
       enabled  = 10 + lane;
       disabled = 20 + lane;
       core_reset(RESET_MIN);

@@ -2,19 +2,11 @@
 // nsd_tb_run_channels.svh : every channel's CRC, flush, stale and overrun
 // ============================================================================
 
-  // R2  every channel: a valid word confirms, a remainder of x^23 alone
-  //     rejects, a rejected channel ignores words until the lane or software
-  //     flushes, and a slot with no verdict pending changes nothing
-  // R12 every channel: a flush with two or more pages at the decoder makes
-  //     them stale, an overrun leaves the buffered pages unchanged
-  // R5  short, long and no secondary codes and pilotless channels on both
-  //     lanes, under back-pressure on every interface
-
   localparam string       CHANNELS_CASE = "channels";
   localparam string       NARROW_CASE   = "narrow";
   localparam logic [31:0] ALL_CHANNELS  = 32'hFFFF_FFFF;
 
-  // I/NAV reference configuration, one word per register offset
+  // I/NAV reference configuration
   localparam logic [31:0] INAV_REGISTERS [5] = '{
     32'(1) | 32'(1) << 1 | 32'(20) << 6 | 32'(25) << 12 | 32'(25) << 17,
     32'h009B_501C,
@@ -93,7 +85,7 @@
       @(posedge clk);
   endtask
 
-  // FRAME_LOCK and the interrupt events, which are then cleared
+  // outcome check, events cleared
   task automatic expect_outcome(logic [31:0] lock, logic [2:0] events, string what);
     logic [31:0] data;
     service_access(REG_FRAME_LOCK, 1'b0, '0, data);
@@ -207,7 +199,7 @@
       probe_between = 1'b0;
       enables.delete();
       case (kind)
-        // a first page alone, then the register flush that enables all
+        // First pages alone. The enable write of the next step flushes them.
         WORD_FIRST_ALONE: begin
           second_pages = 1'b0;
           lock         = '0;
@@ -221,14 +213,14 @@
           probe_between = 1'b1;
         end
 
-        // a remainder that is zero but for its top bit
+        // remainder x^23 alone
         WORD_HIGH_REMAINDER: begin
           high   = 1'b1;
           lock   = '0;
           events = IRQ_REJECT;
         end
 
-        // a rejected channel ignores words until a flush
+        // A rejected channel ignores words until a flush.
         WORD_WHILE_HALTED: begin
           lock   = '0;
           events = '0;
@@ -256,7 +248,7 @@
         end
       endcase
 
-      // register flushes, lane slots and the words
+      // flushes, slots and words
       foreach (enables[i])
         service_write_word(REG_CHAN_ENABLE, enables[i]);
       if (probe_before)
@@ -279,7 +271,7 @@
                          $sformatf("channel %0d STATUS %08h after a valid word", c, data));
         end
 
-      // the search-state reject has a check of its own
+      // two intermediate checks
       if (kind == WORD_WHILE_HALTED || kind == WORD_AFTER_SEARCH_REJECT) begin
         check((kind == WORD_WHILE_HALTED) ? "crc_every_channel" : "reject_in_search",
               channel_compared, channel_errors);
@@ -319,7 +311,7 @@
     channel_expect(enables == '0, $sformatf("channels %08h never sent two pages", enables));
     dump.flush();
 
-    // the decoder is released once the last pages are out
+    // release held decoder pages
     for (int i = 0; i < 20000 && sym.any_open(); i++)
       @(posedge clk);
     repeat (400)
@@ -403,7 +395,7 @@
       dec.latency_max   = 40;
       dec.gap_percent   = 0;
       case (phase)
-        // the whole case under back-pressure and gaps on every interface
+        // whole case under back-pressure
         CHANNELS_PLAYED: begin
           dump.gap_percent  = 30;
           sym.ready_percent = 60;
@@ -430,8 +422,8 @@
           crc_sweep();
         end
 
-        // Pages of one and three transfers read on quiet lanes, each page
-        // taken and released with no byte in flight
+        // Pages of one and three transfers are read on quiet lanes, and each
+        // is taken and released with no byte in flight.
         CHANNELS_NARROW: begin
           play_case(narrow, "narrow");
         end

@@ -2,15 +2,6 @@
 // nsd_tb_run_flow.svh : flow control, page events and interrupt run
 // ============================================================================
 
-  // R2  crc_reject under back-pressure: a pair confirms, a flipped bit rejects
-  // R4  recovery after the reject, compared with the model
-  // R7  configuration write to an enabled channel during its page read
-  // R9  irq follows status and enables, W1C of single bytes, clears meeting
-  //     a stream of overrun events
-  // R12 disable, reconfigure and enable during a page read, start dump
-  //     during a page read, stale decoded bits that must not confirm
-  //     (crafted so that they would if they were counted), page overrun
-
   localparam string FLOW_CASE    = "crc_reject";
   localparam int    MOVED        = 6;
   localparam int    RESTARTED    = 7;
@@ -52,7 +43,7 @@
       second[PARITY_START + i] = state[23 - i];
   endfunction
 
-  // The bench's own CRC against the model's decoded pairs
+  // bench CRC against model pairs
   function automatic void check_crc_helper(nsd_case source);
     int compared;
     int errors;
@@ -191,7 +182,7 @@
       @(posedge clk);
     expect_no_lock(channel, "stale page after re-enable");
 
-    // the same kind of pair, counted, must confirm
+    // The same kind of pair, counted, must confirm.
     craft_pair(first, second);
     dec.add_crafted(channel, first);
     dec.add_crafted(channel, second);

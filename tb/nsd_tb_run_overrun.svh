@@ -23,7 +23,7 @@
     sym.set_mode(RESTARTED, MODE_TRACK);
     tracked = sym.pages_tracked[MOVED];
 
-    // wait for an overrun on both channels
+    // overrun on both channels
     data = '0;
     for (int i = 0; i < 200 && (data & 32'h0000_00C0) != 32'h0000_00C0; i++) begin
       repeat (200)
@@ -37,7 +37,7 @@
                flow_compared, flow_errors, "STATUS overrun");
     expect_irq(1'b1, "overrun");
 
-    // clears at random phases against the stream of overrun events
+    // clears at random phases
     period  = 2 * 10 * (8 * 30 + 10);
     cleared = 0;
     for (int i = 0; i < 3 && dump.remaining() > period / 5; i++) begin
@@ -56,7 +56,7 @@
     end
     flow_expect(cleared > 0, "no room left for clears");
 
-    // release
+    // release and drain
     sym.hold_low = 1'b0;
     drain(400000, "overrun");
     flow_expect(sym.pages_tracked[MOVED] - tracked >= 2,
@@ -93,7 +93,7 @@
     irq_sequence(IRQ_CONFIRM | IRQ_REJECT);
     check("irq_level", flow_compared, flow_errors);
 
-    // disable and restart during page reads
+    // disable and restart mid-read
     flow_compared = 0;
     flow_errors   = 0;
     core_reset(RESET_MIN);
@@ -114,7 +114,7 @@
     expect_no_lock(RESTARTED, "end");
     check("page_events", flow_compared, flow_errors);
 
-    // overrun
+    // overrun phase
     flow_compared = 0;
     flow_errors   = 0;
     core_reset(RESET_MIN);
@@ -125,7 +125,7 @@
     overrun_phase(source);
     check("overrun", flow_compared, flow_errors);
 
-    // every channel
+    // phases on every channel
     channel_phases();
     check_stream("flow");
   endtask

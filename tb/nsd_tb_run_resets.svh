@@ -2,14 +2,6 @@
 // nsd_tb_run_resets.svh : reset runs, alone, together and mid-transfer
 // ============================================================================
 
-  // R9  each reset alone with an interrupt pending: hresetn keeps status
-  //     and irq returns, rst_n clears both with no false interrupt after
-  // R10 a write and a read in the first hclk cycle after hresetn ends
-  // R11 rst_n alone mid-traffic, dumps to disabled channels, then
-  //     reconfiguration and a full replay
-  // R13 resets of 60 ns alone and together from random traffic states, and
-  //     in every hclk cycle of a configuration write through the handshake
-
   localparam string RESET_CASE = "odd_first";
 
   int rst_compared;
@@ -101,7 +93,7 @@
     rst_expect(response == RESP_OKAY, "no OKAY after rst_n");
   endtask
 
-  // Registers that rst_n clears
+  // registers cleared by rst_n
   task automatic expect_core_cleared(int channel);
     reg_expect(REG_CHAN_ENABLE, '0, '1, rst_compared, rst_errors, "after rst_n");
     reg_expect(REG_IRQ_STATUS, '0, '1, rst_compared, rst_errors, "after rst_n");
@@ -117,7 +109,8 @@
   // Case replay around a reset
   // ==========================================================================
 
-  // Dumps of the case go to disabled channels: all taken, nothing out.
+  // Dumps of the case go to disabled channels, which must take them all and
+  // send nothing.
   task automatic dumps_while_disabled(nsd_case source, int count);
     int taken;
     int transfers;
@@ -166,7 +159,7 @@
     check_id();
     dump.gap_percent = 5;
 
-    // hresetn alone in mid-traffic, the core keeps streaming
+    // hresetn alone mid-traffic
     apply_config(source);
     start_traffic(source);
     for (int k = 0; k < 16; k += 3) begin
@@ -178,7 +171,7 @@
     rst_compared = 0;
     rst_errors   = 0;
 
-    // hresetn with the confirm interrupt pending
+    // hresetn, confirm event pending
     for (int i = 0; i < 200000 && irq !== 1'b1; i++)
       @(posedge hclk);
     rst_expect(irq === 1'b1, "no confirm interrupt");
@@ -198,7 +191,7 @@
     check_registers(source, "hresetn");
     check("hresetn_event_pending", rst_compared, rst_errors);
 
-    // rst_n with the confirm interrupt pending clears it for good
+    // rst_n, confirm event pending
     rst_compared = 0;
     rst_errors   = 0;
     core_reset(RESET_MIN + 17.0);
@@ -243,10 +236,10 @@
     check("rst_n_mid_traffic", rst_compared, rst_errors);
     replay(source, "rst_n_replay");
 
-    // minimum-length resets from random traffic states
+    // minimum-length resets
     reset_combinations(source);
 
-    // reset in each cycle of a configuration write
+    // reset during configuration write
     reset_sweep();
     check_stream("resets");
   endtask

@@ -72,7 +72,7 @@
     target = chan_addr(13, CFG_PREAMBLE);
     mask   = config_mask(CFG_PREAMBLE);
 
-    // every channel disabled with its own values
+    // distinct values, channels disabled
     rst_compared = 0;
     rst_errors   = 0;
     core_reset(RESET_MIN);
@@ -84,7 +84,7 @@
     reg_write(target, current);
     span = ahb.last_waits + 3;
 
-    // hresetn
+    // hresetn sweep
     applied = 0;
     dropped = 0;
     outcome = "";
@@ -128,7 +128,7 @@
                    '1, rst_compared, rst_errors, "after hresetn sweep");
     check("sweep_hresetn", rst_compared, rst_errors);
 
-    // rst_n, which clears every configuration
+    // rst_n sweep
     rst_compared = 0;
     rst_errors   = 0;
     outcome      = "";

@@ -35,7 +35,7 @@ module nsd_tb_sym
   bit          hold_low;
   longint      cycle;
 
-  // results
+  // result counters
   int          transfers;
   int          compared;
   int          errors;
@@ -207,7 +207,7 @@ module nsd_tb_sym
     note.page      = -1;
     note.cycle     = cycle;
 
-    // page rate with sym_ready high throughout
+    // page rate of unstalled pages
     if (!page_stalled[channel]) begin
       longint span;
       span = cycle - page_start[channel] + 1;
@@ -268,7 +268,7 @@ module nsd_tb_sym
     last_ready = sym_ready;
     last_word  = {sym_channel, sym_first, sym_last, sym_data};
 
-    // transfer
+    // accepted transfer
     if (rst_n && sym_valid && sym_ready) begin
       channel = int'(sym_channel);
       word    = {sym_first, sym_last, sym_data};
@@ -294,7 +294,8 @@ module nsd_tb_sym
       end
     end
 
-    // the page rate is held only while sym_ready stays high
+    // The page rate holds only while sym_ready stays high, so a low sym_ready
+    // exempts every open page.
     if (!sym_ready)
       for (int c = 0; c < 32; c++)
         if (open[c])

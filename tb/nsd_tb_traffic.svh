@@ -99,7 +99,7 @@
       fail($sformatf("%s: no drain after %0d cycles: %0d dumps, %0d pages, %0d returns left",
                      what, waited, dump.remaining(), sym.all_pages_left(), dec.waiting()));
 
-    // pages outside the exact streams may still be on their way
+    // Pages outside the exact streams may still be on their way.
     waited = 0;
     while (waited < 20000 && (sym.cycle - sym.last_transfer_cycle < 400 ||
                               dec.cycle - dec.last_return_cycle < 400 || dec.waiting() > 0 ||

@@ -52,7 +52,7 @@ module nsd_xprop_tb;
   wire         irq;
   wire  [7:0]  scan_out;
 
-  // The only slave on the bus, so the bus HREADY is its own HREADYOUT
+  // The design is the only slave on the bus, so HREADY is its own HREADYOUT.
   guarana_nsd dut (
     .clk           (clk),
     .rst_n         (rst_n),
@@ -225,7 +225,7 @@ module nsd_xprop_tb;
         core_release = $realtime;
       end
       begin
-        // hresetn is released synchronously to hclk
+        // hresetn on an hclk edge
         @(negedge hclk);
         hresetn     = 1'b1;
         ahb_release = $realtime;
