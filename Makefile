@@ -44,9 +44,9 @@ PLACE_HOOKS      := $(addprefix $(HOOKS)/,padding.tcl global_connect.tcl place_r
 CTS_HOOKS        := $(addprefix $(HOOKS)/,clock_tree.tcl scan_stitch.tcl clock_leaf.tcl clock_trunk.tcl \
                     clock_balance.tcl padding.tcl global_connect.tcl) $(ROOT)/flow/backend.mk
 GRT_HOOKS        := $(addprefix $(HOOKS)/,global_route.tcl route_layers.tcl route_repair.tcl padding.tcl \
-                    global_connect.tcl clock_guides.tcl clock_guides.py) $(ROOT)/flow/backend.mk
-ROUTE_HOOKS      := $(addprefix $(HOOKS)/,route_detail.tcl route_antennas.tcl padding.tcl) $(ROOT)/flow/backend.mk
-ECO_HOOKS        := $(addprefix $(HOOKS)/,route_eco.tcl route_detail.tcl padding.tcl)
+                    global_connect.tcl clock_guides.tcl clock_guides.py signal_guides.tcl) $(ROOT)/flow/backend.mk
+ROUTE_HOOKS      := $(addprefix $(HOOKS)/,route_detail.tcl route_antennas.tcl padding.tcl signal_guides.tcl) $(ROOT)/flow/backend.mk
+ECO_HOOKS        := $(addprefix $(HOOKS)/,route_eco.tcl route_detail.tcl padding.tcl signal_guides.tcl)
 
 # ---------------------------------------------------------------- SRAM views
 

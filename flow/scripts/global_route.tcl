@@ -68,5 +68,7 @@ report_metrics 5 "global route"
 # router's routes.
 write_guides $::env(RESULTS_DIR)/route.guide
 source $hooks/clock_guides.tcl
+source $hooks/signal_guides.tcl
+
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

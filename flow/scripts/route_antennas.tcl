@@ -18,6 +18,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   routing_layers_global
   source $hooks/padding.tcl
   repair_antennas
+  source $hooks/signal_guides.tcl
   routing_layers_detailed
   detailed_route {*}$::all_args
 }

@@ -11,8 +11,8 @@ proc routing_layers_global {} {
 
 # The detailed router takes its layers from the signal range alone and stops
 # at a guide above it (DRT-0155), so for it the range reaches met5, where the
-# trunks' guides lie. Signal guides stop at met4, and the router keeps to
-# its guides.
+# trunks' guides lie. Signal guides stop at met4 (signal_guides.tcl), and
+# the router keeps to its guides.
 proc routing_layers_detailed {} {
   set_routing_layers -signal met1-met5 -clock met4-met5
 }

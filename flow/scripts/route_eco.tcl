@@ -94,6 +94,7 @@ foreach net [dict values $nets] {
 }
 utl::report "eco: [dict size $nets] nets rerouted"
 global_route -end_incremental
+source $hooks/signal_guides.tcl
 routing_layers_detailed
 
 # ---------------------------------------------------------------- routing
@@ -105,6 +106,7 @@ if {[llength $changed] > 0} {
   if {[check_antennas]} {
     routing_layers_global
     repair_antennas
+    source $hooks/signal_guides.tcl
     routing_layers_detailed
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
   }
