@@ -726,9 +726,11 @@ trunk, from the ports to the units, routes on met4 and met5. The global
 router gives its clock layers only to nets that clock no register, and it
 counts a gate's clock pin as a register clock, so the trunk nets get their
 own guides. They are routed on a grid of 6.9 um routing cells with met4
-(north to south) and met5 (east to west) alone, within the tracks left by
-the SRAMs, the supply straps, the reserved tracks and three met4 tracks a
-column for the signals, and the detailed router follows those guides. The tree's
+(north to south) and met5 (east to west) alone, on the tracks left by the
+SRAMs, the supply straps, the reserved tracks and three met4 tracks a
+column for the signals. Routing cells that stay over that capacity after
+six rounds are reported and left to the detailed router, which follows
+the guides. Signal and leaf guides are kept on met1 to met4. The tree's
 cells are named ``clock_trunk_*`` and ``clock_leaf_*`` and are kept from
 every later repair.
 
@@ -838,8 +840,8 @@ Channel                    Width (um)    Tracks      Pins facing it (largest)
 West and east edge         114 to 115    345 to 348  41 (write data)
 Inside a pair              140 to 141    425 to 427  33 and 34 (read data)
 Gap                        766           2,331       41 (write data)
-Routing band, south        31.82         46          9 (write controls)
-Routing band, north        33.66         49          9 (write controls)
+Routing band, south        32.11         47          9 (write controls)
+Routing band, north        33.47         49          9 (write controls)
 =========================  ============  ==========  ==========================
 
 Global routing uses routing cells of 6.9 um from the origin. A macro end
