@@ -184,7 +184,7 @@ proc branch {point box units prefix level} {
   foreach index [lsort -integer [dict keys $parts]] {
     set quadrant [quadrant_box $box $index]
     if {$level < $::trunk_depth} {
-      set below [branch [box_centre $quadrant] $quadrant [dict get $parts $index] $prefix [expr {$level + 1}]]
+      set below [branch [node_point [box_centre $quadrant]] $quadrant [dict get $parts $index] $prefix [expr {$level + 1}]]
       set fanout [lindex $::trunk_fanout [expr {$level - 1}]]
       set count [expr {int(ceil(double([llength $below]) / $fanout))}]
       set groups {}
@@ -237,9 +237,33 @@ proc distribute {driver_net prefix} {
       set driver $iterm
     }
   }
-  foreach input [branch [pin_point $driver] [trunk_box $prefix $units] $units $prefix 1] {
+  set ::node_offset [next_offset]
+  foreach input [branch [node_point [pin_point $driver]] [trunk_box $prefix $units] $units $prefix 1] {
     $input connect $driver_net
   }
+}
+
+# Each root's trunk stands off the common node points by its own step on a
+# grid of two routing cells, so that the buffers of the 34 trunks spread over
+# about 70 by 70 um at each node instead of piling into the same routing
+# cells. Every node of one trunk moves by the same step.
+set ::node_steps   6
+set ::node_pitch   [expr {13800 * $::dbu / 1000}]
+set ::node_ordinal 0
+set ::node_offset  {0 0}
+
+proc next_offset {} {
+  set index [expr {$::node_ordinal % ($::node_steps * $::node_steps)}]
+  incr ::node_ordinal
+  set half [expr {($::node_steps - 1) / 2.0}]
+  list [expr {round((($index % $::node_steps) - $half) * $::node_pitch)}] \
+    [expr {round(($index / $::node_steps - $half) * $::node_pitch)}]
+}
+
+proc node_point {point} {
+  lassign $point x y
+  lassign $::node_offset dx dy
+  list [expr {$x + $dx}] [expr {$y + $dy}]
 }
 
 # Every clk path halves the whole core, so that all its regions are reached
