@@ -167,3 +167,38 @@ are confirmed by that run: routed, the trunk nets lay on met1 to met3 with
 detours, and clk skew and insertion delay reached 2.035 and 5.089 ns at the
 slow corner. F4 is measured there at 20.83%. F5, F6 and F7 were not
 measured apart.
+
+4. Findings of the trunk guide and row step review
+==================================================
+
+The SRAM rows' step onto met3 tracks (section 12 of the specification) and
+the trunk nets' own met4 and met5 guides (section 9) were read against the
+requirements, and the scripts were run on copies of the floorplan and
+global-route databases. The row step passed the floorplan check, with the
+pins of all eight macros on met3 tracks, the ends 1.49 to 5.27 um past their
+routing cell edges and the met5 bar straps moved with the rows. The cases
+that failed are listed in this table.
+
+=====  ========  ==============================================  ===============================================  ==============================  ========
+Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
+=====  ========  ==============================================  ===============================================  ==============================  ========
+F9     high      1,744 nets outside the trunk (721 signal nets,  Every met5 guide outside the trunk moved to      stage stops on a met5 signal    open
+                 1,023 leaf clock nets) keep met5 guides after   met3 after each global route, and the stage      guide, signal-layer check on
+                 global routing, and the detailed router runs    stops if one is left                             the routed layout
+                 to met5 for the trunks
+F10    medium    The trunk router leaves 891 routing cells over  Overflow reported by the stage, and the trunks'  router violations at the        open
+                 its capacity after six rounds, and the stage    nodes of the 34 trunks spread over a grid of     trunk nodes
+                 carries on                                      13.8 um steps
+F11    medium    Met4 capacity for the trunk assumes three       None yet: the detailed router resolves the       router violations in those      open
+                 signal tracks a column; in 849 trunk cells the  cells, and the count is an upper bound (via-only  cells
+                 signal guides already there exceed it           guides count too)
+F12    low       80 nets below the units are trunk nets by       None: they route on met4 and met5 at no cost to  trunk-layer check               open
+                 name, because delay cells below a unit are      the rule, and the layer check takes the same
+                 named clock_trunk_delay_*                       nets
+F13    low       The routing-band figures of section 12 were     Table regenerated from the floorplan log         document against the log        pass
+                 not updated after the row step                  (32.11 and 33.47 um)
+F14    low       An incremental global route on a freshly        Post-route reroutes are checked on the routed    signal-layer check on the       open
+                 loaded database counts no usage by other nets,  layout                                           routed layout
+                 so an antenna or repair reroute can take a
+                 crowded layer
+=====  ========  ==============================================  ===============================================  ==============================  ========

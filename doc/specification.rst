@@ -708,10 +708,13 @@ The clock tree is built by the flow's own stage. Each clock port drives a
 clkbuf_16 at the pin, which carries ``clk`` on met4 and met5 to the root
 gates at the core centre. Below every root gate, and below a balance buffer
 that stands in for one on the way to the ungated loads, the trunk halves the
-core in x and y three times. A clkbuf_16 stands at every node and drives one
+core in x and y three times. The ``hclk`` trunk halves only the box around
+its own loads in the north gap. A clkbuf_16 stands at every node and drives one
 arm to the centre of its quadrant, so every path from a root to a region
 has the same length and the same cells. The last regions measure one eighth
-of the core in each direction. Dense regions take parallel buffers at a
+of the core in each direction. Each root's trunk stands off the common node
+points by its own step on a 6 x 6 grid of 13.8 um, so that the buffers of
+the 34 trunks spread over about 70 by 70 um at each node. Dense regions take parallel buffers at a
 node, never an extra level.
 
 Every register hangs on a leaf buffer (clkbuf_16, at most 16 clock pins and
