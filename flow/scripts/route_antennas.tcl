@@ -3,9 +3,11 @@
 # ============================================================================
 
 # Nets that still break an antenna rule on their drawn wires get diodes,
-# placed with the padding of their neighbours, and a global route on the
-# signal layers; the detailed router then routes them again. Up to three
-# rounds.
+# placed with the padding of their neighbours, and a global route whose
+# met5 signal guides move to met3; the detailed router then routes them
+# again. Up to three rounds. The repair runs with the detailed router's
+# range: with met4 as the top layer, a repair on a routed database with met5
+# wires left diagonal wires that stopped the detailed router (DRT-1010).
 set hooks [file dirname [info script]]
 if {![info exists ::all_args]} {
   utl::error FLW 960 "antennas: the detailed router's arguments (all_args) are not set"
@@ -15,10 +17,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set violations [check_antennas]
   utl::report "antennas: round $round, $violations nets break a rule"
   if {!$violations} break
-  routing_layers_global
   source $hooks/padding.tcl
   repair_antennas
   source $hooks/signal_guides.tcl
-  routing_layers_detailed
   detailed_route {*}$::all_args
 }

@@ -104,10 +104,8 @@ routing_layers_detailed
 if {[llength $changed] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
   if {[check_antennas]} {
-    routing_layers_global
     repair_antennas
     source $hooks/signal_guides.tcl
-    routing_layers_detailed
     detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
   }
 }
