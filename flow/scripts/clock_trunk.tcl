@@ -260,8 +260,20 @@ proc next_offset {} {
     [expr {round(($index / $::node_steps - $half) * $::node_pitch)}]
 }
 
+# A node that falls on an SRAM first moves out of it far enough for the
+# whole grid of steps to stand in the channel beside it.
 proc node_point {point} {
   lassign $point x y
+  set margin [expr {round(($::node_steps / 2.0 + 0.5) * $::node_pitch)}]
+  foreach box $::macros {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set moves [list [list [expr {$x - $x0}] [expr {$x0 - $margin}] $y] \
+      [list [expr {$x1 - $x}] [expr {$x1 + $margin}] $y] \
+      [list [expr {$y - $y0}] $x [expr {$y0 - $margin}]] \
+      [list [expr {$y1 - $y}] $x [expr {$y1 + $margin}]]]
+    lassign [lindex [lsort -integer -index 0 $moves] 0] - x y
+  }
   lassign $::node_offset dx dy
   list [expr {$x + $dx}] [expr {$y + $dy}]
 }
