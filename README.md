@@ -88,10 +88,10 @@ lock,design,bench,coverage,mutants`; the 14-cycle bound check; and the
 layout branch, which builds the product floorplan, places a CI variant of
 its own (neither timing- nor routability-driven) and runs the setup check,
 `signoff run --early` and the floorplan and scan check on it, each with its
-bad inputs. Timed in pieces on clean clones under load, the branches took
-501 s (layout), 551 s (verify at three jobs) and 133 s (bound); the whole
-`.ci/run` was not timed by hand. The last CI run before this change took
-55 minutes (3,331 s).
+bad inputs. The last CI run on a clean checkout (`.ci/run`, after the
+branches were put side by side) passed in 541 s; timed in pieces on clean
+clones under load, the branches had taken 501 s (layout), 551 s (verify at
+three jobs) and 133 s (bound).
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
@@ -114,7 +114,7 @@ Open items stand in `signoff/pending`, a row each with its figure.
 | `make power-idle` | idle-to-full power ratio and gated-flop share |
 | `make verify` | model checks, bench, coverage and mutants |
 | `make cts`, `grt`, `route`, `final` | the stages after placement, up to the GDS |
-| `make eco` | repair on the routed database (`flow/scripts/route_eco.tcl`), not yet in the chain |
+| `make eco` | repair on the routed database (`flow/scripts/route_eco.tcl`), not in the chain: its test run stopped in detailed routing (DRT-1010, `runs/eco_01.rst`) |
 | `make handoff` | views under `build/handoff/`: GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC |
 | `make check-views` | the views against the routed design |
 | `make check-rules DB=...` | reserved-track, trunk-layer, signal-layer and padding checks on any database or DEF (`scripts/check_rules.sh`) |
