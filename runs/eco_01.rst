@@ -29,8 +29,11 @@ guide step moved 2,705 met5 guides of 1,769 nets to met3::
 2. Result
 =========
 
-Both runs stopped in detailed routing on wires that the router cannot
-read, on nets that the repair had not touched as well as on rerouted ones::
+Both runs stopped in detailed routing on diagonal wires that the router
+cannot read, on nets that the repair had not touched as well as on
+rerouted ones. The first run reported them in its first detailed route,
+went on to an antenna round (691 diodes) and stopped in the second; the
+second run, with the met5 signal guides moved, stopped in its first::
 
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(125.35, 1488.86) end=(126.04, 1490.71), layer met4 on net net61
    Error: route_eco.tcl, 111 DRT-1010
