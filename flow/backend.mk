@@ -25,7 +25,9 @@ export POST_GLOBAL_ROUTE_TCL = $(NSD_FLOW)/route_repair.tcl
 
 # The trunks' guides reach met5, above the signal layers of the database.
 export PRE_DETAIL_ROUTE_TCL  = $(NSD_FLOW)/route_detail.tcl
-export DETAILED_ROUTE_ARGS   = -or_seed 1 -verbose 1 -drc_report_iter_step 5
+# The router stops after 40 iterations: the runs that had not converged by
+# then went on at 5 to 13 minutes an iteration without progress.
+export DETAILED_ROUTE_ARGS   = -or_seed 1 -verbose 1 -drc_report_iter_step 5 -droute_end_iter 40
 # Antennas that the routed wires still break get diodes and a reroute, up
 # to three rounds, in route_antennas.tcl: the flow's own rounds would route
 # the repaired nets globally with the detailed router's layer range.

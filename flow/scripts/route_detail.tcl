@@ -6,7 +6,7 @@
 # Every incremental global route (antenna repair, repair on the routed
 # database) keeps to that range.
 proc routing_layers_global {} {
-  set_routing_layers -signal met1-met4 -clock met4-met5
+  set_routing_layers -signal met1-met4 -clock met1-met4
 }
 
 # The detailed router takes its layers from the signal range alone and stops

@@ -6,11 +6,12 @@ source [file dirname [info script]]/padding.tcl
 
 # ---------------------------------------------------------------- layers
 
-# Signals, and the leaf nets below the clock gates, stay on met1 to met4.
-# The router takes every clock net that drives no register (the trunk from
-# the ports through the root gates to the enable gates) as a clock net of
-# its own range, met4 and met5.
-set_routing_layers -signal met1-met4 -clock met4-met5
+# Global routing uses met1 to met4 alone. With met5 in its clock range it
+# also put signal nets on met5 across the SRAMs (1,710 nets with met5 guides
+# on the grt database of this flow, none with met5 left out), and those
+# crossings then met the trunks on met5 in detailed routing. The trunk nets
+# get their met4 and met5 guides afterwards (clock_guides.tcl).
+set_routing_layers -signal met1-met4 -clock met1-met4
 
 # ---------------------------------------------------------------- capacity
 
