@@ -59,9 +59,11 @@ report_tns
 # The incremental routes of the repair steps leave the router's edge usage
 # inconsistent: the first antenna round then stopped on an edge whose usage
 # wrapped below zero (GRT-0228, usage 65535), with and without jumpers. The
-# block is routed again in full before the antenna repair.
+# block is routed again in full before the antenna repair, with more
+# overflow rounds: with 30, the route after repair on met1 to met4 ended
+# with 2 overflowing edges.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_antennas.rpt \
-  -congestion_iterations 30 -verbose
+  -congestion_iterations 100 -verbose
 source $hooks/route_repair.tcl
 
 estimate_parasitics -global_routing
