@@ -18,3 +18,9 @@ grt_13,bc3f373,5_1_grt,-0.30,-5.87,-0.06,0,,,
 route_02,bc3f373,5_route,,,,,28,,
 signoff_02,4a79051,6_final,-3.848,-121.4,-1.089,0,,2877125,75942
 release_01,82d568c,6_final,-3.848,-121.4,-1.089,0,,2877125,75942
+grt_14,2cf4bd3,5_1_grt,-0.30,-5.87,-0.06,0,,,
+route_03,2cf4bd3,5_route,,,,,152,,
+place_09,7cd0cd1,3_place,,,,,,,
+grt_15,b35ddb5,5_1_grt,-0.51,-11.21,0.05,0,,,
+route_04,b35ddb5,5_route,,,,,219,,
+grt_16,14a7b2f,5_1_grt,-3.52,-91.35,-0.57,2,,,
