@@ -10,23 +10,40 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 
 ![Routed layout](runs/layout_final.png)
 
-The design is not signed off. Release 1.0 was judged by `signoff run
---release` on the result of run signoff_02 (`runs/release_01.rst`): SIGNOFF
-FAIL, 25 checks passed, failed routing, antenna, drc, slack and electrical.
-The last whole sign-off run, signoff_02
-(`runs/signoff_02.rst`), ran in modes func and shift on the routed and
-streamed design of the floorplan with routing bands (bc3f373) and the new
-clock tree, and gave SIGNOFF FAIL. Every miss stands in `signoff/pending`
-with its figure. Closed since the first run: global routing without
-overflow, LVS, clock-pin slew, gate-level simulation, the RTL next-state
-check, port buffers and reserved-track wires. Open: the clock trunk nets are
-routed on met1 to met3 with detours, which puts skew and insertion delay far
-over their limits and with them setup and hold; slew and capacitance; 3
-antenna nets; 28 router violations at the context macros' pin edges; trunk
-and signal layers; padding beside 52 diodes; idle power. RTL freeze is at
-commit c26785d, and the outline of 2,925.36 x 1,950.24 um (5,705,154 um2)
-is fixed. After freeze, an RTL change needs a reason from a report, a review
-or a failing test (one such change, 9033568, is named in its commit).
+The design is not signed off. The last whole sign-off run, signoff_02
+(`runs/signoff_02.rst`, design of the flow of bc3f373, record at 82d568c),
+gave SIGNOFF FAIL, and release 1.0 was judged on its result
+(`runs/release_01.rst`): SIGNOFF FAIL, 25 checks passed, failed routing,
+antenna, drc, slack and electrical. Every miss stands in `signoff/pending`
+with its figure, and the table below gives that run's figures.
+
+Since then the causes of the largest misses were found and the flow
+changed, but no run has yet reached sign-off with the changes:
+
+- The clock trunk nets that end on clock gates were routed as signals on
+  met1 to met3 with detours (the global router counts a gate's clock pin as
+  a register clock), which drove skew, insertion delay, setup and hold. The
+  trunks now get their own met4 and met5 guides from a two-layer router
+  (`flow/scripts/clock_guides.tcl`, `clock_guides.py`).
+- The global router sent 1,744 signal and leaf clock nets across the SRAMs
+  on met5. Global routing now uses met1 to met4 alone (grt_16), and met5
+  guides outside the trunk stop the stage.
+- The 28 router violations and 12 m4.1 faults sat at the context macros'
+  addr1 pin groups, off the met3 tracks. The SRAM rows now step onto met3
+  tracks (route_04 had none of those faults by its 10th iteration).
+- All 34 trunks put their buffers on the same node points, and nodes on an
+  SRAM piled on its edge. Each trunk now stands off the nodes by its own
+  step, and the hclk trunk covers only its own loads.
+
+The detailed routes with these changes did not converge in the time of
+their runs (`runs/route_03.rst`, `runs/route_04.rst`), and the global route
+on met1 to met4 ended with 2 overflowing edges before its antenna repair
+(`runs/grt_16.rst`). Idle power stays over its limit until 149 enable gates
+move behind root gates, an RTL change (`runs/power_02.rst`). RTL freeze is
+at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
+(5,705,154 um2) is fixed. After freeze, an RTL change needs a reason from a
+report, a review or a failing test (one such change, 9033568, is named in
+its commit).
 
 ## Targets and measured results
 
