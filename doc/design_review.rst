@@ -168,6 +168,17 @@ detours, and clk skew and insertion delay reached 2.035 and 5.089 ns at the
 slow corner. F4 is measured there at 20.83%. F5, F6 and F7 were not
 measured apart.
 
+Since that run, F2 has its cause and a fix in the flow: the global router
+routes every trunk net that ends on a gate as a signal, so the trunks now
+get their own met4 and met5 guides. F5 is answered by nodes that move off
+the SRAMs into the channel and by a step of its own for each trunk, and F7
+by an hclk trunk over its own loads, which brought hclk's latest arrival at
+the tree stage from 2.373 to 1.903 ns. F4 was broken down by clock-tree
+group (run power_02): 4.46 mW of the 8.50 mW idle power is the trunk below
+the balance buffer, which reaches 149 enable gates outside every root gate,
+so its fix is an RTL change. None of these has yet been measured on a
+routed layout, so all stay open.
+
 4. Findings of the trunk guide and row step review
 ==================================================
 
