@@ -24,3 +24,4 @@ place_09,7cd0cd1,3_place,,,,,,,
 grt_15,b35ddb5,5_1_grt,-0.51,-11.21,0.05,0,,,
 route_04,b35ddb5,5_route,,,,,219,,
 grt_16,14a7b2f,5_1_grt,-3.52,-91.35,-0.57,2,,,
+grt_17,8ee59da,5_1_grt,-3.52,-91.35,-0.57,0,,,
