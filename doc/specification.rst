@@ -733,7 +733,9 @@ own guides. They are routed on a grid of 6.9 um routing cells with met4
 SRAMs, the supply straps, the reserved tracks and three met4 tracks a
 column for the signals. Routing cells that stay over that capacity after
 six rounds are reported and left to the detailed router, which follows
-the guides. Signal and leaf guides are kept on met1 to met4. The tree's
+the guides. Global routing itself uses met1 to met4 alone, since with met5
+in its clock range it also sent signal nets across the SRAMs on met5, and a
+met5 guide outside the trunk stops the stage. The tree's
 cells are named ``clock_trunk_*`` and ``clock_leaf_*`` and are kept from
 every later repair.
 
