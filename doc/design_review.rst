@@ -193,9 +193,10 @@ that failed are listed in this table.
 =====  ========  ==============================================  ===============================================  ==============================  ========
 Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
 =====  ========  ==============================================  ===============================================  ==============================  ========
-F9     high      1,744 nets outside the trunk (721 signal nets,  Every met5 guide outside the trunk moved to      stage stops on a met5 signal    open
-                 1,023 leaf clock nets) keep met5 guides after   met3 after each global route, and the stage      guide, signal-layer check on
-                 global routing, and the detailed router runs    stops if one is left                             the routed layout
+F9     high      1,744 nets outside the trunk (721 signal nets,  Global routing on met1 to met4 alone, and the   stage stops on a met5 signal    open
+                 1,023 leaf clock nets) keep met5 guides after   stage stops on a met5 guide outside the trunk    guide (0 in grt_17),
+                 global routing, and the detailed router runs    (none left in grt_17)                            signal-layer check on the
+                                                                                                                  routed layout
                  to met5 for the trunks
 F10    medium    The trunk router leaves 891 routing cells over  Overflow reported by the stage, and the trunks'  router violations at the        open
                  its capacity after six rounds, and the stage    nodes of the 34 trunks spread over a grid of     trunk nodes

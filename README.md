@@ -39,8 +39,8 @@ The detailed routes with these changes did not converge in the time of
 their runs (`runs/route_03.rst`, `runs/route_04.rst`). The global route
 on met1 to met4 ended with 2 overflowing edges before its antenna repair
 (`runs/grt_16.rst`), and without overflow once that route got 100 rounds
-(`runs/grt_17.rst`); its antenna rounds and detailed route have not been
-seen yet. Idle power stays over its limit until 149 enable gates
+(`runs/grt_17.rst`), where no net outside the trunk kept a met5 guide; its
+detailed route has not been run yet. Idle power stays over its limit until 149 enable gates
 move behind root gates, an RTL change (`runs/power_02.rst`). RTL freeze is
 at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
 (5,705,154 um2) is fixed. After freeze, an RTL change needs a reason from a
