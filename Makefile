@@ -190,6 +190,30 @@ cell-counts:
 	NSD_SYNTH_DB=$(STAGES)/1_synth.odb NSD_DB=$(STAGES)/6_final.odb \
 	  openroad -no_init -threads 1 -exit $(ROOT)/scripts/cell_counts.tcl | grep '^cells'
 
+# ---------------------------------------------------------------- slack by kind
+
+# Failing setup and hold endpoints of the last sign-off run, by kind, one
+# corner a session. The bad input leaves out the slow corner's SPEF.
+SLACK_CLASSES_DIR ?= $(BUILD)/signoff/$(DESIGN)
+slack_classes = NSD_SIGNOFF_DIR=$(1) NSD_OUT=$(2) \
+                openroad -no_init -no_splash -exit $(ROOT)/scripts/slack_classes.tcl
+
+.PHONY: slack-classes slack-classes-bad
+slack-classes:
+	$(call slack_classes,$(SLACK_CLASSES_DIR),$(BUILD)/slack_classes) | tee $(BUILD)/slack_classes.log
+
+slack-classes-bad:
+	rm -rf $(BUILD)/slack_classes_bad
+	mkdir -p $(BUILD)/slack_classes_bad/signoff/parasitics
+	ln -s $(SLACK_CLASSES_DIR)/layout $(SLACK_CLASSES_DIR)/timing $(BUILD)/slack_classes_bad/signoff/
+	ln -s $(SLACK_CLASSES_DIR)/parasitics/tt_025C_1v80.spef $(SLACK_CLASSES_DIR)/parasitics/ff_n40C_1v95.spef \
+	  $(BUILD)/slack_classes_bad/signoff/parasitics/
+	if $(call slack_classes,$(BUILD)/slack_classes_bad/signoff,$(BUILD)/slack_classes_bad/out) \
+	  > $(BUILD)/slack_classes_bad.log; then \
+	  echo "slack-classes-bad: a missing SPEF passed"; exit 1; \
+	fi
+	grep -q '^CLASSES FAIL: .*ss_100C_1v60.spef' $(BUILD)/slack_classes_bad.log
+
 # ================================================================ checks
 
 # ---------------------------------------------------------------- supply feed points

@@ -97,6 +97,44 @@ global_route -end_incremental
 source $hooks/signal_guides.tcl
 routing_layers_detailed
 
+# Wires that hold an extended point are routed again from their guides.
+# A new session of the detailed router joins the start of the path before
+# such a point to the point itself and stops on the diagonal (DRT-1010).
+set extended 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+      odb::dbWire_destroy $wire
+      incr extended
+      break
+    }
+  }
+}
+utl::report "eco: $extended nets with extended points rerouted"
+
+# Nets that keep their wires lose their guides. The detailed router routes
+# every net that has guides again from its track assignment, on top of the
+# wires already drawn (782,989 violations in the first iteration).
+set kept 0
+set open {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  } elseif {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend open [$net getName]
+  }
+}
+utl::report "eco: $kept nets keep their wires"
+if {[llength $open] > 0} {
+  utl::error FLW 961 "eco: [llength $open] nets have neither wires nor guides, e.g. [lrange $open 0 4]"
+}
+
 # ---------------------------------------------------------------- routing
 
 # One round of antenna repair follows, since each detailed route of the
