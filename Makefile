@@ -46,7 +46,8 @@ CTS_HOOKS        := $(addprefix $(HOOKS)/,clock_tree.tcl scan_stitch.tcl clock_l
 GRT_HOOKS        := $(addprefix $(HOOKS)/,global_route.tcl route_layers.tcl route_repair.tcl padding.tcl \
                     global_connect.tcl clock_guides.tcl clock_guides.py signal_guides.tcl) $(ROOT)/flow/backend.mk
 ROUTE_HOOKS      := $(addprefix $(HOOKS)/,route_detail.tcl route_antennas.tcl padding.tcl signal_guides.tcl) $(ROOT)/flow/backend.mk
-ECO_HOOKS        := $(addprefix $(HOOKS)/,route_eco.tcl route_detail.tcl padding.tcl signal_guides.tcl)
+ECO_HOOKS        := $(addprefix $(HOOKS)/,route_eco.tcl route_detail.tcl route_antennas.tcl padding.tcl \
+                    signal_guides.tcl) $(ROOT)/flow/backend.mk
 
 # ---------------------------------------------------------------- SRAM views
 
@@ -149,9 +150,8 @@ $(STAGES)/5_route.odb: $(STAGES)/route.key $(STAGES)/5_1_grt.odb
 	cp $(ORFS_RESULTS)/5_route.sdc $(STAGES)/5_route.sdc
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
-# The last repairs on the routed database are a stage of their own, run by
-# hand with make eco. Its result is not yet the final stage's input: the
-# script has not run on a routed database.
+# The last repairs on the routed database are a stage of their own, whose
+# result the final stage takes in place of the routed database.
 $(STAGES)/5_eco.odb: $(STAGES)/eco.key $(STAGES)/5_route.odb
 	cp $(STAGES)/5_route.odb $(STAGES)/5_route.sdc $(ORFS_RESULTS)/
 	rm -f $(ORFS_RESULTS)/5_eco.odb $(ORFS_RESULTS)/5_eco.sdc
@@ -163,8 +163,9 @@ $(STAGES)/5_eco.odb: $(STAGES)/eco.key $(STAGES)/5_route.odb
 
 # Final report, netlist, DEF and the streamed GDS. The GDS is streamed from
 # the flow's results folder, where the layer file finds the LEFs.
-$(STAGES)/6_final.gds: $(STAGES)/5_route.odb
-	cp $(STAGES)/5_route.odb $(STAGES)/5_route.sdc $(ORFS_RESULTS)/
+$(STAGES)/6_final.gds: $(STAGES)/5_eco.odb
+	cp $(STAGES)/5_eco.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(STAGES)/5_eco.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	for file in 6_final.odb 6_final.v 6_final.def 6_final.sdc 6_final.spef; do \

@@ -66,87 +66,34 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Nets whose pins changed or moved lose their wires and are routed again
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name]} continue
-  if {[lindex [dict get $before $name] 1] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::report "eco: [dict size $nets] nets rerouted"
+# Every signal net is routed again from its guides, and the changed nets
+# get new guides. A new session of the detailed router reroutes every net
+# anyway: on the drawn wires of signoff_02 its first iteration left 784,977
+# violations, with guides kept only for the changed nets, and stopped on
+# nets that hold an extended wire point (DRT-1010).
 global_route -end_incremental
 source $hooks/signal_guides.tcl
 routing_layers_detailed
 
-# Wires that hold an extended point are routed again from their guides.
-# A new session of the detailed router joins the start of the path before
-# such a point to the point itself and stops on the diagonal (DRT-1010).
-set extended 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net isSpecial] || $wire eq "NULL"} continue
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-    if {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-      odb::dbWire_destroy $wire
-      incr extended
-      break
-    }
-  }
-}
-utl::report "eco: $extended nets with extended points rerouted"
-
-# Nets that keep their wires lose their guides. The detailed router routes
-# every net that has guides again from its track assignment, on top of the
-# wires already drawn (782,989 violations in the first iteration).
-set kept 0
 set open {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-    incr kept
-  } elseif {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     lappend open [$net getName]
   }
 }
-utl::report "eco: $kept nets keep their wires"
 if {[llength $open] > 0} {
-  utl::error FLW 961 "eco: [llength $open] nets have neither wires nor guides, e.g. [lrange $open 0 4]"
+  utl::error FLW 961 "eco: [llength $open] nets have no guides, e.g. [lrange $open 0 4]"
 }
 
 # ---------------------------------------------------------------- routing
 
-# One round of antenna repair follows, since each detailed route of the
-# whole block takes about a quarter of an hour.
-if {[llength $changed] > 0} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
-  if {[check_antennas]} {
-    repair_antennas
-    source $hooks/signal_guides.tcl
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -or_seed 1 -verbose 1
-  }
-}
+set ::all_args [concat -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt $::env(DETAILED_ROUTE_ARGS)]
+detailed_route {*}$::all_args
+source $hooks/route_antennas.tcl
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)
