@@ -2,11 +2,6 @@
 # check_setup.tcl : constraints, macros and supplies at global placement
 # ============================================================================
 
-# Run by 'make ci-flow'. NSD_FAULT=<unconstrained|nomatch|macro|supply> plants
-# one fault in a copy first, and the run must then fail on it. Each fault was
-# seen to fail on the global placement of place_03, run as
-#   for f in unconstrained nomatch macro supply; do NSD_FAULT=$f make ci-flow; done
-
 set failures 0
 set fault [expr {[info exists ::env(NSD_FAULT)] ? $::env(NSD_FAULT) : ""}]
 proc fail {message} {
@@ -44,6 +39,8 @@ proc planted_sdc {sdc pattern substitute} {
   return $copy
 }
 
+# NSD_FAULT plants one fault (unconstrained, nomatch, macro or supply), and
+# the run must then fail on it.
 set sdc_files $::env(NSD_SDC_FILES)
 switch $fault {
   "" {}
@@ -106,8 +103,8 @@ foreach sdc $sdc_files {
   set text [string trim [read $stream]]
   close $stream
 
-  # rst_n is asynchronous by the specification: it has a bounded delay in
-  # place of an input delay.
+  # rst_n has a bounded delay in place of an input delay, because it is
+  # asynchronous (Guarana-NSD design specification, section 2.2).
   set text [regsub -all -line {^Warning: There is 1 input port missing set_input_delay.\n\s+rst_n$} $text {}]
   set text [string trim $text]
   if {$text ne ""} {

@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- paths
 
-# Module of a pin: the instance path above its cell, generate blocks kept
+# Instance path above a pin's cell, generate blocks kept
 proc module_of {pin} {
   set parts [split [string map {\\ {}} [sta::get_full_name $pin]] /]
   if {[llength $parts] <= 2} { return top }
