@@ -1,27 +1,30 @@
-run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
-place_01,2a18b2b-dirty,3_4_place_resized,-12.873,-1063.706,-0.224,,,758595,53508
-place_03,2a18b2b-dirty,3_place,,,,,,,
-place_04,0fd69fd,3_place,-0.998,-3.318,-0.169,,,786543,62155
-place_05,0fd69fd,3_place,-0.522,-1.479,-0.171,,,786802,62163
-place_06,e08abd7,3_place,-0.107,-0.221,-0.167,,,789665,62136
-cts_01,f423dfc-dirty,4_cts_run1,-0.19,-0.38,0.04,,,,
-cts_05,527cab6-dirty,4_cts_run5,-0.19,-0.32,0.00,,,,
-grt_09,90a5452,5_1_grt,-1.12,-101.41,-0.03,14,,,
-route_01,90a5452,5_route,,,,,20,,
-signoff_01,90a5452,6_final,-0.949,-60.66,-0.042,,15,863302,74195
-place_07,24fb39a,3_place,-0.084,-0.244,,,,,
-cts_02,24fb39a,4_cts,-0.55,-1.20,0.05,,,,
-grt_11,dd49d60,5_1_grt,,,,31,,,
-grt_12,dd49d60,5_1_grt,,,,31,,,
-place_08,bc3f373,3_place,-0.206,-0.237,0.018,,,,
-grt_13,bc3f373,5_1_grt,-0.30,-5.87,-0.06,0,,,
-route_02,bc3f373,5_route,,,,,28,,
-signoff_02,4a79051,6_final,-3.848,-121.4,-1.089,0,,2877125,75942
-release_01,82d568c,6_final,-3.848,-121.4,-1.089,0,,2877125,75942
-grt_14,2cf4bd3,5_1_grt,-0.30,-5.87,-0.06,0,,,
-route_03,2cf4bd3,5_route,,,,,152,,
-place_09,7cd0cd1,3_place,,,,,,,
-grt_15,b35ddb5,5_1_grt,-0.51,-11.21,0.05,0,,,
-route_04,b35ddb5,5_route,,,,,219,,
-grt_16,14a7b2f,5_1_grt,-3.52,-91.35,-0.57,2,,,
-grt_17,8ee59da,5_1_grt,-3.52,-91.35,-0.57,0,,,
+run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,diodes
+place_01,2a18b2b-dirty,3_4_place_resized,-12.873,-1063.706,-0.224,,,758595,53508,
+place_03,2a18b2b-dirty,3_place,,,,,,,,
+place_04,0fd69fd,3_place,-0.998,-3.318,-0.169,,,786543,62155,
+place_05,0fd69fd,3_place,-0.522,-1.479,-0.171,,,786802,62163,
+place_06,e08abd7,3_place,-0.107,-0.221,-0.167,,,789665,62136,
+cts_01,f423dfc-dirty,4_cts_run1,-0.19,-0.38,0.04,,,,,
+cts_05,527cab6-dirty,4_cts_run5,-0.19,-0.32,0.00,,,,,
+grt_09,90a5452,5_1_grt,-1.12,-101.41,-0.03,14,,,,
+route_01,90a5452,5_route,,,,,20,,,
+signoff_01,90a5452,6_final,-0.949,-60.66,-0.042,,15,863302,74195,
+place_07,24fb39a,3_place,-0.084,-0.244,,,,,,
+cts_02,24fb39a,4_cts,-0.55,-1.20,0.05,,,,,
+grt_11,dd49d60,5_1_grt,,,,31,,,,
+grt_12,dd49d60,5_1_grt,,,,31,,,,
+place_08,bc3f373,3_place,-0.206,-0.237,0.018,,,,,
+grt_13,bc3f373,5_1_grt,-0.30,-5.87,-0.06,0,,,,
+route_02,bc3f373,5_route,,,,,28,,,
+signoff_02,4a79051,6_final,-3.848,-121.4,-1.089,0,,2877125,75942,7976
+release_01,82d568c,6_final,-3.848,-121.4,-1.089,0,,2877125,75942,7976
+grt_14,2cf4bd3,5_1_grt,-0.30,-5.87,-0.06,0,,,,
+route_03,2cf4bd3,5_route,,,,,152,,,
+place_09,7cd0cd1,3_place,,,,,,,,
+grt_15,b35ddb5,5_1_grt,-0.51,-11.21,0.05,0,,,,
+route_04,b35ddb5,5_route,,,,,219,,,
+grt_16,14a7b2f,5_1_grt,-3.52,-91.35,-0.57,2,,,,
+grt_17,8ee59da,5_1_grt,-3.52,-91.35,-0.57,0,,,,7586
+route_05,f58d7a0,5_route,,,,,5,,,8480
+signoff_03,6f36362,6_final,-7.141,-6738,-0.196,0,5,2887331,77314,8480
+eco_02,6f36362,5_eco,,,,,,,,
