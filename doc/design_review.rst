@@ -193,24 +193,26 @@ that failed are listed in this table.
 =====  ========  ==============================================  ===============================================  ==============================  ========
 Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
 =====  ========  ==============================================  ===============================================  ==============================  ========
-F9     high      1,744 nets outside the trunk (721 signal nets,  Global routing on met1 to met4 alone, and the   stage stops on a met5 signal    open
+F9     high      1,744 nets outside the trunk (721 signal nets,  Global routing on met1 to met4 alone, and the    stage stops on a met5 signal    pass
                  1,023 leaf clock nets) keep met5 guides after   stage stops on a met5 guide outside the trunk    guide (0 in grt_17),
                  global routing, and the detailed router runs    (none left in grt_17)                            signal-layer check on the
-                                                                                                                  routed layout
-                 to met5 for the trunks
-F10    medium    The trunk router leaves 891 routing cells over  Overflow reported by the stage, and the trunks'  router violations at the        open
-                 its capacity after six rounds, and the stage    nodes of the 34 trunks spread over a grid of     trunk nodes
-                 carries on                                      13.8 um steps
-F11    medium    Met4 capacity for the trunk assumes three       None yet: the detailed router resolves the       router violations in those      open
-                 signal tracks a column; in 849 trunk cells the  cells, and the count is an upper bound (via-only  cells
-                 signal guides already there exceed it           guides count too)
+                 to met5 for the trunks                                                                           routed layout (0 shapes of
+                                                                                                                  65,227 signal and 3,287 leaf
+                                                                                                                  nets off met1 to met4 in
+                                                                                                                  route_05)
+F10    medium    The trunk router leaves 891 routing cells over  Overflow reported by the stage, and the trunks'  router violations at the        pass
+                 its capacity after six rounds, and the stage    nodes of the 34 trunks spread over a grid of     trunk nodes (none in route_05,
+                 carries on                                      13.8 um steps                                    whose 5 lie at SRAM pins)
+F11    medium    Met4 capacity for the trunk assumes three       None yet: the detailed router resolves the       router violations in those      pass
+                 signal tracks a column; in 849 trunk cells the  cells, and the count is an upper bound           cells (none in route_05)
+                 signal guides already there exceed it           (via-only guides count too)
 F12    low       80 nets below the units are trunk nets by       None: they route on met4 and met5 at no cost to  trunk-layer check               open
                  name, because delay cells below a unit are      the rule, and the layer check takes the same
                  named clock_trunk_delay_*                       nets
 F13    low       The routing-band figures of section 12 were     Table regenerated from the floorplan log         document against the log        pass
                  not updated after the row step                  (32.11 and 33.47 um)
-F14    low       An incremental global route on a freshly        Post-route reroutes are checked on the routed    signal-layer check on the       open
-                 loaded database counts no usage by other nets,  layout                                           routed layout
-                 so an antenna or repair reroute can take a
+F14    low       An incremental global route on a freshly        Post-route reroutes are checked on the routed    signal-layer check on the       pass
+                 loaded database counts no usage by other nets,  layout                                           routed layout (route_05, after
+                 so an antenna or repair reroute can take a                                                       three antenna rounds)
                  crowded layer
 =====  ========  ==============================================  ===============================================  ==============================  ========
