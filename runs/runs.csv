@@ -28,3 +28,6 @@ grt_17,8ee59da,5_1_grt,-3.52,-91.35,-0.57,0,,,,7586
 route_05,f58d7a0,5_route,,,,,5,,,8480
 signoff_03,6f36362,6_final,-7.141,-6738,-0.196,0,5,2887331,77314,8480
 eco_02,6f36362,5_eco,,,,,,,,
+eco_03,f4a9fbb,5_eco,-2.02,-256.5,0.02,,,,,8645
+place_10,424485e-dirty,3_place,,,,,,,,
+grt_18,424485e-dirty,5_1_grt,-1.26,-93.68,-0.07,0,,,,
