@@ -91,7 +91,10 @@ if {[llength $open] > 0} {
 
 # ---------------------------------------------------------------- routing
 
+# The route of the whole block stops after 30 iterations: in eco_02 and
+# eco_03 it held 3 violations from its 21st iteration on.
 set ::all_args [concat -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt $::env(DETAILED_ROUTE_ARGS)]
+set ::all_args [regsub -- {-droute_end_iter \d+} $::all_args {-droute_end_iter 30}]
 detailed_route {*}$::all_args
 
 # The antenna rounds stop after 20 iterations: in eco_02 each round held
@@ -109,11 +112,15 @@ if {[catch {check_placement -verbose} message]} {
   utl::warn FLW 962 "eco: placement check failed: $message"
 }
 
+# The database is written before the last extraction: extract_parasitics
+# removes the router's patch shapes from the wires (8,958 on the route_05
+# database, none after it), which left 1,807 met3 minimum-area faults in
+# eco_03.
+orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
+
 extract
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout
-
-orfs_write_db $::env(RESULTS_DIR)/5_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_eco.sdc
