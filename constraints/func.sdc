@@ -12,9 +12,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk hclk}]
 
 # ---------------------------------------------------------------- mode
 
-# Functional mode: scan shift off and the clock gates' test enables closed
+# Scan shift off
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode: reset synchronizer in use and clock gate test enables low
+# Reset synchronizer in use, clock gate test enables low
 set_case_analysis 0 [get_ports test_mode]
 
 # ---------------------------------------------------------------- derates
@@ -35,8 +35,8 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The run-time SRAM Liberty has no 0.04 ns pin limit. This design-wide limit
-# equals the standard-cell default and is the one the SRAM inputs are held to.
+# The SRAM inputs are held to this design-wide limit, the standard-cell
+# default, because the run-time SRAM Liberty drops the kit's 0.04 ns pin limit.
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
@@ -88,7 +88,7 @@ set_output_delay {*}$outside -min 0.0  $scan_outputs
 # rst_n is asynchronous and released through the reset synchronizer. Its
 # paths to the synchronizer and through it are bounded by one clk period.
 set_max_delay 12.219 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no clock, so it has no hold relation to check
+# No hold check on the unclocked reset
 set_false_path -hold -from [get_ports rst_n]
 
 # ================================================================ hclk
@@ -122,13 +122,11 @@ set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[7]}]
 
 # Every crossing goes through a synchronizer or is held data of the register
 # handshake, which is stable for two destination edges. Each is bounded by one
-# clk period, without clock latency, in place of the unrelated clock pair.
+# clk period, without clock latency, and has no hold check, in place of the
+# unrelated clock pair. hresetn into its core synchronizer is bounded the same
+# way.
 set_max_delay 12.219 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Crossings from clk to hclk: no hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# Crossings from hclk to clk, hresetn into its core synchronizer included:
-# bounded by one clk period, as above
 set_max_delay 12.219 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# Crossings from hclk to clk: no hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -12,9 +12,9 @@ set_clock_uncertainty -hold  0.05 [get_clocks {clk hclk}]
 
 # ---------------------------------------------------------------- mode
 
-# Shift mode: every scan flop takes its scan input
+# Every scan flop takes its scan input
 set_case_analysis 1 [get_ports scan_en]
-# Shift mode: clock gates open and the reset synchronizer bypassed
+# Clock gates open, reset synchronizer bypassed
 set_case_analysis 1 [get_ports test_mode]
 
 # ---------------------------------------------------------------- derates
@@ -35,8 +35,8 @@ foreach macro {sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-# The run-time SRAM Liberty has no 0.04 ns pin limit. This design-wide limit
-# equals the standard-cell default and is the one the SRAM inputs are held to.
+# The SRAM inputs are held to this design-wide limit, the standard-cell
+# default, because the run-time SRAM Liberty drops the kit's 0.04 ns pin limit.
 set_max_transition 1.5 [current_design]
 
 source /opt/signoff/sdc.tcl
@@ -70,7 +70,7 @@ set_output_delay {*}$outside -min 0.0 $clk_outputs
 # rst_n is asynchronous, and test_mode routes it past the synchronizer to the
 # core registers. Those paths are bounded by one functional clk period.
 set_max_delay 12.219 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no clock, so it has no hold relation to check
+# No hold check on the unclocked reset
 set_false_path -hold -from [get_ports rst_n]
 
 # ================================================================ hclk
@@ -97,12 +97,10 @@ set_output_delay {*}$outside -min 0.0  $hclk_outputs
 
 # The shift clocks are not phase-aligned, and the functional crossings stay
 # in place while the chains shift. Each is bounded by one functional clk
-# period, without clock latency, in place of the unrelated clock pair.
+# period, without clock latency, and has no hold check, in place of the
+# unrelated clock pair.
 set_max_delay 12.219 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-# Crossings from clk to hclk: no hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
-# Crossings from hclk to clk: bounded as above
 set_max_delay 12.219 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-# Crossings from hclk to clk: no hold relation between unrelated clocks
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

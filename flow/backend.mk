@@ -4,9 +4,9 @@
 
 # ---------------------------------------------------------------- clock tree
 
-# The tree is built by the stage script clock_tree.tcl in place of the stock
-# stage: scan stitching, the trunks, gate clones and leaf clusters, then
-# repair with the constraints read again on the built tree.
+# The tree is built by clock_tree.tcl in place of the stock stage. It
+# stitches the scan chains, builds the trunks, gate clones and leaf clusters,
+# and repairs with the constraints read again on the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.1
@@ -25,11 +25,12 @@ export POST_GLOBAL_ROUTE_TCL = $(NSD_FLOW)/route_repair.tcl
 
 # The trunks' guides reach met5, above the signal layers of the database.
 export PRE_DETAIL_ROUTE_TCL  = $(NSD_FLOW)/route_detail.tcl
-# The router stops after 40 iterations: the runs that had not converged by
-# then went on at 5 to 13 minutes an iteration without progress.
+# The router stops after 40 iterations. Runs that had not converged by then
+# went on at 5 to 13 minutes an iteration without progress.
 export DETAILED_ROUTE_ARGS   = -or_seed 1 -verbose 1 -drc_report_iter_step 5 -droute_end_iter 40
-# Antennas that the routed wires still break get diodes and a reroute, up
-# to three rounds, in route_antennas.tcl: the flow's own rounds would route
-# the repaired nets globally with the detailed router's layer range.
+# The flow's own antenna rounds are skipped, because they would route the
+# repaired nets globally with the detailed router's layer range. Antennas that
+# the routed wires still break get diodes and a reroute in route_antennas.tcl,
+# up to three rounds.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL = $(NSD_FLOW)/route_antennas.tcl

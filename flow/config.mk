@@ -24,8 +24,9 @@ export NSD_SDC            = $(SDC_FILE)
 
 NSD_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 
-# Run-time copies: the LEFs carry antenna gate areas and the Liberty files
-# drop the 0.04 ns pin slew limit (both made by the top-level Makefile).
+# The macro views are run-time copies made by the top-level Makefile. The
+# LEFs carry antenna gate areas, and the Liberty files drop the 0.04 ns pin
+# slew limit.
 export ADDITIONAL_LEFS = $(foreach m,$(NSD_MACROS),$(NSD_VIEWS)/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,$(NSD_MACROS),$(NSD_VIEWS)/$(m).lib)
 export ADDITIONAL_GDS  = $(foreach m,$(NSD_MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
@@ -40,11 +41,12 @@ export FAST_LIB_FILES = $(NSD_SC_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITI
 
 # ---------------------------------------------------------------- synthesis
 
-# The kit's adder map strings full adders into ripple carries (1.1 ns each at
-# the slow corner), which put the symbol accumulator 10 ns over the period.
-# Without it the Kogge-Stone carry logic is mapped by ABC's delay script. The
-# delay-mapped recipe of ABC_AREA = 1 gave 91,000 to 102,000 cells, past the
-# specification's ceiling of 74,000 placed cells.
+# ADDER_MAP_FILE is left empty, so that ABC's delay script maps the
+# Kogge-Stone carry logic. The kit's adder map strings full adders into ripple
+# carries (1.1 ns each at the slow corner), which put the symbol accumulator
+# 10 ns over the period. ABC_AREA stays 0, because the delay-mapped recipe of
+# ABC_AREA = 1 gave 91,000 to 102,000 synthesized cells, against 61,619 with
+# this recipe and a sign-off ceiling of 111,000 (1.5 times the limits' 74,000).
 export SYNTH_SCRIPT        = $(NSD_FLOW)/synth.tcl
 export SYNTH_HIERARCHICAL  = 1
 export ABC_AREA            = 0
@@ -57,7 +59,7 @@ export NSD_GATE_MIN_FLOPS  = 4
 export PRE_FLOORPLAN_TCL   = $(NSD_FLOW)/outline.tcl
 export NSD_UTILIZATION     = 46
 export NSD_ASPECT          = 1.5
-# Outline fixed at RTL freeze (specification, section 13)
+# Outline fixed at RTL freeze (Guarana-NSD design specification, section 13)
 export NSD_DIE_WIDTH       = 2925.36
 export NSD_DIE_HEIGHT      = 1950.24
 export FOOTPRINT_TCL       = $(NSD_FLOW)/floorplan.tcl
@@ -87,8 +89,9 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PLACE_DENSITY        = 0.62
 
-# improve_placement after legalization left two padded cells one site apart,
-# which the final placement check rejects.
+# Detailed placement optimization stays off. Its improve_placement after
+# legalization left two padded cells one site apart, which the final placement
+# check rejects.
 export ENABLE_DPO           = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN    = 1

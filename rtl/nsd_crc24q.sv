@@ -361,8 +361,8 @@ module nsd_crc24q
   logic flag_update;
   logic any_take;
 
-  // Taken from the lanes' requests, not from the decoded channel mask, so
-  // that the queue head's channel bits stay off the gate's enable path
+  // Taken from the lanes' requests, not from the decoded channel mask, to
+  // keep the queue head's channel bits off the gate's enable path.
   always_comb begin
     any_take = 1'b0;
     for (int l = 0; l < LANES; l++) begin

@@ -27,13 +27,13 @@ module nsd_deint_write
   output logic                    overrun_valid,
   output logic [4:0]              overrun_channel,
 
-  // read side: page taken for reading
+  // page taken by the read side
   input  logic                    start_valid,
   input  logic [4:0]              start_channel,
   input  logic                    start_buffer,
   input  logic                    start_single,
 
-  // read side: last transfer of a page sent
+  // page finished by the read side
   input  logic                    finish_valid,
   input  logic [4:0]              finish_channel,
   input  logic                    finish_buffer,

@@ -4,13 +4,13 @@
 
 # The trunk levels carry different loads in large and small root domains, so
 # the last stage before the registers is reached at different times.
-# Arrivals are the late ones at the slow corner, without derates.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------- settings
 
+# Late arrivals at the slow corner, without derates
 set balance_scene     slow
 set balance_tolerance 0.12
 set balance_rounds    6
@@ -18,7 +18,7 @@ set balance_rounds    6
 # Every delay cell is a clkbuf_8, in series where more delay is due. Global
 # routing holds the short trunk nets to met4 and met5 and can lead them
 # round a loop (an 11 um net took 47 fF), and a weak delay cell then adds
-# far more than the rounds measure on placement estimates: a clkbuf_2 gave
+# far more than the rounds measure on placement estimates. A clkbuf_2 gave
 # 0.59 ns there against 0.35 ns. The clkbuf_8 gives about 0.27 ns at a
 # light load and 0.36 ns at 50 fF, at the slow corner.
 set delay_masters     {sky130_fd_sc_hd__clkbuf_8}
@@ -166,7 +166,7 @@ proc balance_below {net target added} {
 
 # Arrivals are measured again after each round. Each delay cell is taken at
 # the largest delay measured for its kind, since an overshoot is never taken
-# back: on the second tree, mean estimates put an SRAM clock pin 0.375 ns
+# back. On the second tree, mean estimates put an SRAM clock pin 0.375 ns
 # past the target.
 set balance_overshoot 0.0
 unset_timing_derate

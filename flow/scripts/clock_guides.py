@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# clock_guides.py : routing-cell paths of the clock trunk nets on met4 and met5
+# clock_guides.py : routing-cell paths of the clock trunks
 # ============================================================================
 """Routes the clock trunk nets on a grid of routing cells with two layers,
 met4 running north-south and met5 east-west, and writes each net's guides.

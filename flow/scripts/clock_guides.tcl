@@ -1,16 +1,6 @@
 # ============================================================================
-# clock_guides.tcl : routing guides of the clock trunk nets on met4 and met5
+# clock_guides.tcl : clock trunk guides on met4 and met5
 # ============================================================================
-
-# The global router gives the clock layer range only to clock nets that
-# clock no register, and a clock gate's clock pin counts as a register clock,
-# so every trunk net that ends on a gate is routed as a signal on met1 to
-# met4; incremental rerouting after repair loses the range on others. The
-# detailed router follows the guides' layers. This step routes every trunk
-# net again on a grid of routing cells with met4 (north-south) and met5
-# (east-west) alone, within each cell's tracks for the trunks
-# (clock_guides.py), and replaces the net's guides by that route and the via
-# stack at each pin's cell. Met4 stays off the SRAMs, which block it.
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -86,7 +76,7 @@ foreach net [$block getNets] {
 }
 
 # A track is clear when a minimum-width wire on it keeps the minimum spacing
-# to every supply shape; on met4 the chip's reserved tracks are not clear.
+# to every supply shape.
 proc track_clear {position half space spans} {
   foreach span $spans {
     lassign $span low high
@@ -108,6 +98,8 @@ foreach y [[$block findTrackGrid $met5] getGridY] {
     dict incr rows [cell_index $grid_y $y]
   }
 }
+
+# Reserved met4 tracks carry no trunk
 set reserved_origin [expr {round(0.46 * $dbu)}]
 set reserved_period [expr {round(4.6 * $dbu)}]
 set columns {}
@@ -170,9 +162,14 @@ proc net_pins {net} {
   concat [list $driver] $pins
 }
 
-
 # ---------------------------------------------------------------- routing
 
+# Every trunk net is routed again on met4 (north-south) and met5 (east-west)
+# alone, within each routing cell's tracks for the trunks. The global router
+# keeps the clock layer range only for nets that clock no register, and a
+# gate's clock pin counts as a register clock, so a trunk net that ends on a
+# gate is routed as a signal on met1 to met4. Incremental rerouting after
+# repair loses the range on the other trunk nets.
 set folder [file join $::env(RESULTS_DIR) clock_guides]
 file mkdir $folder
 set input  [file join $folder trunk_nets.txt]
@@ -204,6 +201,8 @@ exec python3 [file join [file dirname [info script]] clock_guides.py] $input $ou
 
 # ---------------------------------------------------------------- guides
 
+# Each net's guides are replaced by its route and the via stack at each pin's
+# cell, because the detailed router follows the guides' layers.
 proc add_guide {net layer x0 y0 x1 y1 {term 0}} {
   set index [lsearch $::guide_order $layer]
   set above [lindex $::guide_order [expr {min($index + 1, [llength $::guide_order] - 1)}]]

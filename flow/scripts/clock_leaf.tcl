@@ -4,22 +4,26 @@
 
 # ---------------------------------------------------------------- settings
 
-# Clusters are bounded by their estimated load, pins and wire, in fF. A leaf
-# buffer drives at most 80 fF, which keeps the clock-pin slew near 100 ps at
-# the typical corner. A unit (the last gate, or a cluster buffer where no
-# gate is) drives at most 50 fF of leaf buffers and wire. Leaf wires are
-# taken at 0.17 fF/um, about the mean of met1 to met3 in the platform's RC
-# table, since the router keeps nets into registers below met4. The cluster
-# buffer is a clkbuf_4, whose delay at the slow corner comes within about
-# 60 ps of the sdlclkp_4 gate's at these loads.
+# The cluster buffer is a clkbuf_4, whose delay at the slow corner comes
+# within about 60 ps of the sdlclkp_4 gate's at these loads.
 set ::leaf_master  [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set ::unit_master  [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 set ::gate_master  [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+
+# Clusters are bounded by their estimated load, pins and wire, in fF. Leaf
+# wires are taken at 0.17 fF/um, about the mean of met1 to met3 in the
+# platform's RC table, because the router keeps nets into registers below met4.
 set ::wire_cap     0.17
 set ::sink_cap     2.4
 set ::leaf_cap     7.5
+
+# A leaf buffer drives at most 80 fF, which keeps the clock-pin slew near
+# 100 ps at the typical corner.
 set ::leaf_load    80
 set ::leaf_fanout  16
+
+# A unit (the last gate, or a cluster buffer where no gate is) drives at most
+# 50 fF of leaf buffers and wire.
 set ::unit_load    50
 set ::unit_fanout  4
 
@@ -64,8 +68,8 @@ proc item_points {items} {
 
 # Leaf clusters of the sinks, then units of neighbouring clusters. Each unit
 # is a list of clusters, and each cluster a list of {x y iterm}. An SRAM
-# clock pin gets a leaf buffer of its own: in a cluster with registers, the
-# buffer can land beside the far edge of the macro.
+# clock pin gets a leaf buffer of its own, because in a cluster with
+# registers the buffer can land beside the far edge of the macro.
 proc leaf_units {items} {
   set clusters {}
   set registers {}

@@ -16,12 +16,14 @@ set ::dbu          $dbu
 # so that every path from a root to a region runs the same length over the
 # same number of buffers. Each buffer stands at its node and drives one arm
 # to the centre of a quadrant. Three levels give regions of about 363 by
-# 241 um on the present core. A last-level buffer drives its arm and at most
-# eight units of its region, within 120 fF of estimated load. A buffer of the
-# first level feeds up to eight buffers below it, and of the second up to
-# four. A dense region thus gets more buffers at each level but no extra
-# level, and a root gate drives few first-level buffers.
+# 241 um on the present core.
 set ::trunk_depth    3
+
+# A first-level buffer feeds up to eight buffers below it and a second-level
+# one up to four. A last-level buffer drives its arm and at most eight units
+# of its region, within 120 fF of estimated load. A dense region thus gets
+# more buffers at each level but no extra level, and a root gate drives few
+# first-level buffers.
 set ::trunk_fanout   {8 4}
 set ::region_fanout  8
 set ::region_load    120

@@ -228,7 +228,7 @@ foreach row {north south} {
 # tracks (the platform's 0.34 + 0.68 i um) each via needs a jog that the
 # router could not fit between the edge and the next reserved track. Each
 # row therefore moves up by the least step, under one track pitch, that puts
-# those pins' centres on met3 tracks; the ends then stand further past their
+# those pins' centres on met3 tracks. The ends then stand further past their
 # routing cell edges, within the floorplan check's range.
 proc clustered_offsets {inst} {
   set pins {}
@@ -421,8 +421,8 @@ foreach inst [concat $north $south] {
         set channel [expr {min($channel, [um [expr {[$obox yMin] - [$box yMax]}]])}]
       }
     }
-    # Vertical channels: met2 at 0.46 um and met4 at 0.92 um less one track
-    # in five. Horizontal channels: met3 at 0.68 um.
+    # A vertical channel counts met2 tracks at 0.46 um and met4 tracks at
+    # 0.92 um less one in five, a horizontal one met3 tracks at 0.68 um.
     if {$edge in {west east}} {
       set tracks [expr {int($channel / 0.46) + int(0.8 * $channel / 0.92)}]
     } else {

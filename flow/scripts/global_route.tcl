@@ -56,12 +56,12 @@ report_tns
 
 # ---------------------------------------------------------------- antennas and outputs
 
-# The incremental routes of the repair steps leave the router's edge usage
-# inconsistent: the first antenna round then stopped on an edge whose usage
-# wrapped below zero (GRT-0228, usage 65535), with and without jumpers. The
-# block is routed again in full before the antenna repair, with more
-# overflow rounds: with 30, the route after repair on met1 to met4 ended
-# with 2 overflowing edges.
+# The block is routed again in full before the antenna repair, with 100
+# overflow rounds. The incremental routes of the repair steps leave the
+# router's edge usage inconsistent, and the first antenna round then stopped
+# on an edge whose usage wrapped below zero (GRT-0228, usage 65535), with and
+# without jumpers. With 30 rounds, the route after repair on met1 to met4
+# ended with 2 overflowing edges.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_antennas.rpt \
   -congestion_iterations 100 -verbose
 source $hooks/route_repair.tcl
@@ -72,7 +72,7 @@ report_metrics 5 "global route"
 # ---------------------------------------------------------------- trunk guides
 
 # The trunk nets get their own guides on met4 and met5, written with the
-# database; the guide file and the parasitics above are from the global
+# database. The guide file and the parasitics above come from the global
 # router's routes.
 write_guides $::env(RESULTS_DIR)/route.guide
 source $hooks/clock_guides.tcl

@@ -23,8 +23,9 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set height  [expr {double([$core yMax] - [$core yMin]) / $dbu}]
 set width   1.6
 
-# Strap offsets are to strap centres. Met4 straps sit midway between reserved tracks (x = 0.46 + 4.6 i), every
-# sixth period, with VSS three periods after VDD.
+# Strap offsets are to strap centres. Met4 straps sit midway between
+# reserved tracks (x = 0.46 + 4.6 i), every sixth period, with VSS three
+# periods after VDD.
 set met4_pitch  27.6
 set met4_offset [expr {fmod(0.46 + 2.3 - $core_x0, 4.6)}]
 if {$met4_offset < 0} { set met4_offset [expr {$met4_offset + 4.6}] }

@@ -2,16 +2,17 @@
 # route_antennas.tcl : antenna repair after detailed routing
 # ============================================================================
 
-# Nets that still break an antenna rule on their drawn wires get diodes,
-# placed with the padding of their neighbours, and a global route whose
-# met5 signal guides move to met3; the detailed router then routes them
-# again. Up to three rounds. The repair runs with the detailed router's
-# range: with met4 as the top layer, a repair on a routed database with met5
-# wires left diagonal wires that stopped the detailed router (DRT-1010).
+# The repair runs with the detailed router's layer range. With met4 as the
+# top layer, a repair on a routed database with met5 wires left diagonal
+# wires that stopped the detailed router (DRT-1010).
 set hooks [file dirname [info script]]
 if {![info exists ::all_args]} {
   utl::error FLW 960 "antennas: the detailed router's arguments (all_args) are not set"
 }
+
+# Nets that still break an antenna rule on their drawn wires get diodes,
+# placed with the padding of their neighbours, and are routed again, up to
+# three rounds. The met5 signal guides of their new global route move to met3.
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   set violations [check_antennas]

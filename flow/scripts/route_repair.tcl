@@ -2,12 +2,14 @@
 # route_repair.tcl : antennas and supplies after global routing
 # ============================================================================
 
+# ---------------------------------------------------------------- antennas
+
 # The run-time SRAM LEFs carry antenna gate areas, so nets into the macros
 # are repaired here too. The margin covers the difference between the
-# router's estimate and the drawn wires.
-# Diodes only: with jumpers as well, the first round on this design (509
-# jumpers, 4,463 diodes) stopped the incremental route on a routing edge
-# whose usage wrapped below zero (GRT-0228, usage 65535).
+# router's estimate and the drawn wires. Jumpers are left out, because with
+# them the first round on this design (509 jumpers, 4,463 diodes) stopped the
+# incremental route on a routing edge whose usage wrapped below zero
+# (GRT-0228, usage 65535).
 repair_antennas -diode_only -iterations 5 -ratio_margin 30
 
 # ---------------------------------------------------------------- legalization
