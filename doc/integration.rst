@@ -42,7 +42,7 @@ Core       (11.04, 10.88) to (2,914.56, 1,939.36)    5,599,380
 =========  ========================================  ==============
 
 The tables of this section are printed by ``scripts/pin_table.tcl`` from the
-final database of run signoff_02 (``make pin-table``, or ``make pin-table
+final database of run signoff_04 (``make pin-table``, or ``make pin-table
 DB=FILE.odb`` for another database). They must be printed again after every
 change of the floorplan.
 
@@ -51,20 +51,20 @@ change of the floorplan.
 
 The SRAMs stand in a north and a south row, turned by 90 degrees. Each
 row is held off the core edge by a routing band for the macro pins that
-face the edge, 31.82 um wide on the south and 33.66 um on the north. The
+face the edge, 32.11 um wide on the south and 33.47 um on the north. The
 positions are given in this table.
 
 ====================================  ==================================  ======  ==================  ==================
 Instance                              Master                              Orient  x (um)              y (um)
 ====================================  ==================================  ======  ==================  ==================
-``g_lane[1].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MXR90    126.01 to  523.51    42.70 to  522.48
-``g_lane[0].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R270     126.01 to  523.51  1425.92 to 1905.70
-``g_lane[1].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R90      664.21 to 1061.71    42.70 to  522.48
-``g_lane[0].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MYR90    664.21 to 1061.71  1425.92 to 1905.70
-``u_deint/u_bank_2/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   MXR90   1827.69 to 2244.23    42.70 to  725.80
-``u_deint/u_bank_0/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R270    1827.69 to 2244.23  1222.60 to 1905.70
-``u_deint/u_bank_3/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R90     2384.29 to 2800.83    42.70 to  725.80
-``u_deint/u_bank_1/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   MYR90   2384.29 to 2800.83  1222.60 to 1905.70
+``g_lane[1].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MXR90    126.01 to  523.51    42.99 to  522.77
+``g_lane[0].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R270     126.01 to  523.51  1426.11 to 1905.89
+``g_lane[1].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R90      664.21 to 1061.71    42.99 to  522.77
+``g_lane[0].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MYR90    664.21 to 1061.71  1426.11 to 1905.89
+``u_deint/u_bank_2/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   MXR90   1827.69 to 2244.23    42.99 to  726.09
+``u_deint/u_bank_0/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R270    1827.69 to 2244.23  1222.79 to 1905.89
+``u_deint/u_bank_3/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R90     2384.29 to 2800.83    42.99 to  726.09
+``u_deint/u_bank_1/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   MYR90   2384.29 to 2800.83  1222.79 to 1905.89
 ====================================  ==================================  ======  ==================  ==================
 
 2.3 Signal pins
@@ -154,9 +154,9 @@ on a reserved track inside the outline, because met3 and met5 there are the
 block's. A wider wire, or a wire over an SRAM, needs its own check against
 the block's GDS.
 
-On the final database of run signoff_02 the track check found no met4
+On the final database of run signoff_04 the track check found no met4
 wire or via of the block on a reserved track within the open spans. It
-examined 19,298 signal, 8,917 clock and 55,597 supply met4 shapes, and
+examined 16,297 signal, 8,207 clock and 55,597 supply met4 shapes, and
 found the flow's blockage on all 636 tracks.
 
 4. Supply
@@ -181,19 +181,16 @@ with each SRAM taken at 8 mW. Drops of the levels add, so the chip's grid
 must bring the supply to the block's boundary within the rest of the chip
 budget.
 
-Run signoff_02 stopped its IR analysis with an error, because its power
-configuration still held the feed points of the previous grid. The feed
-points were generated again from the new floorplan, and a sign-off run of
-the IR check alone on the same design (``signoff run --only ir``) then
-measured the drop in this table. The power figures come from the block's
-own power check on the final netlist of run signoff_02.
+The static IR drop in this table was measured by the sign-off run
+signoff_04 with these feed points. The power figures come from the block's
+own power check on the final netlist of the same run.
 
 ===================================  ==============================================
 Figure                               Value
 ===================================  ==============================================
-Static IR drop, worst rail           0.66% (VDD, 11.9 mV), limit 3% (54 mV)
-Standard cells, full load, typical   40.80 mW (on the final netlist with its SPEF)
-Standard cells, idle, typical        8.50 mW, 20.83% of full load (limit 15%)
+Static IR drop, worst rail           0.66% (VDD, 11.8 mV), limit 3% (54 mV)
+Standard cells, full load, typical   41.39 mW (on the final netlist with its SPEF)
+Standard cells, idle, typical        8.71 mW, 21.06% of full load (limit 15%)
 SRAMs, typical (kit Liberty)         30.75 mW in all
 ===================================  ==============================================
 
@@ -211,24 +208,24 @@ the first buffer of the block's clock trunk. The clock arrival at the
 block's sinks, from the clock pin, is given in this table for each corner,
 in ns. Sinks are the register clock pins and, for ``clk``, the 16 SRAM
 clock pins. The figures were measured by the block's clock check on the
-final database of run signoff_02 with that run's sign-off parasitics, and
+final database of run signoff_04 with that run's sign-off parasitics, and
 were the same in modes func and shift.
 
 ======  ==============  ======  ========  ========  =====  ==========================
 Clock   Corner          Sinks   Earliest  Latest    Skew   Limit (skew, latest)
 ======  ==============  ======  ========  ========  =====  ==========================
-clk     ss_100C_1v60    14,509  3.054     5.089     2.035  0.6, 3.5 (both missed)
-clk     tt_025C_1v80    14,509  1.675     2.855     1.181  0.6, 3.5 (skew missed)
-clk     ff_n40C_1v95    14,509  1.101     1.820     0.719  0.6, 3.5 (skew missed)
-hclk    ss_100C_1v60       109  2.293     2.771     0.478  not set
-hclk    tt_025C_1v80       109  1.274     1.522     0.248  not set
-hclk    ff_n40C_1v95       109  0.858     1.009     0.151  not set
+clk     ss_100C_1v60    14,509  3.004     4.083     1.079  0.6, 3.5 (both missed)
+clk     tt_025C_1v80    14,509  1.663     2.182     0.519  0.6, 3.5
+clk     ff_n40C_1v95    14,509  1.101     1.399     0.298  0.6, 3.5
+hclk    ss_100C_1v60       109  1.752     1.924     0.172  not set
+hclk    tt_025C_1v80       109  0.980     1.050     0.069  not set
+hclk    ff_n40C_1v95       109  0.665     0.704     0.038  not set
 ======  ==============  ======  ========  ========  =====  ==========================
 
-The ``clk`` tree misses its skew limit at every corner and its insertion
-limit at ss_100C_1v60. Its trunk nets were routed partly on met1 to met3
-with long detours, so these figures are expected to change when the block
-is routed again.
+The ``clk`` tree meets its limits at tt_025C_1v80 and ff_n40C_1v95 and
+misses both at ss_100C_1v60. Parts of its trunk nets are routed on met1 to
+met3, so these figures are expected to change when the block is routed
+again.
 
 The latest arrival is the insertion delay that the chip balances against its
 other sinks. The SRAM clock pins are timed with the kit's typical-only
@@ -307,7 +304,7 @@ Scan is full. The 14,602 flops are stitched by placement into eight
 chains, seven on ``clk`` and one on ``hclk``. Each chain runs from
 ``scan_in[i]`` to ``scan_out[i]``, with one port buffer on each of the 16
 scan pins. The chain lengths are given in this table. They were traced in
-the final netlist of run signoff_02 by the scan flush check, which then
+the final netlist of run signoff_04 by the scan flush check, which then
 shifted a pattern through every chain with no bit lost.
 
 =====  =====  =====
@@ -475,42 +472,41 @@ Target                   Bad input                                       Reason 
                          that matches nothing
 =======================  ==============================================  ========================================
 
-11. Sign-off run signoff_02
+11. Sign-off run signoff_04
 ===========================
 
-Run signoff_02 ran the whole sign-off command in modes func and shift on
-the routed design of the new floorplan and clock tree. Its verdict was
-SIGNOFF FAIL, so the block is not signed off. The routed-database repair
-stage was not run, so slew, capacitance and hold were not repaired after
-routing. Every miss stands in the list of open items with its figure. This
-section is replaced with the figures of each later sign-off run. The main
-figures are given in this table.
+Run signoff_04 ran the whole sign-off command in modes func and shift on
+the design built by the flow of commit 6e82d56: the route of route_05,
+repaired on the routed database. Its verdict was SIGNOFF FAIL, so the
+block is not signed off. Every miss stands in the list of open items with
+its figure. This section is replaced with the figures of each later
+sign-off run. The main figures are given in this table.
 
 ===================================  ==============================================
-Figure                               signoff_02
+Figure                               signoff_04
 ===================================  ==============================================
 Die area                             5,705,154 um2 (2,925.36 x 1,950.24 um)
-Utilization (cells, taps, macros)    51.38%
-Placed cells without taps and fill   75,942
-Setup WNS, func, ss / tt / ff        -3.848 / 0.749 / 1.118 ns (341 endpoints
+Utilization (cells, taps, macros)    51.61%
+Placed cells without taps and fill   77,553
+Setup WNS, func, ss / tt / ff        -2.190 / 0.883 / 1.253 ns (312 endpoints
                                      missed at ss)
-Setup WNS, shift, ss / tt / ff       4.655 / 8.115 / 9.591 ns
-Hold WHS, both modes, ss / tt / ff   -1.089 / -0.743 / -0.458 ns (missed)
-clk skew, ss / tt / ff               2.035 / 1.181 / 0.719 ns (limit 0.6 ns)
-clk insertion delay, ss / tt / ff    5.089 / 2.855 / 1.820 ns (limit 3.5 ns)
-Slew / capacitance pins, ss          346 / 33 over the limit
-Static IR drop                       not measured (old feed points)
-Idle power, standard cells, tt       20.83% of full load (limit 15%)
-Router violations                    28, at the context macros' outer edges
-DRC (deck)                           not finished when the run was recorded
+Setup WNS, shift, ss / tt / ff       7.658 / 9.861 / 10.752 ns
+Hold WHS, both modes, ss / tt / ff   0.172 / 0.079 / 0.025 ns
+clk skew, ss / tt / ff               1.079 / 0.519 / 0.298 ns (limit 0.6 ns)
+clk insertion delay, ss / tt / ff    4.083 / 2.182 / 1.399 ns (limit 3.5 ns)
+Clock-pin slew at tt                 11 pins over 150 ps (worst 220.4 ps)
+Slew / capacitance pins, ss          238 / 8 over the limit
+Static IR drop                       0.66% (VDD), 0.60% (VSS)
+Idle power, standard cells, tt       21.06% of full load (limit 15%)
+Router violations                    1, met4 spacing at an SRAM pin edge
+DRC (deck)                           1 of m4.2, at the same place
 LVS                                  pass (11 of 11)
-Antenna                              3 nets, at bank SRAM ``addr1`` and
-                                     ``addr0`` pins
+Antenna                              1 net, at an SRAM ``addr1`` pin
 Gate-level simulation                24 of 24 pass
 ===================================  ==============================================
 
-The placed cells are 57,873 logic cells, 3,263 clock tree cells, 202 port
-buffers, 6,628 repair buffers and 7,976 antenna diodes.
+The placed cells are 57,917 logic cells, 3,244 clock tree cells, 202 port
+buffers, 7,545 repair buffers and 8,645 antenna diodes.
 
 The rule checks of section 10 gave these results on the final database of
 the run, run with ``scripts/check_rules.sh``.
@@ -520,10 +516,10 @@ Check    Result  Figure
 =======  ======  ====================================================
 tracks   pass    no met4 wire or via on a reserved track, blockage on
                  all 636 tracks
-layers   fail    5,599 trunk wires below met4 over 2.0 um from a pin
-                 (worst 700 um), and 2,802 shapes on met5 on signal
-                 and leaf clock nets
-padding  fail    52 padding sites taken by antenna diodes, of 25,232
+layers   fail    4,767 trunk wires below met4 over 2.0 um from a pin
+                 (worst 505.9 um), and no shape of a signal or leaf
+                 clock net off met1 to met4
+padding  fail    65 padding sites taken by antenna diodes, of 25,234
                  padded cells
 =======  ======  ====================================================
 

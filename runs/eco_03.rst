@@ -57,5 +57,19 @@ CRC net of route_05 (limit 1.5 ns), and after the route at
 ``clone16236/A``. The worst capacitance moved from ``place12370/X`` (limit
 0.35 pF) to ``u_deint/u_write/_2688_/Y`` (limit 0.33 pF). The repair
 reached the CRC unit's setup paths by cloning and resizing, but the
-detoured nets keep their global routes. The sign-off run of this database
-is signoff_04.
+detoured nets keep their global routes. This database
+was not signed off (section 3).
+
+3. Rerun (eco_04)
+=================
+
+The sign-off routing check of eco_03's database found 1,807 met3
+minimum-area faults and 3 met1 notches, where the router had reported 3
+violations. ``extract_parasitics`` removes the router's patch shapes from
+the wires: the route_05 database holds 8,958 patches, none are left after
+an extraction of it, and eco_03's database, written after the stage's last
+extraction, held none. Commit 6e82d56 writes the database before that
+extraction and ends the route of the whole block at 30 iterations, and the
+stage ran again (eco_04, 8 threads). It repeated eco_03's counts, and its
+final database holds 9,013 patches. Its sign-off run is signoff_04, where
+the routing check found 1 violation.

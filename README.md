@@ -10,72 +10,87 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 
 ![Routed layout](runs/layout_final.png)
 
-The design is not signed off. The last whole sign-off run, signoff_02
-(`runs/signoff_02.rst`, design of the flow of bc3f373, record at 82d568c),
-gave SIGNOFF FAIL, and release 1.0 was judged on its result
-(`runs/release_01.rst`): SIGNOFF FAIL, 25 checks passed, failed routing,
-antenna, drc, slack and electrical. Every miss stands in `signoff/pending`
-with its figure, and the table below gives that run's figures.
+The design is not signed off. The last whole sign-off run, signoff_04
+(`runs/signoff_04.rst`), ran on the design built by the flow of commit
+6e82d56: the route of route_05 (`runs/route_05.rst`), repaired on the
+routed database by run eco_04 (`runs/eco_03.rst`). It gave SIGNOFF FAIL,
+with 23 checks passed and routing, antenna, drc, slack, clocks and
+electrical failed. The release run on the same result (`signoff run
+--release`, `runs/release_02.rst`) is recorded separately.
+Every miss stands in `signoff/pending` with its figure, and the table below
+gives that run's figures.
 
-Since then the causes of the largest misses were found and the flow
-changed, but no run has yet reached sign-off with the changes:
+What closed since signoff_02:
 
-- The clock trunk nets that end on clock gates were routed as signals on
-  met1 to met3 with detours (the global router counts a gate's clock pin as
-  a register clock), which drove skew, insertion delay, setup and hold. The
-  trunks now get their own met4 and met5 guides from a two-layer router
-  (`flow/scripts/clock_guides.tcl`, `clock_guides.py`).
-- The global router sent 1,744 signal and leaf clock nets across the SRAMs
-  on met5. Global routing now uses met1 to met4 alone (grt_16), and met5
-  guides outside the trunk stop the stage.
-- The 28 router violations and 12 m4.1 faults sat at the context macros'
-  addr1 pin groups, off the met3 tracks. The SRAM rows now step onto met3
-  tracks (route_04 had none of those faults by its 10th iteration).
-- All 34 trunks put their buffers on the same node points, and nodes on an
-  SRAM piled on its edge. Each trunk now stands off the nodes by its own
-  step, and the hclk trunk covers only its own loads.
+- Hold meets at every corner and mode (268 endpoints missed at ff in
+  signoff_02). The clock trunk nets get their own met4 and met5 guides
+  (`flow/scripts/clock_guides.tcl`), and clk skew at ss fell from 2.035 to
+  1.079 ns.
+- Signal and leaf clock nets stay on met1 to met4: global routing uses
+  met1 to met4 alone, and no routed signal or leaf shape lies on met5.
+- The routed-database repair is a stage of the chain (`make eco`,
+  `flow/scripts/route_eco.tcl`). It reroutes the whole block from its
+  guides, because a new detailed-router session reroutes every net anyway
+  and misreads wires with extended points (DRT-1010, `runs/eco_02.rst`).
+  On the route of route_05 it took setup at ss from -7.141 to -2.190 ns.
 
-The detailed routes with these changes did not converge in the time of
-their runs (`runs/route_03.rst`, `runs/route_04.rst`). The global route
-on met1 to met4 ended with 2 overflowing edges before its antenna repair
-(`runs/grt_16.rst`), and without overflow once that route got 100 rounds
-(`runs/grt_17.rst`), where no net outside the trunk kept a met5 guide; its
-detailed route has not been run yet. Idle power stays over its limit until 149 enable gates
-move behind root gates, an RTL change (`runs/power_02.rst`). RTL freeze is
-at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
+What stays open, each with its cause in its record:
+
+- Setup at ss_100C_1v60 misses by 2.190 ns over 312 endpoints. Two dump
+  queue registers start 294 of the paths, through the queue head's decode
+  into enable gates and context-valid registers (`runs/signoff_04.rst`).
+  The global router also detours nets in the crowded centre of the band;
+  a placement at a target density of 0.50 in place of 0.62 cut the first
+  global route's setup miss from -3.74 to -1.26 ns (`runs/place_10.rst`),
+  but its repair stopped on a tool error (DRT-9419) and it is not routed.
+- The detailed router does not keep the trunk nets to their guides'
+  layers: 4,767 trunk wires lie below met4 away from their pins.
+  Insertion delay at ss is 4.083 ns against 3.5 ns.
+- One met4 spacing fault (router and m4.2 in the deck) beside an SRAM pin on a west macro edge, where the last met4 track lies 0.43 um from the edge.
+- One antenna net at an SRAM read-address pin, slew on 238 pins and
+  capacitance on 8 pins at ss, and 11 register clock pins over 150 ps at tt.
+- Diodes of the antenna rounds take padding sites of padded cells.
+- Idle power is 21.06% of full load against 15% (R15), until 149 enable
+  gates move behind root gates, an RTL change (`runs/power_02.rst`).
+
+RTL freeze is at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
 (5,705,154 um2) is fixed. After freeze, an RTL change needs a reason from a
 report, a review or a failing test (one such change, 9033568, is named in
 its commit).
 
 ## Targets and measured results
 
-Routed figures are from run signoff_02 (`runs/signoff_02.rst`), whose
-design was built from the flow of bc3f373 and whose record, open items and
-release run (`runs/release_01.rst`) stand at commit 82d568c, unless the row
-names another run.
+Routed figures are from run signoff_04 (`runs/signoff_04.rst`), made on a
+checkout of commit 6e82d56, unless the row names another run. The release
+run (`runs/release_02.rst`) judged the same result.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | WNS >= 0 | -3.848 ns, 341 endpoints | signoff_02 |
-| Hold, both modes, ss / tt / ff | WHS >= 0 | -1.089 / -0.743 / -0.458 ns | signoff_02 |
-| Clock skew, clk, ss / tt / ff | 0.6 ns | 2.035 / 1.181 / 0.719 ns | signoff_02, own clock check |
-| Insertion delay, clk, ss / tt / ff | 3.5 ns | 5.089 / 2.855 / 1.820 ns | signoff_02, own clock check |
-| Clock-pin slew at tt | 150 ps | pass | signoff_02 (clocks, 16 of 16) |
-| Global routing overflow | none, none allowed | 0 | grt_13 |
-| LVS | clean | pass (11 of 11) | signoff_02 |
-| DRC | clean | 12 of m4.1 at the context macros' pin edges | signoff_02 |
-| Static IR drop | 3% per rail | 0.66% (VDD, 11.9 mV), 0.60% (VSS), fed at the boundary | signoff_02 design, `--only ir` |
-| Router violations, antennas | none | 28, 3 nets | signoff_02 |
-| Slew / capacitance | library limits | 346 / 33 pins at ss | signoff_02 |
-| Reserved tracks, trunk and signal layers | none on reserved tracks, trunks on met4 and met5 | 0 on reserved tracks; 5,599 trunk wires below met4, 2,802 shapes on met5 | signoff_02, own checks |
-| Gate-level simulation, RTL next state | pass | 24 of 24, 7 of 7 | signoff_02 |
-| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | own bound check, signoff_02 |
-| Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | signoff_02 bench |
-| Cells | synthesized at most 1.5 x 74,000 | 61,619 synthesized; 75,942 placed without taps and fill (57,873 logic, 3,263 clock tree, 202 port buffers, 6,628 repair buffers, 7,976 diodes) | signoff_02, `make cell-counts` |
+| Setup, func, ss_100C_1v60 | WNS >= 0 | -2.190 ns, 312 endpoints (TNS -338.8 ns) | 6e82d56, signoff_04 |
+| Setup, func, tt / ff | WNS >= 0 | 0.604 / 1.026 ns | 6e82d56, signoff_04 |
+| Output setup, func, ss | WNS >= 0 | -0.468 ns at scan_out[0], 4 of 61 ports | 6e82d56, signoff_04 |
+| Hold, both modes, ss / tt / ff | WHS >= 0 | 0.172 / 0.079 / 0.025 ns | 6e82d56, signoff_04 |
+| Clock skew, clk, ss / tt / ff | 0.6 ns | 1.079 / 0.519 / 0.298 ns | 6e82d56, signoff_04, own clock check |
+| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.083 / 2.182 / 1.399 ns | 6e82d56, signoff_04, own clock check |
+| Clock-pin slew at tt | 150 ps | 220.4 ps, 11 of 14,602 pins | 6e82d56, signoff_04 |
+| Global routing overflow | none, none allowed | 0 | grt_17 |
+| LVS | clean | pass (11 of 11) | 6e82d56, signoff_04 |
+| DRC | clean | 1 of m4.2 (met4 spacing) at an SRAM pin edge | 6e82d56, signoff_04 |
+| Router violations | none | 1 (met4 spacing, the same place); 0 opens, 0 shorts | 6e82d56, signoff_04 |
+| Antenna | none | 1 net (ratio 15,863 against 12,868 at an SRAM addr1 pin); 8,645 diodes | 6e82d56, signoff_04 |
+| Static IR drop | 3% per rail | 0.66% (VDD, 11.8 mV), 0.60% (VSS, 10.7 mV), fed at the boundary | 6e82d56, signoff_04 |
+| Slew / capacitance | library limits | 238 / 8 pins at ss, 39 / 1 at tt, none at ff | 6e82d56, signoff_04 |
+| Reserved tracks | none used | 0 wires or vias on reserved tracks | 6e82d56, own tracks check |
+| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,767 trunk wires below met4 over 2 um from a pin (worst 505.9 um); 0 signal or leaf shapes off met1 to met4 | 6e82d56, own layers check |
+| Padding | every qualifying cell | 65 padding sites taken by antenna diodes | 6e82d56, own padding check |
+| Gate-level simulation, RTL next state | pass | 24 of 24 (synthesized and final netlists) | 6e82d56, signoff_04 |
+| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | 6e82d56, own bound check |
+| Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | 6e82d56, signoff_04 bench |
+| Cells | synthesized at most 1.5 x 74,000 | 61,619 synthesized; 77,553 placed without taps and fill (57,917 logic, 3,244 clock tree, 202 port buffers, 7,545 repair buffers, 8,645 diodes) | 6e82d56, `make cell-counts` |
 | Outline | 5,705,154 um2, 1.5:1 | 2,925.36 x 1,950.24 um | frozen at c26785d |
-| Utilization | 46% at the floorplan | 46.13% | own utilization check, signoff_02 |
-| Idle power, standard cells | at most 15% of full load | 20.83% on the final netlist (idle 8.50 mW, full 40.80 mW) | signoff_02, own power check |
-| Flops behind clock gates | at least 85% | 98.38% (14,366 of 14,602) | signoff_02, own power check |
+| Utilization | 46% at the floorplan | 46.13% (51.61% at the end) | 6e82d56, own utilization check |
+| Idle power, standard cells | at most 15% of full load | 21.06% on the final netlist (idle 8.71 mW, full 41.39 mW) | 6e82d56, own power check |
+| Flops behind clock gates | at least 85% | 98.38% (14,366 of 14,602) | 6e82d56, own power check |
 
 The specification (doc/specification.rst) derives the widths, the schedule,
 the budgets and the floorplan; doc/interface.rst gives the ports and
@@ -107,10 +122,9 @@ lock,design,bench,coverage,mutants`; the 14-cycle bound check; and the
 layout branch, which builds the product floorplan, places a CI variant of
 its own (neither timing- nor routability-driven) and runs the setup check,
 `signoff run --early` and the floorplan and scan check on it, each with its
-bad inputs. The last CI run on a clean checkout (`.ci/run`, after the
-branches were put side by side) passed in 541 s; timed in pieces on clean
-clones under load, the branches had taken 501 s (layout), 551 s (verify at
-three jobs) and 133 s (bound).
+bad inputs. The last CI run on a clean checkout (`.ci/run`) passed in
+550 s; timed in pieces on clean clones under load, the branches had taken
+501 s (layout), 551 s (verify at three jobs) and 133 s (bound).
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
@@ -132,8 +146,9 @@ Open items stand in `signoff/pending`, a row each with its figure.
 | `make place-timing` | worst setup paths of the placed database |
 | `make power-idle` | idle-to-full power ratio and gated-flop share |
 | `make verify` | model checks, bench, coverage and mutants |
-| `make cts`, `grt`, `route`, `final` | the stages after placement, up to the GDS |
-| `make eco` | repair on the routed database (`flow/scripts/route_eco.tcl`), not in the chain: its test run stopped in detailed routing (DRT-1010, `runs/eco_01.rst`) |
+| `make cts`, `grt`, `route`, `eco`, `final` | the stages after placement, up to the GDS |
+| `make eco` | repair on the routed database and a route of the whole block from its guides (`flow/scripts/route_eco.tcl`); the final stage reads its result |
+| `make slack-classes` | failing setup and hold endpoints of the last sign-off run by kind, one corner a session |
 | `make handoff` | views under `build/handoff/`: GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC |
 | `make check-views` | the views against the routed design |
 | `make check-rules DB=...` | reserved-track, trunk-layer, signal-layer and padding checks on any database or DEF (`scripts/check_rules.sh`) |
