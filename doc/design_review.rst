@@ -79,11 +79,13 @@ S6     medium    An AHB reset during a configuration write can   Level request, 
 R14 and R15 rest partly on layout runs. R14 passes: the pin-access check
 passes at the floorplan (closest used met4 pin 1.030 um from a reserved
 track, all 636 reserved tracks blocked), and on the routed layout of run
-signoff_02 the reserved-track check found no wire on a reserved track. R15
+signoff_04 the reserved-track check found no wire on a reserved track. R15
 passes on the synthesized netlist (7.86%) but stays open on the final
-netlist of run signoff_02, where the idle ratio is 20.83% against 15% with
+netlist of run signoff_04, where the idle ratio is 21.06% against 15% with
 98.38% of the flops gated. The free-running part of the clock tree above
-the gates burns most of the idle power.
+the gates burns most of the idle power, and the 149 enable gates that it
+reaches outside every root gate can move behind root gates only by an RTL
+change (run power_02).
 
 3. Findings of the floorplan and clock tree review
 ==================================================
