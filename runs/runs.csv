@@ -33,3 +33,4 @@ place_10,424485e-dirty,3_place,,,,,,,,
 grt_18,424485e-dirty,5_1_grt,-1.26,-93.68,-0.07,0,,,,
 eco_04,6e82d56,5_eco,-2.02,-256.5,0.02,,,,,8645
 signoff_04,6e82d56,6_final,-2.190,-338.8,0.025,0,1,2889772,77553,8645
+release_02,6e82d56,6_final,-2.190,-338.8,0.025,0,1,2889772,77553,8645

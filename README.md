@@ -15,8 +15,9 @@ The design is not signed off. The last whole sign-off run, signoff_04
 6e82d56: the route of route_05 (`runs/route_05.rst`), repaired on the
 routed database by run eco_04 (`runs/eco_03.rst`). It gave SIGNOFF FAIL,
 with 23 checks passed and routing, antenna, drc, slack, clocks and
-electrical failed. The release run on the same result (`signoff run
---release`, `runs/release_02.rst`) is recorded separately.
+electrical failed. Release 1.0 was judged on the same result (`signoff run
+--release` on a checkout of 6e82d56, `runs/release_02.rst`): SIGNOFF FAIL,
+24 checks passed (the record check among them), the same six failed.
 Every miss stands in `signoff/pending` with its figure, and the table below
 gives that run's figures.
 
@@ -62,7 +63,7 @@ its commit).
 
 Routed figures are from run signoff_04 (`runs/signoff_04.rst`), made on a
 checkout of commit 6e82d56, unless the row names another run. The release
-run (`runs/release_02.rst`) judged the same result.
+run release_02 (`runs/release_02.rst`) judged the same result.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
