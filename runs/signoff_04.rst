@@ -116,8 +116,10 @@ power        fail    idle 8.71 mW, full 41.39 mW, ratio 21.06% (limit 15%);
 bound        pass    13 cycles from acceptance, 14 from the port
 ===========  ======  =====================================================
 
-The view check and the bad-input runs ran after the sign-off run; their
-results are in the release record.
+The view check, which reads the sign-off parasitics, ran after the sign-off
+run and passed (hand-off views against the routed design). ``make
+own-checks-bad`` then saw each own check fail on its planted bad input
+(layout, netlist simulations, bound, idle power and views).
 
 4. Causes of what stays open
 ============================
