@@ -99,8 +99,12 @@ set_output_delay {*}$outside -min 0.0  $hclk_outputs
 # in place while the chains shift. Each is bounded by one functional clk
 # period, without clock latency, and has no hold check, in place of the
 # unrelated clock pair.
+# Crossings from clk to hclk, bounded by one clk period
 set_max_delay 12.219 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+# No hold check between the unrelated clocks, clk to hclk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
+# Crossings from hclk to clk, bounded by one clk period
 set_max_delay 12.219 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+# No hold check between the unrelated clocks, hclk to clk
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
