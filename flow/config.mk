@@ -87,7 +87,10 @@ export POST_DETAIL_PLACE_TCL = $(NSD_FLOW)/global_connect.tcl
 # site. The detailed placer pads exactly the pin-dense masters.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
-export PLACE_DENSITY        = 0.62
+# A density of 0.50 spreads the lane and CRC logic over more of the core.
+# At the first global route of grt_18 it gave -1.26 ns of setup slack at ss
+# against -3.74 at 0.62, for 2.4% more wire length.
+export PLACE_DENSITY        = 0.50
 
 # Detailed placement optimization stays off. Its improve_placement after
 # legalization left two padded cells one site apart, which the final placement

@@ -115,13 +115,49 @@ proc met4_pin_spans {inst} {
   return $spans
 }
 
+# Gap from a met4 pin edge at x to the nearest met4 track centre (the
+# platform's 0.46 + 0.92 i um) on the side away from the pin
+proc outward_gap {x direction} {
+  set phase [expr {fmod($x - 0.46, 0.92)}]
+  if {$phase < 0} { set phase [expr {$phase + 0.92}] }
+  if {$direction eq "west"} {
+    return $phase
+  }
+  expr {fmod(0.92 - $phase, 0.92)}
+}
+
+# A 0.3 um met4 wire on the track outside a pin at the macro edge either
+# overlaps the pin by at least 0.05 um (gap up to 0.10 um) or keeps the
+# 0.3 um spacing (gap from 0.45 um). A gap of 0.43 um gave the m4.2 faults of
+# route_05.
+proc edge_gap_ok {gap} {
+  expr {$gap <= 0.10 + 1e-6 || $gap >= 0.45 - 1e-6}
+}
+
+# True when every met4 pin on the SRAM's west or east edge, with the left
+# edge at x, meets edge_gap_ok
+proc edge_tracks_ok {spans x width} {
+  foreach span $spans {
+    lassign $span low high
+    if {$low < 0.01 && ![edge_gap_ok [outward_gap [expr {$x + $low}] west]]} {
+      return 0
+    }
+    if {$high > $width - 0.01 && ![edge_gap_ok [outward_gap [expr {$x + $high}] east]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Shift within one track period, on the 5 nm grid, that keeps every met4 pin
-# of the SRAM furthest from a reserved track when its left edge is at x.
-proc track_shift {spans x} {
+# of the SRAM furthest from a reserved track when its left edge is at x, among
+# the shifts that meet edge_tracks_ok
+proc track_shift {spans x width} {
   set best_shift 0.0
   set best_clearance -1.0
   for {set step -460} {$step <= 460} {incr step} {
     set shift [expr {$step * 0.005}]
+    if {![edge_tracks_ok $spans [expr {$x + $shift}] $width]} continue
     set clearance 1e9
     foreach span $spans {
       lassign $span low high
@@ -132,6 +168,9 @@ proc track_shift {spans x} {
       set best_clearance $clearance
       set best_shift $shift
     }
+  }
+  if {$best_clearance < 0} {
+    utl::error FLW 907 "floorplan: no shift keeps the met4 tracks beside the SRAM edge pins clear"
   }
   return [list $best_shift $best_clearance]
 }
@@ -205,7 +244,7 @@ foreach row {north south} {
     set orient [orient_sram $inst $side $read_end]
     set width  [um [[$inst getMaster] getHeight]]
     set height [um [[$inst getMaster] getWidth]]
-    lassign [track_shift [met4_pin_spans $inst] $x] shift clearance
+    lassign [track_shift [met4_pin_spans $inst] $x $width] shift clearance
     set left [snap [expr {$x + $shift}] 0.005]
     if {$row eq "north"} {
       set bottom [expr {$north_outer - $height}]
@@ -287,8 +326,10 @@ foreach item $placed {
   set bottom [snap [expr {$bottom + [dict get $row_step $row]}] 0.005]
   $inst setLocation [dbu $left] [dbu $bottom]
   $inst setPlacementStatus FIRM
-  lappend report [format "%-6s %-48s %-6s x %9.3f y %9.3f track clearance %.3f um" \
-    $row [$inst getName] $orient $left $bottom $clearance]
+  set width [um [[$inst getMaster] getHeight]]
+  lappend report [format "%-6s %-48s %-6s x %9.3f y %9.3f track clearance %.3f um, edge track gaps %.3f and %.3f um" \
+    $row [$inst getName] $orient $left $bottom $clearance \
+    [outward_gap $left west] [outward_gap [expr {$left + $width}] east]]
 }
 set north_outer [expr {$north_outer + [dict get $row_step north]}]
 set south_outer [expr {$south_outer + [dict get $row_step south]}]

@@ -17,7 +17,10 @@ source $hooks/route_layers.tcl
 # ---------------------------------------------------------------- global routing
 
 # No overflow is allowed in any step, so the stage stops on congestion.
-pin_access
+# The global router takes the pins from their shapes. With the detailed
+# router's access points loaded first (pin_access), repair_timing in place_10
+# stopped on DRT-9419: an instance that a move had added and its undo had
+# removed was missing in the detailed router's instance set.
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
   -congestion_iterations 30 -verbose
 

@@ -6,20 +6,58 @@
 # top layer, a repair on a routed database with met5 wires left diagonal
 # wires that stopped the detailed router (DRT-1010).
 set hooks [file dirname [info script]]
+if {[info commands routing_layers_global] eq ""} {
+  utl::error FLW 963 "antennas: route_detail.tcl, which gives the routing layers, is not loaded"
+}
 if {![info exists ::all_args]} {
   utl::error FLW 960 "antennas: the detailed router's arguments (all_args) are not set"
 }
 
-# Nets that still break an antenna rule on their drawn wires get diodes,
-# placed with the padding of their neighbours, and are routed again, up to
-# three rounds. The met5 signal guides of their new global route move to met3.
+# Nets that still break an antenna rule on their drawn wires get diodes and
+# are routed again, up to three rounds. The met5 signal guides of their new
+# global route move to met3.
+#
+# repair_antennas places its diodes without the padding of the cells beside
+# them (65 sites in signoff_04). Every other cell is therefore locked and the
+# diodes alone are legalized again with the padding, inside an incremental
+# global route that reroutes the nets of the diodes that moved.
+proc legalize_diodes {existing} {
+  set block [ord::get_db_block]
+  set locked {}
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      incr diodes
+    }
+  }
+  routing_layers_global
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  routing_layers_detailed
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  utl::report "antennas: $diodes new diodes legalized with the padding"
+}
+
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
   set violations [check_antennas]
   utl::report "antennas: round $round, $violations nets break a rule"
   if {!$violations} break
   source $hooks/padding.tcl
+  set existing {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set existing [$inst getName] 1
+  }
   repair_antennas
+  legalize_diodes $existing
   source $hooks/signal_guides.tcl
   detailed_route {*}$::all_args
 }
