@@ -186,6 +186,16 @@ context macros, updates it with the dump and writes it back. When a slot
 completes a soft symbol that belongs to a page, the lane sends it towards
 the deinterleaver, paired with its row neighbour into a byte.
 
+Each queue presents its head from registers: the input register while the
+store is empty, and otherwise a head register that holds the store's oldest
+entry. The slot-start decision and the lane's clock-gate enables, which
+start from the head's channel, so begin at a flop and pass one 2:1
+multiplexer. A full store takes the input register's entry one cycle after
+a pop, while ``dump_ready`` is low, so that the store's write enables come
+from registers alone. The setup misses of run signoff_04, 294 of 316 of
+which started at a queue's read pointer or stored count and passed the
+store's read multiplexer, are the reason for this structure.
+
 The deinterleaver stores each page row-wise in four banks, reads it
 column-wise through a transpose buffer and sends it out on the ``sym_*``
 interface. The CRC unit checks the decoded bits that come back and returns a
@@ -200,7 +210,9 @@ The units are listed in this table. Each is one module in one file.
 =====================  ==========================================================
 Unit                   Function
 =====================  ==========================================================
-``nsd_dump_queue``     One FIFO per lane, ``32/LANES`` entries of 70 bits
+``nsd_dump_queue``     One FIFO per lane, ``32/LANES`` entries of 70 bits:
+                       an input register and a store, whose oldest entry
+                       is also held in a head register
 ``nsd_dispatch``       Lane steering and ``dump_ready``
 ``nsd_lane``           Slot control, context loop, sync, symbol forming, frame
                        sync, byte pairing
@@ -823,6 +835,15 @@ placed midway between two reserved met4 tracks. Met4 tracks lie at
 x = 0.46 + 0.92 i um, and the tracks with i mod 5 = 0 are reserved for the
 chip. In R0 no x position keeps all met4 pins of either macro off the
 reserved tracks.
+
+The x position of each macro also sets the met4 track just outside each
+vertical edge. That track either lies over the edge's pins, with its centre
+at most 0.10 um outside the edge, so that a 0.3 um wire on it overlaps a pin
+by at least 0.05 um, or lies at least 0.45 um outside, so that such a wire
+keeps the 0.3 um met4 spacing to the pins. A track 0.43 um outside the
+context macros' west edges gave met4 spacing faults at their pins in the
+routed layouts of runs route_05 and signoff_04. The floorplan check holds
+every used met4 edge pin to this rule.
 
 Each macro has used pins on all four edges. The read end, with ``csb1``
 and three of the eight (context) or five of the nine (bank) ``addr1`` bits,

@@ -101,7 +101,7 @@ CI_SETUP_REASON_nomatch       := FAIL: .*no_such_port
 CI_SETUP_REASON_macro         := FAIL: macro .* off the manufacturing grid
 CI_SETUP_REASON_supply        := FAIL: supply pin .*/VPWR is not on a POWER net
 
-CI_FLOORPLAN_FAULTS := utilization channels pins orientation blockages access layers padding spacing scan
+CI_FLOORPLAN_FAULTS := utilization channels pins orientation blockages access edges layers padding spacing scan
 
 # $(1) name, $(2) faults, $(3) command, with $$fault and $$out set
 define ci_expect_fail

@@ -118,6 +118,12 @@ switch $fault {
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {[[$inst getBBox] xMin] + round(1.1 * $dbu)}] [[$inst getBBox] yMin]
   }
+  edges {
+    # 0.3 um east, which keeps the reserved-track clearance of the pins
+    set inst [lindex $macros 0]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {[[$inst getBBox] xMin] + round(0.3 * $dbu)}] [[$inst getBBox] yMin]
+  }
   layers {
     dict set settings MAX_ROUTING_LAYER met5
   }
@@ -289,6 +295,50 @@ foreach inst $macros {
   }
 }
 note access [format "closest used met4 pin is %.3f um from a reserved track" $worst]
+
+# ---------------------------------------------------------------- edge tracks
+
+# The met4 track outside a used met4 pin on an SRAM's west or east edge
+# (tracks at 0.46 + 0.92 i um) either overlaps the pin by at least 0.05 um,
+# with its centre at most 0.10 um outside the edge, or leaves the 0.3 um
+# spacing to a 0.3 um wire, with its centre at least 0.45 um outside.
+proc outward_gap {x direction} {
+  set phase [expr {fmod($x - 0.46, 0.92)}]
+  if {$phase < 0} { set phase [expr {$phase + 0.92}] }
+  if {$direction eq "west"} {
+    return $phase
+  }
+  expr {fmod(0.92 - $phase, 0.92)}
+}
+set edge_pins 0
+foreach inst $macros {
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set on_met4 0
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] eq "met4"} { set on_met4 1 }
+      }
+    }
+    if {!$on_met4} continue
+    set pin [$iterm getBBox]
+    set gaps {}
+    if {[$pin xMin] == [$box xMin]} { lappend gaps [outward_gap [um [$pin xMin]] west] }
+    if {[$pin xMax] == [$box xMax]} { lappend gaps [outward_gap [um [$pin xMax]] east] }
+    foreach gap $gaps {
+      incr edge_pins
+      if {$gap > 0.10 + 1e-6 && $gap < 0.45 - 1e-6} {
+        fail edges [format "%s/%s: the met4 track outside the pin lies %.3f um from the edge, not up to 0.10 or from 0.45 um" \
+          [$inst getName] [[$iterm getMTerm] getName] $gap]
+      }
+    }
+  }
+}
+if {$edge_pins == 0} {
+  fail edges "no used met4 pin found on an SRAM's west or east edge"
+}
+note edges "$edge_pins used met4 pins on SRAM west and east edges checked"
 
 # ================================================================ routing
 
