@@ -114,9 +114,26 @@ switch $fault {
     odb::dbObstruction_destroy [lindex [$block getObstructions] 0]
   }
   access {
+    # Centre the first SRAM's first met4 signal pin on the nearest reserved
+    # track (0.46 + 4.6 k um)
     set inst [lindex $macros 0]
-    $inst setPlacementStatus PLACED
-    $inst setLocation [expr {[[$inst getBBox] xMin] + round(1.1 * $dbu)}] [[$inst getBBox] yMin]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set layers {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach shape [$mpin getGeometry] {
+          lappend layers [[$shape getTechLayer] getName]
+        }
+      }
+      if {"met4" ni $layers} continue
+      set pin [$iterm getBBox]
+      set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set period [expr {round(4.6 * $dbu)}]
+      set track [expr {round(0.46 * $dbu) + round(double($centre - round(0.46 * $dbu)) / $period) * $period}]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {[[$inst getBBox] xMin] + $track - $centre}] [[$inst getBBox] yMin]
+      break
+    }
   }
   edges {
     # 0.3 um east, which keeps the reserved-track clearance of the pins
