@@ -16,13 +16,16 @@ source $hooks/route_layers.tcl
 
 # ---------------------------------------------------------------- global routing
 
-# No overflow is allowed in any step, so the stage stops on congestion.
-# The global router takes the pins from their shapes. With the detailed
-# router's access points loaded first (pin_access), repair_timing in place_10
-# stopped on DRT-9419: an instance that a move had added and its undo had
-# removed was missing in the detailed router's instance set.
+# No overflow is allowed in any step, so the stage stops on congestion. The
+# global router takes the pins at the detailed router's access points
+# (pin_access). Without them, the first route of this stage on 40751f4 left
+# one overflow on met2, at an addr1 pin of a south context SRAM whose routing
+# cell the SRAM covers to 5.27 of 6.9 um. With them and 30 overflow rounds
+# the same overflow stayed, so the first route has 100 rounds, as the route
+# before the antenna repair has.
+pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt \
-  -congestion_iterations 30 -verbose
+  -congestion_iterations 100 -verbose
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -45,9 +48,14 @@ source $hooks/padding.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_design.rpt
 
+# Setup and hold repair resize cells and swap pins only. With the access
+# points loaded, a move that adds an instance and an undo that removes it
+# again stopped repair_timing in place_10 (DRT-9419: the instance was
+# missing in the detailed router's instance set). Buffering, cloning and
+# buffer removal are left to the repair on the routed database.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing_helper
+repair_timing_helper -skip_buffering -skip_gate_cloning -skip_buffer_removal
 source $hooks/padding.tcl
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_timing.rpt
