@@ -34,7 +34,7 @@ grt_18,424485e-dirty,5_1_grt,-1.26,-93.68,-0.07,0,,,,
 eco_04,6e82d56,5_eco,-2.02,-256.5,0.02,,,,,8645
 signoff_04,6e82d56,6_final,-2.190,-338.8,0.025,0,1,2889772,77553,8645
 release_02,6e82d56,6_final,-2.190,-338.8,0.025,0,1,2889772,77553,8645
-place_11,40751f4,3_place,-0.42,-1.18,0.03,,,,,
+place_11,40751f4,4_cts,-0.42,-1.18,0.03,,,,,
 grt_19,40751f4,5_1_grt,,,,1,,,,
 grt_20,40751f4,5_1_grt,,,,1,,,,
 grt_21,b4a2f5c,5_1_grt,-0.40,-1.36,-0.11,0,,,,9941
