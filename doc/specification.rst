@@ -190,9 +190,10 @@ Each queue presents its head from registers: the input register while the
 store is empty, and otherwise a head register that holds the store's oldest
 entry. The slot-start decision and the lane's clock-gate enables, which
 start from the head's channel, so begin at a flop and pass one 2:1
-multiplexer. A full store takes the input register's entry one cycle after
-a pop, while ``dump_ready`` is low, so that the store's write enables come
-from registers alone. The setup misses of run signoff_04, 294 of 316 of
+multiplexer. A full store takes no entry in the cycle of a pop, so that the
+store's write enables come from registers alone. The input register holds
+its entry through that cycle, in which ``dump_ready`` is low, and moves it
+in the next, in which a new dump may also be taken. The setup misses of run signoff_04, 294 of 316 of
 which started at a queue's read pointer or stored count and passed the
 store's read multiplexer, are the reason for this structure.
 
@@ -830,8 +831,9 @@ synthesized cell area (section 13).
 The data flows west to east. The macros stand in two rows along the north
 and south edges, lane 0's context macros and banks 0 and 1 in the north row,
 lane 1's and banks 2 and 3 in the south row. Every macro is turned by 90
-degrees, so its met4 data pins lie on vertical edges, and each such edge is
-placed midway between two reserved met4 tracks. Met4 tracks lie at
+degrees, so its met4 data pins lie on vertical edges. Each macro's x
+position keeps its used met4 pins furthest from the reserved met4 tracks
+among the positions that meet the edge-track rule below. Met4 tracks lie at
 x = 0.46 + 0.92 i um, and the tracks with i mod 5 = 0 are reserved for the
 chip. In R0 no x position keeps all met4 pins of either macro off the
 reserved tracks.
@@ -880,7 +882,9 @@ outer ends follow from the banks' height of 99 routing cells.
 
 Four ``addr1`` pins of each context macro, and two of each bank, stand
 0.68 um apart on a long edge and leave it through a column of via3 to met3
-in the 1.2 um between the edge and the next reserved track. Each row
+in the space between the edge and the next reserved track (1.02 um at the
+context macros' west edges, 1.68 um at their east edges, 0.69 um at banks
+0 and 2 and 1.37 um at banks 1 and 3). Each row
 therefore moves up by the least step that puts these pins on met3 tracks
 (y = 0.34 + 0.68 i um): 0.19 um for the north row and 0.29 um for the south
 row. The north row's outer ends then stand 1.49 um past a routing cell edge,
