@@ -218,3 +218,37 @@ F14    low       An incremental global route on a freshly        Post-route rero
                  so an antenna or repair reroute can take a                                                       three antenna rounds)
                  crowded layer
 =====  ========  ==============================================  ===============================================  ==============================  ========
+
+5. Findings of the queue head, edge-track and diode review
+==========================================================
+
+The dump queue's head registers (section 4.1 of the specification), the
+SRAM edge-track rule (section 12) and the legalization of the antenna
+rounds' diodes were read against the requirements. The queue was simulated
+against its previous version with the same random traffic (8 runs of one
+million cycles in Verilator and two of 40,000 in Icarus Verilog, with
+resets and test mode), with no difference in head, count or full flag, and
+its occupancy, flag and head assertions were proved on a model with a
+14-bit dump word. Equality of the head's data rests on the simulation
+alone. The floorplan cases were worked on the floorplan and placement
+databases of place_11. The cases that failed are listed in this table.
+
+=====  ========  ==============================================  ===============================================  ==============================  ========
+Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
+=====  ========  ==============================================  ===============================================  ==============================  ========
+F15    high      The first met4 track outside the banks' west    Overlap window up to 0.12 um (the banks'         floorplan check ``edges``,      open
+                 edge pins is a reserved track (0.69 um out),    0.11 um of signoff_04 routed clean), and no      router violations of the next
+                 so the 148 pins have no way out on met4         reserved track first outside an edge pin         route (52 shorts with the
+                                                                                                                  reserved-track blockages at
+                                                                                                                  x = 1826.51 and 2383.11 um in
+                                                                                                                  route_06)
+F16    medium    A via3 on a track 0.45 um outside an edge pin   Lower bound of the clear window 0.465 um         floorplan check ``edges``       open
+                 ends 0.285 um from the pin (0.33 um pad)        (0.3 + 0.165)
+F17    medium    A diode that detailed placement cannot place    Failure caught, statuses restored, global route  none yet (no planted failure)   open
+                 stops the route or repair stage before its      ended, warning FLW 964
+                 database is written
+F18    low       The specification put the full store's hold     Reworded: the entry moves in the cycle after     document against the bench      pass
+                 after the pop, while dump_ready is low          the pop, when a new dump may also be taken       trace
+F19    low       Section 12 of the specification still placed    Positions and the space beside the paired        document against the            pass
+                 pin edges midway between reserved tracks        ``addr1`` pins given from the floorplan log      floorplan log
+=====  ========  ==============================================  ===============================================  ==============================  ========
