@@ -38,3 +38,4 @@ place_11,40751f4,4_cts,-0.42,-1.18,0.03,,,,,
 grt_19,40751f4,5_1_grt,,,,1,,,,
 grt_20,40751f4,5_1_grt,,,,1,,,,
 grt_21,b4a2f5c,5_1_grt,-0.40,-1.36,-0.11,0,,,,9941
+route_06,b4a2f5c,5_route,,,,,172,,,10908
