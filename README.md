@@ -123,9 +123,14 @@ lock,design,bench,coverage,mutants`; the 14-cycle bound check; and the
 layout branch, which builds the product floorplan, places a CI variant of
 its own (neither timing- nor routability-driven) and runs the setup check,
 `signoff run --early` and the floorplan and scan check on it, each with its
-bad inputs. The last CI run on a clean checkout (`.ci/run`) passed in
-550 s; timed in pieces on clean clones under load, the branches had taken
-501 s (layout), 551 s (verify at three jobs) and 133 s (bound).
+bad inputs. The CI run on d93ef59 failed after 552 s in the early
+sign-off's exceptions check, because a comment pass had merged the reasons
+of four clock-crossing exceptions into one paragraph; 6a21e17 puts a reason
+above each again. On a clean clone of 299c2d6 under load, `make verify`,
+the bound check and the layout branch then passed, except the planted
+access fault of the floorplan check, which 9013b1c corrects (11 of 11
+planted faults caught on a rerun of that target). The CI run before
+d93ef59 passed in 550 s.
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
