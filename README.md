@@ -126,10 +126,11 @@ its own (neither timing- nor routability-driven) and runs the setup check,
 bad inputs. The CI run on d93ef59 failed after 552 s in the early
 sign-off's exceptions check, because a comment pass had merged the reasons
 of four clock-crossing exceptions into one paragraph; 6a21e17 puts a reason
-above each again. On a clean clone of 299c2d6 under load, `make verify`,
-the bound check and the layout branch then passed, except the planted
-access fault of the floorplan check, which 9013b1c corrects (11 of 11
-planted faults caught on a rerun of that target). The CI run before
+above each again. `make verify` passed on the sources of 40751f4, and on a
+clean clone of 299c2d6 under load the bound check and the layout branch
+passed, except the planted access fault of the floorplan check, which
+9013b1c corrects (11 of 11 planted faults caught on a rerun of that
+target). The CI run before
 d93ef59 passed in 550 s.
 
 `make signoff` rebuilds the design from the committed files, runs the whole
