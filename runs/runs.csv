@@ -39,3 +39,5 @@ grt_19,40751f4,5_1_grt,,,,1,,,,
 grt_20,40751f4,5_1_grt,,,,1,,,,
 grt_21,b4a2f5c,5_1_grt,-0.40,-1.36,-0.11,0,,,,9941
 route_06,b4a2f5c,5_route,,,,,172,,,10908
+place_12,23c766e,4_cts,-0.42,-1.51,0.05,,,,,
+grt_22,23c766e,5_1_grt,-0.55,-3.21,-0.04,0,,,,9370
