@@ -264,15 +264,16 @@ foreach inst $macros {
         [um [expr {min($to_core, $to_macro)}]]]
     }
   }
-  # An end that faces up with pins stands at least NSD_MACRO_END past a
-  # routing cell edge and as far short of the next, so that its pins share a
-  # routing cell with the channel
+  # An end that faces up with pins stands at least NSD_MACRO_END and at
+  # most half a routing cell past a routing cell edge, so that its pins
+  # share a routing cell with the channel and the global router does not
+  # take that cell as blocked
   set offset [expr {round([setting NSD_MACRO_END] * $dbu)}]
   set gcell  [expr {round(6.9 * $dbu)}]
   set into   [expr {[$box yMax] % $gcell}]
-  if {"north" in [pin_edges $inst] && ($into < $offset || $into > $gcell - $offset)} {
-    fail channels [format "%s north end at y = %.3f um stands %.3f um past a routing cell edge, not %s to %.1f um" \
-      [$inst getName] [um [$box yMax]] [um $into] [setting NSD_MACRO_END] [expr {6.9 - [setting NSD_MACRO_END]}]]
+  if {"north" in [pin_edges $inst] && ($into < $offset || $into > $gcell / 2)} {
+    fail channels [format "%s north end at y = %.3f um stands %.3f um past a routing cell edge, not %s to 3.45 um" \
+      [$inst getName] [um [$box yMax]] [um $into] [setting NSD_MACRO_END]]
   }
 }
 
@@ -316,9 +317,10 @@ note access [format "closest used met4 pin is %.3f um from a reserved track" $wo
 # ---------------------------------------------------------------- edge tracks
 
 # The met4 track outside a used met4 pin on an SRAM's west or east edge
-# (tracks at 0.46 + 0.92 i um) either overlaps the pin by at least 0.05 um,
-# with its centre at most 0.10 um outside the edge, or leaves the 0.3 um
-# spacing to a 0.3 um wire, with its centre at least 0.45 um outside.
+# (tracks at 0.46 + 0.92 i um) either overlaps the pin, with its centre at
+# most 0.12 um outside the edge, or leaves the 0.3 um spacing to a via3's
+# 0.33 um met4 pad, with its centre at least 0.465 um outside. It is not a
+# reserved track (i mod 5 = 0).
 proc outward_gap {x direction} {
   set phase [expr {fmod($x - 0.46, 0.92)}]
   if {$phase < 0} { set phase [expr {$phase + 0.92}] }
@@ -340,13 +342,23 @@ foreach inst $macros {
     }
     if {!$on_met4} continue
     set pin [$iterm getBBox]
-    set gaps {}
-    if {[$pin xMin] == [$box xMin]} { lappend gaps [outward_gap [um [$pin xMin]] west] }
-    if {[$pin xMax] == [$box xMax]} { lappend gaps [outward_gap [um [$pin xMax]] east] }
-    foreach gap $gaps {
+    set tracks {}
+    if {[$pin xMin] == [$box xMin]} {
+      set gap [outward_gap [um [$pin xMin]] west]
+      lappend tracks [list $gap [expr {[um [$pin xMin]] - $gap}]]
+    }
+    if {[$pin xMax] == [$box xMax]} {
+      set gap [outward_gap [um [$pin xMax]] east]
+      lappend tracks [list $gap [expr {[um [$pin xMax]] + $gap}]]
+    }
+    foreach track $tracks {
+      lassign $track gap x
       incr edge_pins
-      if {$gap > 0.10 + 1e-6 && $gap < 0.45 - 1e-6} {
-        fail edges [format "%s/%s: the met4 track outside the pin lies %.3f um from the edge, not up to 0.10 or from 0.45 um" \
+      if {$gap > 0.12 + 1e-6 && $gap < 0.465 - 1e-6} {
+        fail edges [format "%s/%s: the met4 track outside the pin lies %.3f um from the edge, not up to 0.12 or from 0.465 um" \
+          [$inst getName] [[$iterm getMTerm] getName] $gap]
+      } elseif {round(($x - 0.46) / 0.92) % 5 == 0} {
+        fail edges [format "%s/%s: the met4 track outside the pin, %.3f um from the edge, is a reserved track" \
           [$inst getName] [[$iterm getMTerm] getName] $gap]
       }
     }

@@ -126,24 +126,39 @@ proc outward_gap {x direction} {
   expr {fmod(0.92 - $phase, 0.92)}
 }
 
-# A 0.3 um met4 wire on the track outside a pin at the macro edge either
-# overlaps the pin by at least 0.05 um (gap up to 0.10 um) or keeps the
-# 0.3 um spacing (gap from 0.45 um). A gap of 0.43 um gave the m4.2 faults of
-# route_05.
+# The met4 track outside a pin at the macro edge either carries a wire that
+# overlaps the pin (gap up to 0.12 um, as at the banks of signoff_04, which
+# routed clean at 0.11 um) or stands clear of it by a via3's 0.33 um met4 pad
+# and the 0.3 um spacing (gap from 0.465 um). A gap of 0.43 um gave the m4.2
+# faults of route_05. The track must not be a reserved one, whose blockage
+# leaves the pins no way out on met4.
 proc edge_gap_ok {gap} {
-  expr {$gap <= 0.10 + 1e-6 || $gap >= 0.45 - 1e-6}
+  expr {$gap <= 0.12 + 1e-6 || $gap >= 0.465 - 1e-6}
+}
+
+proc reserved_track {x} {
+  set index [expr {round(($x - 0.46) / 0.92)}]
+  expr {$index % 5 == 0}
 }
 
 # True when every met4 pin on the SRAM's west or east edge, with the left
-# edge at x, meets edge_gap_ok
+# edge at x, meets edge_gap_ok and has an unreserved track outside
 proc edge_tracks_ok {spans x width} {
   foreach span $spans {
     lassign $span low high
-    if {$low < 0.01 && ![edge_gap_ok [outward_gap [expr {$x + $low}] west]]} {
-      return 0
+    if {$low < 0.01} {
+      set edge [expr {$x + $low}]
+      set gap [outward_gap $edge west]
+      if {![edge_gap_ok $gap] || [reserved_track [expr {$edge - $gap}]]} {
+        return 0
+      }
     }
-    if {$high > $width - 0.01 && ![edge_gap_ok [outward_gap [expr {$x + $high}] east]]} {
-      return 0
+    if {$high > $width - 0.01} {
+      set edge [expr {$x + $high}]
+      set gap [outward_gap $edge east]
+      if {![edge_gap_ok $gap] || [reserved_track [expr {$edge + $gap}]]} {
+        return 0
+      }
     }
   }
   return 1
@@ -321,14 +336,34 @@ foreach row {north south} {
     $row $step [llength $offsets]]
 }
 
+# The global router takes a routing cell that an SRAM covers to more than
+# half as blocked for vertical wires. An end that faces up must therefore
+# stand no more than half a routing cell past a routing cell edge, or its
+# pins reach the channel only along the cell row. The south context SRAMs'
+# inner ends stood 5.27 um past one, and the first global route of this
+# floorplan kept one overflow there. Such an SRAM moves up by the least
+# multiple of the met3 pitch that puts its end between NSD_MACRO_END and
+# half a routing cell past a cell edge.
+proc end_lift {top} {
+  for {set step 0} {$step < 20} {incr step} {
+    set into [expr {fmod($top + $step * 0.68, $::gcell)}]
+    if {$into >= $::gcell_end - 1e-6 && $into <= $::gcell / 2 + 1e-6} {
+      return [expr {$step * 0.68}]
+    }
+  }
+  utl::error FLW 908 "floorplan: no met3-pitch step puts an SRAM end at [format %.3f $top] um in range"
+}
+
 foreach item $placed {
   lassign $item row inst orient left bottom clearance
   set bottom [snap [expr {$bottom + [dict get $row_step $row]}] 0.005]
+  set lift [end_lift [expr {$bottom + [um [[$inst getMaster] getWidth]]}]]
+  set bottom [snap [expr {$bottom + $lift}] 0.005]
   $inst setLocation [dbu $left] [dbu $bottom]
   $inst setPlacementStatus FIRM
   set width [um [[$inst getMaster] getHeight]]
-  lappend report [format "%-6s %-48s %-6s x %9.3f y %9.3f track clearance %.3f um, edge track gaps %.3f and %.3f um" \
-    $row [$inst getName] $orient $left $bottom $clearance \
+  lappend report [format "%-6s %-48s %-6s x %9.3f y %9.3f lifted %.2f um, track clearance %.3f um, edge track gaps %.3f and %.3f um" \
+    $row [$inst getName] $orient $left $bottom $lift $clearance \
     [outward_gap $left west] [outward_gap [expr {$left + $width}] east]]
 }
 set north_outer [expr {$north_outer + [dict get $row_step north]}]

@@ -37,13 +37,19 @@ proc legalize_diodes {existing} {
   }
   routing_layers_global
   global_route -start_incremental
-  detailed_placement
+  set failed [catch {detailed_placement} message]
   global_route -end_incremental
   routing_layers_detailed
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  utl::report "antennas: $diodes new diodes legalized with the padding"
+  # A diode that cannot be legalized keeps the repair's position, and the
+  # padding check reports it, so that the routed database is still written.
+  if {$failed} {
+    utl::warn FLW 964 "antennas: $diodes new diodes not legalized with the padding ($message)"
+  } else {
+    utl::report "antennas: $diodes new diodes legalized with the padding"
+  }
 }
 
 set rounds 3
