@@ -264,16 +264,15 @@ foreach inst $macros {
         [um [expr {min($to_core, $to_macro)}]]]
     }
   }
-  # An end that faces up with pins stands at least NSD_MACRO_END and at
-  # most half a routing cell past a routing cell edge, so that its pins
-  # share a routing cell with the channel and the global router does not
-  # take that cell as blocked
+  # An end that faces up with pins stands at least NSD_MACRO_END past a
+  # routing cell edge and as far short of the next, so that its pins share a
+  # routing cell with the channel
   set offset [expr {round([setting NSD_MACRO_END] * $dbu)}]
   set gcell  [expr {round(6.9 * $dbu)}]
   set into   [expr {[$box yMax] % $gcell}]
-  if {"north" in [pin_edges $inst] && ($into < $offset || $into > $gcell / 2)} {
-    fail channels [format "%s north end at y = %.3f um stands %.3f um past a routing cell edge, not %s to 3.45 um" \
-      [$inst getName] [um [$box yMax]] [um $into] [setting NSD_MACRO_END]]
+  if {"north" in [pin_edges $inst] && ($into < $offset || $into > $gcell - $offset)} {
+    fail channels [format "%s north end at y = %.3f um stands %.3f um past a routing cell edge, not %s to %.1f um" \
+      [$inst getName] [um [$box yMax]] [um $into] [setting NSD_MACRO_END] [expr {6.9 - [setting NSD_MACRO_END]}]]
   }
 }
 

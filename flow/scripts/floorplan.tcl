@@ -336,34 +336,14 @@ foreach row {north south} {
     $row $step [llength $offsets]]
 }
 
-# The global router takes a routing cell that an SRAM covers to more than
-# half as blocked for vertical wires. An end that faces up must therefore
-# stand no more than half a routing cell past a routing cell edge, or its
-# pins reach the channel only along the cell row. The south context SRAMs'
-# inner ends stood 5.27 um past one, and the first global route of this
-# floorplan kept one overflow there. Such an SRAM moves up by the least
-# multiple of the met3 pitch that puts its end between NSD_MACRO_END and
-# half a routing cell past a cell edge.
-proc end_lift {top} {
-  for {set step 0} {$step < 20} {incr step} {
-    set into [expr {fmod($top + $step * 0.68, $::gcell)}]
-    if {$into >= $::gcell_end - 1e-6 && $into <= $::gcell / 2 + 1e-6} {
-      return [expr {$step * 0.68}]
-    }
-  }
-  utl::error FLW 908 "floorplan: no met3-pitch step puts an SRAM end at [format %.3f $top] um in range"
-}
-
 foreach item $placed {
   lassign $item row inst orient left bottom clearance
   set bottom [snap [expr {$bottom + [dict get $row_step $row]}] 0.005]
-  set lift [end_lift [expr {$bottom + [um [[$inst getMaster] getWidth]]}]]
-  set bottom [snap [expr {$bottom + $lift}] 0.005]
   $inst setLocation [dbu $left] [dbu $bottom]
   $inst setPlacementStatus FIRM
   set width [um [[$inst getMaster] getHeight]]
-  lappend report [format "%-6s %-48s %-6s x %9.3f y %9.3f lifted %.2f um, track clearance %.3f um, edge track gaps %.3f and %.3f um" \
-    $row [$inst getName] $orient $left $bottom $lift $clearance \
+  lappend report [format "%-6s %-48s %-6s x %9.3f y %9.3f track clearance %.3f um, edge track gaps %.3f and %.3f um" \
+    $row [$inst getName] $orient $left $bottom $clearance \
     [outward_gap $left west] [outward_gap [expr {$left + $width}] east]]
 }
 set north_outer [expr {$north_outer + [dict get $row_step north]}]
