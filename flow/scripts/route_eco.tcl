@@ -45,6 +45,18 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup_margin 0.05 -hold_margin 0.03 -verbose
 
+# Hold endpoints that repair_timing leaves (RSZ-0064) get a delay cell in
+# front of the endpoint pin. In eco_05 these were the scan data inputs of
+# the first flops of a chain, at -0.04 to -0.07 ns.
+set mended 0
+foreach path [find_timing_paths -path_delay min -slack_max 0.01 -group_path_count 50 -endpoint_path_count 1] {
+  set pin [get_full_name [get_property $path endpoint]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
+    -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
+  utl::report [format "eco: delay cell before %s (hold slack %.3f ns)" $pin [get_property $path slack]]
+  incr mended
+}
+
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
