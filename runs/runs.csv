@@ -42,3 +42,4 @@ route_06,b4a2f5c,5_route,,,,,172,,,10908
 place_12,23c766e,4_cts,-0.42,-1.51,0.05,,,,,
 grt_22,23c766e,5_1_grt,-0.55,-3.21,-0.04,0,,,,9370
 eco_05,b4a2f5c,6_final,0.017,,-0.073,,263,,,
+route_07,0394194,5_route,,,,,0,,,10081
