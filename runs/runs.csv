@@ -43,3 +43,6 @@ place_12,23c766e,4_cts,-0.42,-1.51,0.05,,,,,
 grt_22,23c766e,5_1_grt,-0.55,-3.21,-0.04,0,,,,9370
 eco_05,b4a2f5c,6_final,0.017,,-0.073,,263,,,
 route_07,0394194,5_route,,,,,0,,,10081
+eco_06,0394194,5_eco,-0.68,-4.37,0.02,,0,,,10195
+signoff_05,0394194,6_final,,,,,,,,10195
+release_03,0394194,6_final,-0.811,-4.10,0.014,0,0,,80291,10195
