@@ -10,49 +10,49 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 
 ![Routed layout](runs/layout_final.png)
 
-The design is not signed off. The last whole sign-off run, signoff_04
-(`runs/signoff_04.rst`), ran on the design built by the flow of commit
-6e82d56: the route of route_05 (`runs/route_05.rst`), repaired on the
-routed database by run eco_04 (`runs/eco_03.rst`). It gave SIGNOFF FAIL,
-with 23 checks passed and routing, antenna, drc, slack, clocks and
-electrical failed. Release 1.0 was judged on the same result (`signoff run
---release` on a checkout of 6e82d56, `runs/release_02.rst`): SIGNOFF FAIL,
-24 checks passed (the record check among them), the same six failed.
-Every miss stands in `signoff/pending` with its figure, and the table below
-gives that run's figures.
+The design is not signed off. The last whole run on the design is the
+release run release_03 (`runs/release_03.rst`), made on a checkout of
+commit 0394194 with `signoff run --release` on the result of that commit's
+flow: the placement of place_12, routed without a router violation in
+route_07 and repaired on the routed database in eco_06. It gave SIGNOFF
+FAIL, with 26 groups passed and antenna, slack, electrical and record
+failed. The recording run beside it (signoff_05) was stopped by the
+out-of-memory killer, so the record group compared with signoff_04's
+figures. Every miss stands in `signoff/pending` with its figure, and the
+table below gives the figures of release_03.
 
-What closed since signoff_02:
+What closed since signoff_04:
 
-- Hold meets at every corner and mode (268 endpoints missed at ff in
-  signoff_02). The clock trunk nets get their own met4 and met5 guides
-  (`flow/scripts/clock_guides.tcl`), and clk skew at ss fell from 2.035 to
-  1.079 ns.
-- Signal and leaf clock nets stay on met1 to met4: global routing uses
-  met1 to met4 alone, and no routed signal or leaf shape lies on met5.
-- The routed-database repair is a stage of the chain (`make eco`,
-  `flow/scripts/route_eco.tcl`). It reroutes the whole block from its
-  guides, because a new detailed-router session reroutes every net anyway
-  and misreads wires with extended points (DRT-1010, `runs/eco_02.rst`).
-  On the route of route_05 it took setup at ss from -7.141 to -2.190 ns.
+- DRC, router violations and LVS are clean, and the clocks group passes
+  (clock-pin slew at tt included). The SRAM x positions keep the met4 track
+  outside every edge pin either over the pin or clear of it, and never on
+  a reserved track (`runs/place_12.rst`, review findings F15 and F16).
+- Setup at ss fell from -2.190 ns over 312 endpoints to -0.811 ns over 11
+  (TNS -338.8 to -4.10 ns). The dump queue presents its head from
+  registers (RTL change 40751f4, reason in `runs/signoff_04.rst`), and the
+  placement density is 0.50. In eco_05 every register path met at ss.
+- Hold meets at every corner (0.014 ns at ff), and slew and capacitance
+  misses fell from 238 and 8 pins to 2 and 1.
+- The antenna rounds' diodes keep the padding (no padding site taken).
 
 What stays open, each with its cause in its record:
 
-- Setup at ss_100C_1v60 misses by 2.190 ns over 312 endpoints. Two dump
-  queue registers start 294 of the paths, through the queue head's decode
-  into enable gates and context-valid registers (`runs/signoff_04.rst`).
-  The global router also detours nets in the crowded centre of the band;
-  a placement at a target density of 0.50 in place of 0.62 cut the first
-  global route's setup miss from -3.74 to -1.26 ns (`runs/place_10.rst`),
-  but its repair stopped on a tool error (DRT-9419) and it is not routed.
+- Setup at ss_100C_1v60 misses at 11 endpoints: six bits of lane 0's
+  symbol accumulator (-0.811 ns), which met in eco_05's placement, and a
+  scan input behind the delay cell that the new hold step of the repair
+  stage put in (-0.726 ns), a larger cell than the hold need.
+- Four scan outputs miss their func-mode budget at ss (-0.444 ns), since
+  the last flops of those chains lie far from their ports.
+- One antenna net at an SRAM `addr0` pin, 2 slew pins at SRAM `addr0`
+  inputs and 1 capacitance pin at an SRAM output.
 - The detailed router does not keep the trunk nets to their guides'
-  layers: 4,767 trunk wires lie below met4 away from their pins.
-  Insertion delay at ss is 4.083 ns against 3.5 ns.
-- One met4 spacing fault (router and m4.2 in the deck) beside an SRAM pin on a west macro edge, where the last met4 track lies 0.43 um from the edge.
-- One antenna net at an SRAM read-address pin, slew on 238 pins and
-  capacitance on 8 pins at ss, and 11 register clock pins over 150 ps at tt.
-- Diodes of the antenna rounds take padding sites of padded cells.
-- Idle power is 21.06% of full load against 15% (R15), until 149 enable
-  gates move behind root gates, an RTL change (`runs/power_02.rst`).
+  layers: 4,748 trunk wires lie below met4 away from their pins.
+- Idle power is 20.05% of full load against 15% (R15), until the enable
+  gates outside every root gate move behind root gates, an RTL change
+  (`runs/power_02.rst`).
+- The routed clock skew and insertion delay of this design are measured by
+  the own clock check after the recording run; until then the figures of
+  signoff_04 stand in the table.
 
 RTL freeze is at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
 (5,705,154 um2) is fixed. After freeze, an RTL change needs a reason from a
@@ -61,37 +61,38 @@ its commit).
 
 ## Targets and measured results
 
-Routed figures are from run signoff_04 (`runs/signoff_04.rst`), made on a
-checkout of commit 6e82d56, unless the row names another run. The release
-run release_02 (`runs/release_02.rst`) judged the same result.
+Routed figures are from the release run release_03 (`runs/release_03.rst`),
+made on a checkout of commit 0394194, and from the own checks on the same
+final database, unless the row names another run.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | WNS >= 0 | -2.190 ns, 312 endpoints (TNS -338.8 ns) | 6e82d56, signoff_04 |
-| Setup, func, tt / ff | WNS >= 0 | 0.604 / 1.026 ns | 6e82d56, signoff_04 |
-| Output setup, func, ss | WNS >= 0 | -0.468 ns at scan_out[0], 4 of 61 ports | 6e82d56, signoff_04 |
-| Hold, both modes, ss / tt / ff | WHS >= 0 | 0.172 / 0.079 / 0.025 ns | 6e82d56, signoff_04 |
-| Clock skew, clk, ss / tt / ff | 0.6 ns | 1.079 / 0.519 / 0.298 ns | 6e82d56, signoff_04, own clock check |
-| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.083 / 2.182 / 1.399 ns | 6e82d56, signoff_04, own clock check |
-| Clock-pin slew at tt | 150 ps | 220.4 ps, 11 of 14,602 pins | 6e82d56, signoff_04 |
-| Global routing overflow | none, none allowed | 0 | grt_17 |
-| LVS | clean | pass (11 of 11) | 6e82d56, signoff_04 |
-| DRC | clean | 1 of m4.2 (met4 spacing) at an SRAM pin edge | 6e82d56, signoff_04 |
-| Router violations | none | 1 (met4 spacing, the same place); 0 opens, 0 shorts | 6e82d56, signoff_04 |
-| Antenna | none | 1 net (ratio 15,863 against 12,868 at an SRAM addr1 pin); 8,645 diodes | 6e82d56, signoff_04 |
-| Static IR drop | 3% per rail | 0.66% (VDD, 11.8 mV), 0.60% (VSS, 10.7 mV), fed at the boundary | 6e82d56, signoff_04 |
-| Slew / capacitance | library limits | 238 / 8 pins at ss, 39 / 1 at tt, none at ff | 6e82d56, signoff_04 |
-| Reserved tracks | none used | 0 wires or vias on reserved tracks | 6e82d56, own tracks check |
-| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,767 trunk wires below met4 over 2 um from a pin (worst 505.9 um); 0 signal or leaf shapes off met1 to met4 | 6e82d56, own layers check |
-| Padding | every qualifying cell | 65 padding sites taken by antenna diodes | 6e82d56, own padding check |
-| Gate-level simulation, RTL next state | pass | 24 of 24 (synthesized and final netlists) | 6e82d56, signoff_04 |
+| Setup, func, ss_100C_1v60 | WNS >= 0 | -0.811 ns, 11 endpoints (TNS -4.10 ns) | 0394194, release_03 |
+| Setup, func, tt / ff | WNS >= 0 | 0.570 / 1.031 ns | 0394194, release_03 |
+| Setup, shift, ss / tt / ff | WNS >= 0 | 7.085 / 9.558 / 10.578 ns | 0394194, release_03 |
+| Output setup, func, ss | WNS >= 0 | -0.444 ns at scan_out[1], 4 of 61 ports | 0394194, release_03 |
+| Hold, both modes, ss / tt / ff | WHS >= 0 | 0.226 / 0.062 / 0.014 ns | 0394194, release_03 |
+| Clock skew, clk, ss / tt / ff | 0.6 ns | 1.079 / 0.519 / 0.298 ns (not yet measured on this design) | 6e82d56, signoff_04, own clock check |
+| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.083 / 2.182 / 1.399 ns (not yet measured on this design) | 6e82d56, signoff_04, own clock check |
+| Clock group (clock-pin slew at tt among its items) | 150 ps | pass (16 of 16) | 0394194, release_03 |
+| Global routing overflow | none, none allowed | 0 | grt_22 |
+| LVS | clean | pass (11 of 11) | 0394194, release_03 |
+| DRC | clean | pass (3 of 3) | 0394194, release_03 |
+| Router violations | none | 0 | 0394194, route_07 and eco_06; routing group pass (6 of 6) |
+| Antenna | none | 1 net (ratio 25,466.8 against 20,526.9 at an SRAM addr0 pin); 10,195 diodes | 0394194, release_03 |
+| Static IR drop | 3% per rail | pass (2 of 2), fed at the boundary | 0394194, release_03 |
+| Slew / capacitance | library limits | 2 / 1 pins at ss, none at tt or ff | 0394194, release_03 |
+| Reserved tracks | none used | 0 wires or vias on reserved tracks | 0394194, own tracks check |
+| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,748 trunk wires below met4 over 2 um from a pin (worst 498.5 um); 0 signal or leaf shapes off met1 to met4 | 0394194, own layers check |
+| Padding | every qualifying cell | 0 padding sites taken | 0394194, own padding check |
+| Gate-level simulation, RTL next state | pass | 24 of 24 (synthesized and final netlists) | 0394194, release_03 |
 | Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | 6e82d56, own bound check |
-| Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | 6e82d56, signoff_04 bench |
-| Cells | synthesized at most 1.5 x 74,000 | 61,619 synthesized; 77,553 placed without taps and fill (57,917 logic, 3,244 clock tree, 202 port buffers, 7,545 repair buffers, 8,645 diodes) | 6e82d56, `make cell-counts` |
+| Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | 0394194, release_03 bench |
+| Cells | synthesized at most 1.5 x 74,000 | 63,313 synthesized; 80,291 placed without taps and fill (59,282 logic, 3,568 clock tree, 202 port buffers, 7,044 repair buffers, 10,195 diodes) | 0394194, `make cell-counts` |
 | Outline | 5,705,154 um2, 1.5:1 | 2,925.36 x 1,950.24 um | frozen at c26785d |
-| Utilization | 46% at the floorplan | 46.13% (51.61% at the end) | 6e82d56, own utilization check |
-| Idle power, standard cells | at most 15% of full load | 21.06% on the final netlist (idle 8.71 mW, full 41.39 mW) | 6e82d56, own power check |
-| Flops behind clock gates | at least 85% | 98.38% (14,366 of 14,602) | 6e82d56, own power check |
+| Utilization | 46% at the floorplan | pass | 0394194, own utilization check |
+| Idle power, standard cells | at most 15% of full load | 20.05% on the final netlist (idle 8.535 mW, full 42.570 mW) | 0394194, own power check |
+| Flops behind clock gates | at least 85% | 98.40% (14,508 of 14,744) | 0394194, own power check |
 
 The specification (doc/specification.rst) derives the widths, the schedule,
 the budgets and the floorplan; doc/interface.rst gives the ports and
