@@ -76,14 +76,14 @@ S6     medium    An AHB reset during a configuration write can   Level request, 
                  write a partly cleared word to another channel  words without reset and stable                  cycle of a register write
 =====  ========  ==============================================  ==============================================  ==============================  ========
 
-R14 and R15 rest partly on layout runs. R14 passes: the pin-access check
-passes at the floorplan (closest used met4 pin 1.030 um from a reserved
-track, all 636 reserved tracks blocked), and on the routed layout of run
-signoff_04 the reserved-track check found no wire on a reserved track. R15
-passes on the synthesized netlist (7.86%) but stays open on the final
-netlist of run signoff_04, where the idle ratio is 21.06% against 15% with
-98.38% of the flops gated. The free-running part of the clock tree above
-the gates burns most of the idle power, and the 149 enable gates that it
+R14 and R15 rest partly on layout runs. R14 passes: on the floorplan of
+place_12 the pin-access check passes (closest used met4 pin 1.030 um from a
+reserved track, all 636 reserved tracks blocked), and on the routed layout
+judged by release_03 the reserved-track check found no wire on a reserved
+track. R15 passes on the synthesized netlist (7.86%) but stays open on the
+final netlist of release_03, where the idle ratio is 20.05% against 15% with
+98.40% of the flops gated. The free-running part of the clock tree above
+the gates burns most of the idle power, and the enable gates that it
 reaches outside every root gate can move behind root gates only by an RTL
 change (run power_02).
 
@@ -236,14 +236,14 @@ databases of place_11. The cases that failed are listed in this table.
 =====  ========  ==============================================  ===============================================  ==============================  ========
 Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
 =====  ========  ==============================================  ===============================================  ==============================  ========
-F15    high      The first met4 track outside the banks' west    Overlap window up to 0.12 um (the banks'         floorplan check ``edges``,      open
+F15    high      The first met4 track outside the banks' west    Overlap window up to 0.12 um (the banks'         floorplan check ``edges``,      pass
                  edge pins is a reserved track (0.69 um out),    0.11 um of signoff_04 routed clean), and no      router violations of the next
                  so the 148 pins have no way out on met4         reserved track first outside an edge pin         route (52 shorts with the
                                                                                                                   reserved-track blockages at
                                                                                                                   x = 1826.51 and 2383.11 um in
-                                                                                                                  route_06)
-F16    medium    A via3 on a track 0.45 um outside an edge pin   Lower bound of the clear window 0.465 um         floorplan check ``edges``       open
-                 ends 0.285 um from the pin (0.33 um pad)        (0.3 + 0.165)
+                                                                                                                  route_06, none in route_07)
+F16    medium    A via3 on a track 0.45 um outside an edge pin   Lower bound of the clear window 0.465 um         floorplan check ``edges``,      pass
+                 ends 0.285 um from the pin (0.33 um pad)        (0.3 + 0.165)                                    DRC of release_03 (clean)
 F17    medium    A diode that detailed placement cannot place    Failure caught, statuses restored, global route  none yet (no planted failure)   open
                  stops the route or repair stage before its      ended, warning FLW 964
                  database is written
