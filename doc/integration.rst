@@ -472,56 +472,53 @@ Target                   Bad input                                       Reason 
                          that matches nothing
 =======================  ==============================================  ========================================
 
-11. Sign-off run signoff_04
-===========================
+11. Release run release_03
+==========================
 
-Run signoff_04 ran the whole sign-off command in modes func and shift on
-the design built by the flow of commit 6e82d56: the route of route_05,
-repaired on the routed database. Its verdict was SIGNOFF FAIL, so the
-block is not signed off. Every miss stands in the list of open items with
-its figure. This section is replaced with the figures of each later
-sign-off run. The main figures are given in this table.
+Run release_03 ran the whole sign-off command with the release bars in
+modes func and shift on the design built by the flow of commit 0394194: the
+placement of place_12, routed without a router violation and repaired on
+the routed database. Its verdict was SIGNOFF FAIL, so the block is not
+signed off. Every miss stands in the list of open items with its figure.
+This section is replaced with the figures of each later sign-off run. The
+main figures are given in this table.
 
 ===================================  ==============================================
-Figure                               signoff_04
+Figure                               release_03
 ===================================  ==============================================
 Die area                             5,705,154 um2 (2,925.36 x 1,950.24 um)
-Utilization (cells, taps, macros)    51.61%
-Placed cells without taps and fill   77,553
-Setup WNS, func, ss / tt / ff        -2.190 / 0.883 / 1.253 ns (312 endpoints
+Placed cells without taps and fill   80,291
+Setup WNS, func, ss / tt / ff        -0.811 / 0.570 / 1.031 ns (11 endpoints
                                      missed at ss)
-Setup WNS, shift, ss / tt / ff       7.658 / 9.861 / 10.752 ns
-Hold WHS, both modes, ss / tt / ff   0.172 / 0.079 / 0.025 ns
-clk skew, ss / tt / ff               1.079 / 0.519 / 0.298 ns (limit 0.6 ns)
-clk insertion delay, ss / tt / ff    4.083 / 2.182 / 1.399 ns (limit 3.5 ns)
-Clock-pin slew at tt                 11 pins over 150 ps (worst 220.4 ps)
-Slew / capacitance pins, ss          238 / 8 over the limit
-Static IR drop                       0.66% (VDD), 0.60% (VSS)
-Idle power, standard cells, tt       21.06% of full load (limit 15%)
-Router violations                    1, met4 spacing at an SRAM pin edge
-DRC (deck)                           1 of m4.2, at the same place
+Output setup, func, ss               -0.444 ns at scan_out[1] (4 of 61 ports)
+Setup WNS, shift, ss / tt / ff       7.085 / 9.558 / 10.578 ns
+Hold WHS, both modes, ss / tt / ff   0.226 / 0.062 / 0.014 ns
+Clock group (clock-pin slew at tt)   pass
+Slew / capacitance pins, ss          2 / 1 over the limit
+Static IR drop                       pass
+Idle power, standard cells, tt       20.05% of full load (limit 15%)
+Router violations                    0
+DRC (deck)                           pass
 LVS                                  pass (11 of 11)
-Antenna                              1 net, at an SRAM ``addr1`` pin
+Antenna                              1 net, at an SRAM ``addr0`` pin
 Gate-level simulation                24 of 24 pass
 ===================================  ==============================================
 
-The placed cells are 57,917 logic cells, 3,244 clock tree cells, 202 port
-buffers, 7,545 repair buffers and 8,645 antenna diodes.
+The placed cells are 59,282 logic cells, 3,568 clock tree cells, 202 port
+buffers, 7,044 repair buffers and 10,195 antenna diodes. The routed clock
+skew and insertion delay of this design are not yet measured by the own
+clock check; section 5 gives the figures of signoff_04.
 
 The rule checks of section 10 gave these results on the final database of
-the run, run with ``scripts/check_rules.sh``.
+the run.
 
 =======  ======  ====================================================
 Check    Result  Figure
 =======  ======  ====================================================
 tracks   pass    no met4 wire or via on a reserved track, blockage on
                  all 636 tracks
-layers   fail    4,767 trunk wires below met4 over 2.0 um from a pin
-                 (worst 505.9 um), and no shape of a signal or leaf
+layers   fail    4,748 trunk wires below met4 over 2.0 um from a pin
+                 (worst 498.5 um), and no shape of a signal or leaf
                  clock net off met1 to met4
-padding  fail    65 padding sites taken by antenna diodes, of 25,234
-                 padded cells
+padding  pass    no padding site taken
 =======  ======  ====================================================
-
-The diodes that take padding sites were placed by the antenna repair after
-detailed routing, which does not keep the padding.
