@@ -86,7 +86,7 @@ final database, unless the row names another run.
 | Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,748 trunk wires below met4 over 2 um from a pin (worst 498.5 um); 0 signal or leaf shapes off met1 to met4 | 0394194, own layers check |
 | Padding | every qualifying cell | 0 padding sites taken | 0394194, own padding check |
 | Gate-level simulation, RTL next state | pass | 24 of 24 (synthesized and final netlists) | 0394194, release_03 |
-| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | 6e82d56, own bound check |
+| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | 0394194, own bound check |
 | Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | 0394194, release_03 bench |
 | Cells | synthesized at most 1.5 x 74,000 | 63,313 synthesized; 80,291 placed without taps and fill (59,282 logic, 3,568 clock tree, 202 port buffers, 7,044 repair buffers, 10,195 diodes) | 0394194, `make cell-counts` |
 | Outline | 5,705,154 um2, 1.5:1 | 2,925.36 x 1,950.24 um | frozen at c26785d |
