@@ -18,8 +18,11 @@ route_07 and repaired on the routed database in eco_06. It gave SIGNOFF
 FAIL, with 26 groups passed and antenna, slack, electrical and record
 failed. The recording run beside it (signoff_05) was stopped by the
 out-of-memory killer, so the record group compared with signoff_04's
-figures. Every miss stands in `signoff/pending` with its figure, and the
-table below gives the figures of release_03.
+figures. The recording run then ran again alone (signoff_06,
+`runs/signoff_06.rst`), wrote `runs/signoff.csv` and gave the same figures
+and SIGNOFF FAIL with antenna, slack and electrical failed. Every miss
+stands in `signoff/pending` with its figure, and the table below gives the
+figures of release_03.
 
 What closed since signoff_04:
 
