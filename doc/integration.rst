@@ -208,18 +208,18 @@ the first buffer of the block's clock trunk. The clock arrival at the
 block's sinks, from the clock pin, is given in this table for each corner,
 in ns. Sinks are the register clock pins and, for ``clk``, the 16 SRAM
 clock pins. The figures were measured by the block's clock check on the
-final database of run signoff_04 with that run's sign-off parasitics, and
-were the same in modes func and shift.
+final database of release_03 with the sign-off parasitics of run
+signoff_06, and were the same in modes func and shift.
 
 ======  ==============  ======  ========  ========  =====  ==========================
 Clock   Corner          Sinks   Earliest  Latest    Skew   Limit (skew, latest)
 ======  ==============  ======  ========  ========  =====  ==========================
-clk     ss_100C_1v60    14,509  3.004     4.083     1.079  0.6, 3.5 (both missed)
-clk     tt_025C_1v80    14,509  1.663     2.182     0.519  0.6, 3.5
-clk     ff_n40C_1v95    14,509  1.101     1.399     0.298  0.6, 3.5
-hclk    ss_100C_1v60       109  1.752     1.924     0.172  not set
-hclk    tt_025C_1v80       109  0.980     1.050     0.069  not set
-hclk    ff_n40C_1v95       109  0.665     0.704     0.038  not set
+clk     ss_100C_1v60    14,635  3.189     4.184     0.995  0.6, 3.5 (both missed)
+clk     tt_025C_1v80    14,635  1.734     2.243     0.510  0.6, 3.5
+clk     ff_n40C_1v95    14,635  1.138     1.457     0.319  0.6, 3.5
+hclk    ss_100C_1v60       109  1.697     1.892     0.196  not set
+hclk    tt_025C_1v80       109  0.948     1.032     0.085  not set
+hclk    ff_n40C_1v95       109  0.642     0.692     0.050  not set
 ======  ==============  ======  ========  ========  =====  ==========================
 
 The ``clk`` tree meets its limits at tt_025C_1v80 and ff_n40C_1v95 and
@@ -506,8 +506,7 @@ Gate-level simulation                24 of 24 pass
 
 The placed cells are 59,282 logic cells, 3,568 clock tree cells, 202 port
 buffers, 7,044 repair buffers and 10,195 antenna diodes. The routed clock
-skew and insertion delay of this design are not yet measured by the own
-clock check; section 5 gives the figures of signoff_04.
+skew and insertion delay are given in section 5.
 
 The rule checks of section 10 gave these results on the final database of
 the run.

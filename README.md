@@ -53,9 +53,9 @@ What stays open, each with its cause in its record:
 - Idle power is 20.05% of full load against 15% (R15), until the enable
   gates outside every root gate move behind root gates, an RTL change
   (`runs/power_02.rst`).
-- The routed clock skew and insertion delay of this design are measured by
-  the own clock check after the recording run; until then the figures of
-  signoff_04 stand in the table.
+- Clock skew and insertion delay at ss are 0.995 and 4.184 ns against 0.6
+  and 3.5 ns (they meet at tt and ff), with parts of the trunk nets routed
+  below met4.
 
 RTL freeze is at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
 (5,705,154 um2) is fixed. After freeze, an RTL change needs a reason from a
@@ -75,8 +75,8 @@ final database, unless the row names another run.
 | Setup, shift, ss / tt / ff | WNS >= 0 | 7.085 / 9.558 / 10.578 ns | 0394194, release_03 |
 | Output setup, func, ss | WNS >= 0 | -0.444 ns at scan_out[1], 4 of 61 ports | 0394194, release_03 |
 | Hold, both modes, ss / tt / ff | WHS >= 0 | 0.226 / 0.062 / 0.014 ns | 0394194, release_03 |
-| Clock skew, clk, ss / tt / ff | 0.6 ns | 1.079 / 0.519 / 0.298 ns (not yet measured on this design) | 6e82d56, signoff_04, own clock check |
-| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.083 / 2.182 / 1.399 ns (not yet measured on this design) | 6e82d56, signoff_04, own clock check |
+| Clock skew, clk, ss / tt / ff | 0.6 ns | 0.995 / 0.510 / 0.319 ns | 0394194, own clock check on signoff_06's parasitics |
+| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.184 / 2.243 / 1.457 ns | 0394194, own clock check on signoff_06's parasitics |
 | Clock group (clock-pin slew at tt among its items) | 150 ps | pass (16 of 16) | 0394194, release_03 |
 | Global routing overflow | none, none allowed | 0 | grt_22 |
 | LVS | clean | pass (11 of 11) | 0394194, release_03 |
