@@ -101,9 +101,9 @@ hold step should take the smallest cell that meets hold and keep setup.
 =============
 
 The own checks on the final database gave these results. The clock check
-was stopped when the rerun of the sign-off began, since that run empties
-the folder of sign-off parasitics that the check reads, and is run again
-after it.
+was stopped when the recording run signoff_06 began, since that run
+empties the folder of sign-off parasitics that the check reads, and ran
+again on signoff_06's parasitics.
 
 ===========  ======  ===========================================================
 Check        Result  Figure
@@ -117,6 +117,9 @@ padding      pass    no padding site taken
 scan         pass    flush of all eight chains
 xprop        pass    four-state reset simulation
 power        fail    idle 8.535 mW, full 42.570 mW, 20.05% against 15%
+bound        pass    13 cycles from acceptance, 14 from the port
+clock        fail    clk skew / insertion 0.995 / 4.184 ns at ss, 0.510 / 2.243
+                     at tt, 0.319 / 1.457 at ff (signoff_06's parasitics)
 ===========  ======  ===========================================================
 
 The floorplan and padding rows of the open items list made those checks
