@@ -120,6 +120,8 @@ power        fail    idle 8.535 mW, full 42.570 mW, 20.05% against 15%
 bound        pass    13 cycles from acceptance, 14 from the port
 clock        fail    clk skew / insertion 0.995 / 4.184 ns at ss, 0.510 / 2.243
                      at tt, 0.319 / 1.457 at ff (signoff_06's parasitics)
+views        pass    218 LEF pins, 636 reserved tracks open; 682 Liberty arcs
+                     per corner within 0.03 ps of the flat analysis
 ===========  ======  ===========================================================
 
 The floorplan and padding rows of the open items list made those checks
