@@ -126,3 +126,7 @@ views        pass    218 LEF pins, 636 reserved tracks open; 682 Liberty arcs
 
 The floorplan and padding rows of the open items list made those checks
 report a listed pass, so the list is updated with this run's figures.
+
+``make own-checks-bad`` then saw every own check fail on its planted bad
+input (layout, netlist simulations, bound, idle power and views) and
+ended with status 0.
