@@ -16,11 +16,39 @@ set block [ord::get_db_block]
 
 # ---------------------------------------------------------------- parasitics
 
+# The stage times with the parasitics that sign-off extracts: the kit's
+# maximum-RC rules at the slow corner, its minimum-RC rules at the fast
+# corner, and the cut resistances that sign-off's extraction sets. On
+# release_03's final database the platform's nominal rules read -0.68 ns of
+# setup at ss where sign-off read -0.811 ns; these rules read -0.811 ns.
+# The kit's folder is found from the slow corner's Liberty.
+set kit [file dirname [file dirname [file dirname [file dirname [lindex $::env(SLOW_LIB_FILES) 0]]]]]
+set ::eco_rules [dict create \
+  slow $kit/libs.tech/openlane/rules.openrcx.sky130A.max.calibre \
+  fast $kit/libs.tech/openlane/rules.openrcx.sky130A.min.calibre]
+set ::eco_cuts {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+
+# The database keeps its own cut resistances: they are set for the
+# extraction only.
 proc extract {} {
+  set tech [ord::get_db_tech]
+  set kept {}
+  foreach {name ohms} $::eco_cuts {
+    set layer [$tech findLayer $name]
+    lappend kept $layer [$layer getResistance]
+    $layer setResistance $ohms
+  }
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_eco.spef
-  read_spef $::env(RESULTS_DIR)/5_eco.spef
+  dict for {corner rules} $::eco_rules {
+    extract_parasitics -ext_model_file $rules
+    write_spef $::env(RESULTS_DIR)/5_eco_$corner.spef
+  }
+  foreach {layer ohms} $kept {
+    $layer setResistance $ohms
+  }
+  dict for {corner rules} $::eco_rules {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
+  }
 }
 
 set_propagated_clock [all_clocks]
@@ -43,17 +71,77 @@ foreach inst [$block getInsts] {
 routing_layers_global
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup_margin 0.05 -hold_margin 0.03 -verbose
+# The setup margin covers the change from the repaired wires to the wires
+# that the router then draws. In eco_06 no register path read worse than
+# -0.477 ns after repair, and the symbol accumulator's read -0.68 ns after
+# routing, on the same extraction rules.
+set setup_margin 0.2
+repair_timing -setup_margin $setup_margin -hold_margin 0.03 -verbose
 
-# Hold endpoints that repair_timing leaves (RSZ-0064) get a delay cell in
-# front of the endpoint pin. In eco_05 these were the scan data inputs of
-# the first flops of a chain, at -0.04 to -0.07 ns.
+# Output ports that still miss setup get a buf_8 beside their start
+# register, which then drives a short net instead of the wire to the port.
+# In release_03 the last register of scan chain 1 drove 0.12 pF and took
+# 1.27 ns from clock to output at ss, against about 0.6 ns unloaded.
+# insert_buffer appends a number to the name that it is given, so a new
+# cell is found as the driver of the pin that it feeds.
+proc driver_of {pin} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+}
+
+set ported 0
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -slack_max $setup_margin -group_path_count 20 -endpoint_path_count 1] {
+  set points [get_property $path points]
+  if {[llength $points] < 3} continue
+  set start [get_property [lindex $points 0] pin]
+  set load  [get_full_name [get_property [lindex $points 1] pin]]
+  if {[llength [get_pins -quiet $load]] == 0} continue
+  set inst  [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  set box   [$inst getBBox]
+  set dbu   [$block getDbUnitsPerMicron]
+  set x     [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list $load] -location [list $x $y] \
+    -buffer_name eco_port_$ported -net_name eco_port_net_$ported
+  utl::report [format "eco: buf_8 beside %s for %s (setup slack %.3f ns)" [$inst getName] \
+    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  incr ported
+}
+
+# Hold endpoints that repair_timing leaves (RSZ-0064) get a cell in front of
+# the endpoint pin: the first of these, in order of delay, that meets hold
+# and keeps the pin's setup slack above the margin, or else the first that
+# meets hold. In eco_06 a dlygate4sd3_1 put in for 0.001 ns of hold took
+# 0.73 ns of setup from a scan input (release_03); a buf_1 met hold there
+# with 0.044 ns and kept 0.42 ns of setup.
+set hold_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__dlygate4sd1_1 \
+                sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlygate4sd3_1}
+set hold_goal 0.01
 set mended 0
-foreach path [find_timing_paths -path_delay min -slack_max 0.01 -group_path_count 50 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_path_count 50 -endpoint_path_count 1] {
   set pin [get_full_name [get_property $path endpoint]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] \
+  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
     -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
-  utl::report [format "eco: delay cell before %s (hold slack %.3f ns)" $pin [get_property $path slack]]
+  set cell_of [driver_of $pin]
+  set chosen ""
+  foreach cell $hold_cells {
+    replace_cell $cell_of $cell
+    set hold  [get_property [get_pins $pin] slack_min]
+    set setup [get_property [get_pins $pin] slack_max]
+    if {$hold >= $hold_goal && $chosen eq ""} {
+      set chosen $cell
+    }
+    if {$hold >= $hold_goal && $setup >= $setup_margin} {
+      set chosen $cell
+      break
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen [lindex $hold_cells end]
+  }
+  replace_cell $cell_of $chosen
+  utl::report [format "eco: %s before %s (hold slack %.3f ns, now %.3f ns, setup %.3f ns)" $chosen $pin \
+    [get_property $path slack] [get_property [get_pins $pin] slack_min] [get_property [get_pins $pin] slack_max]]
   incr mended
 }
 
