@@ -246,7 +246,8 @@ layout-picture: $(STAGES)/6_final.gds
 FINAL_DB      := $(STAGES)/6_final.odb
 FINAL_NETLIST := $(STAGES)/6_final.v
 OWN_CHECKS    := floorplan utilization clock tracks layers padding scan xprop power bound views
-OWN_BAD       := check-layout-bad check-netlist-sims-bad check-bound-bad power-idle-bad check-views-bad
+OWN_BAD       := check-layout-bad check-netlist-sims-bad check-bound-bad power-idle-bad check-views-bad \
+                 test-diode-legalize test-diode-legalize-bad
 
 own_make = $(MAKE) --no-print-directory LAYOUT_FINAL=$(FINAL_DB) SIMS_NETLIST=$(FINAL_NETLIST) \
            POWER_NETLIST=$(FINAL_NETLIST)
@@ -301,6 +302,7 @@ include $(ROOT)/mk/netlist_sims.mk
 include $(ROOT)/mk/bound.mk
 include $(ROOT)/mk/ci.mk
 include $(ROOT)/mk/handoff.mk
+include $(ROOT)/mk/flow_tests.mk
 
 # ================================================================ housekeeping
 
