@@ -71,6 +71,38 @@ foreach inst [$block getInsts] {
 routing_layers_global
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# Output ports that miss setup get a buf_8 beside their start register,
+# which then drives a short net instead of the wire to the port. In
+# release_03 the last register of scan chain 1 drove 0.12 pF and took
+# 1.27 ns from clock to output at ss. repair_timing spent its passes on
+# these ports without a move (RSZ-0075), so they are buffered first.
+#
+# A path object is freed by the next timing query or netlist change (its
+# use afterwards ended eco_07 with signal 11), so each step copies what it
+# needs from its paths before it changes anything.
+set port_paths {}
+foreach path [find_timing_paths -path_delay max -to [all_outputs] -slack_max 0.2 -group_path_count 20 -endpoint_path_count 1] {
+  set points [get_property $path points]
+  if {[llength $points] < 3} continue
+  set load [get_full_name [get_property [lindex $points 1] pin]]
+  if {[llength [get_pins -quiet $load]] == 0} continue
+  set start [get_cells -of_objects [get_property [lindex $points 0] pin]]
+  lappend port_paths [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+    [sta::sta_to_db_inst $start] $load
+}
+set dbu [$block getDbUnitsPerMicron]
+set ported 0
+foreach {port slack inst load} $port_paths {
+  set box [$inst getBBox]
+  set x   [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y   [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list $load] -location [list $x $y] \
+    -buffer_name eco_port_$ported -net_name eco_port_net_$ported
+  utl::report [format "eco: buf_8 beside %s for %s (setup slack %.3f ns)" [$inst getName] $port $slack]
+  incr ported
+}
+
 # The setup margin covers the change from the repaired wires to the wires
 # that the router then draws. In eco_06 no register path read worse than
 # -0.477 ns after repair, and the symbol accumulator's read -0.68 ns after
@@ -78,70 +110,65 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 set setup_margin 0.2
 repair_timing -setup_margin $setup_margin -hold_margin 0.03 -verbose
 
-# Output ports that still miss setup get a buf_8 beside their start
-# register, which then drives a short net instead of the wire to the port.
-# In release_03 the last register of scan chain 1 drove 0.12 pF and took
-# 1.27 ns from clock to output at ss, against about 0.6 ns unloaded.
-# insert_buffer appends a number to the name that it is given, so a new
-# cell is found as the driver of the pin that it feeds.
-proc driver_of {pin} {
-  set net [get_nets -of_objects [get_pins $pin]]
-  return [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+# Register endpoints that still miss setup, and whose own outputs have
+# 0.6 ns to spare, take their clock later: a clkdlybuf4s25_2 in front of
+# their clock pins, one for each leaf net. In release_03 the symbol
+# accumulator's top bits (acc_sum[33] to [38]) missed by up to 0.811 ns with
+# 0.89 to 1.79 ns to spare at their outputs. The cell gave them 0.36 to
+# 0.45 ns at ss and took up to 0.17 ns of hold at their data pins, with
+# 87 ps of slew at their clock pins. The hold step below covers what hold
+# then misses.
+set late_ends {}
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  lappend late_ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set skew_pins {}
+foreach {end slack} $late_ends {
+  if {[string first / $end] < 0} continue
+  set cell  [get_full_name [get_cells -of_objects [get_pins $end]]]
+  set clock [get_pins -quiet $cell/CLK]
+  set out   [get_pins -quiet $cell/Q]
+  if {[llength $clock] == 0 || [llength $out] == 0} continue
+  set through [find_timing_paths -path_delay max -through $out -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $through] == 0} continue
+  set spare [get_property [lindex $through 0] slack]
+  if {$spare < 0.6} continue
+  dict lappend skew_pins [get_full_name [get_nets -of_objects $clock]] [get_full_name $clock]
+  utl::report [format "eco: %s misses by %.3f ns, %.3f ns to spare at Q" $end $slack $spare]
+}
+set skewed 0
+dict for {net pins} $skew_pins {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_2 -load_pins $pins \
+    -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+  utl::report "eco: clkdlybuf4s25_2 on $net before [llength $pins] clock pins"
+  incr skewed
 }
 
-set ported 0
-foreach path [find_timing_paths -path_delay max -to [all_outputs] -slack_max $setup_margin -group_path_count 20 -endpoint_path_count 1] {
-  set points [get_property $path points]
-  if {[llength $points] < 3} continue
-  set start [get_property [lindex $points 0] pin]
-  set load  [get_full_name [get_property [lindex $points 1] pin]]
-  if {[llength [get_pins -quiet $load]] == 0} continue
-  set inst  [sta::sta_to_db_inst [get_cells -of_objects $start]]
-  set box   [$inst getBBox]
-  set dbu   [$block getDbUnitsPerMicron]
-  set x     [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-  set y     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list $load] -location [list $x $y] \
-    -buffer_name eco_port_$ported -net_name eco_port_net_$ported
-  utl::report [format "eco: buf_8 beside %s for %s (setup slack %.3f ns)" [$inst getName] \
-    [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-  incr ported
+# Hold endpoints that repair_timing leaves (RSZ-0064) get one cell in front
+# of the endpoint pin, the smallest whose hold gain at ff covers the miss.
+# The gains were measured in front of one scan data pin of release_03. In
+# eco_06 a dlygate4sd3_1 put in for 0.001 ns of hold took 0.73 ns of setup
+# from a scan input.
+set hold_gains {
+  sky130_fd_sc_hd__buf_1          0.045
+  sky130_fd_sc_hd__dlygate4sd1_1  0.113
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.152
+  sky130_fd_sc_hd__dlygate4sd3_1  0.351
 }
-
-# Hold endpoints that repair_timing leaves (RSZ-0064) get a cell in front of
-# the endpoint pin: the first of these, in order of delay, that meets hold
-# and keeps the pin's setup slack above the margin, or else the first that
-# meets hold. In eco_06 a dlygate4sd3_1 put in for 0.001 ns of hold took
-# 0.73 ns of setup from a scan input (release_03); a buf_1 met hold there
-# with 0.044 ns and kept 0.42 ns of setup.
-set hold_cells {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__dlygate4sd1_1 \
-                sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__dlygate4sd3_1}
 set hold_goal 0.01
-set mended 0
+set hold_ends {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_path_count 50 -endpoint_path_count 1] {
-  set pin [get_full_name [get_property $path endpoint]]
-  insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins [list $pin] \
+  lappend hold_ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set mended 0
+foreach {pin slack} $hold_ends {
+  set miss [expr {$hold_goal - $slack + 0.02}]
+  foreach {cell gain} $hold_gains {
+    if {$gain >= $miss} break
+  }
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] \
     -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
-  set cell_of [driver_of $pin]
-  set chosen ""
-  foreach cell $hold_cells {
-    replace_cell $cell_of $cell
-    set hold  [get_property [get_pins $pin] slack_min]
-    set setup [get_property [get_pins $pin] slack_max]
-    if {$hold >= $hold_goal && $chosen eq ""} {
-      set chosen $cell
-    }
-    if {$hold >= $hold_goal && $setup >= $setup_margin} {
-      set chosen $cell
-      break
-    }
-  }
-  if {$chosen eq ""} {
-    set chosen [lindex $hold_cells end]
-  }
-  replace_cell $cell_of $chosen
-  utl::report [format "eco: %s before %s (hold slack %.3f ns, now %.3f ns, setup %.3f ns)" $chosen $pin \
-    [get_property $path slack] [get_property [get_pins $pin] slack_min] [get_property [get_pins $pin] slack_max]]
+  utl::report [format "eco: %s before %s (hold slack %.3f ns)" $cell $pin $slack]
   incr mended
 }
 
