@@ -244,11 +244,35 @@ F15    high      The first met4 track outside the banks' west    Overlap window 
                                                                                                                   route_06, none in route_07)
 F16    medium    A via3 on a track 0.45 um outside an edge pin   Lower bound of the clear window 0.465 um         floorplan check ``edges``,      pass
                  ends 0.285 um from the pin (0.33 um pad)        (0.3 + 0.165)                                    DRC of release_03 (clean)
-F17    medium    A diode that detailed placement cannot place    Failure caught, statuses restored, global route  none yet (no planted failure)   open
-                 stops the route or repair stage before its      ended, warning FLW 964
-                 database is written
+F17    medium    A diode that detailed placement cannot place    Failure caught, statuses restored, global route  ``make test-diode-legalize``    pass
+                 stops the route or repair stage before its      ended, warning FLW 964                           (good and bad case on
+                 database is written                                                                              route_07's database) and
+                                                                                                                  ``test-diode-legalize-bad``
 F18    low       The specification put the full store's hold     Reworded: the entry moves in the cycle after     document against the bench      pass
                  after the pop, while dump_ready is low          the pop, when a new dump may also be taken       trace
 F19    low       Section 12 of the specification still placed    Positions and the space beside the paired        document against the            pass
                  pin edges midway between reserved tracks        ``addr1`` pins given from the floorplan log      floorplan log
 =====  ========  ==============================================  ===============================================  ==============================  ========
+
+The test of F17 runs the flow's antenna rounds unchanged on route_07's
+routed database, with the antenna check, the repair and the detailed router
+replaced by test doubles that add one diode. A diode placed inside an SRAM
+outline or outside the die was still legalized (moved 50 to 1,186 um), since
+detailed placement searches 500 sites and 100 rows. The failing case
+therefore keeps the fillers within that reach around the diode. The results
+are given in this table.
+
+===============================  ====  ===========================================================
+Case                             Time  Result
+===============================  ====  ===========================================================
+Free site 6 sites from the pin   28 s  diode legalized, no FLW 964, statuses as before, pass
+Fillers kept around the pin      32 s  DPL-0036, then FLW 964, incremental route ended, layer
+                                       range and every status restored, next round ran, pass
+Bad case, legalizing expected    32 s  fails on FLW 964, as planted
+===============================  ====  ===========================================================
+
+Four altered copies of the antenna script (no status restore, no catch, no
+end of the incremental route on failure, no return to the detailed layer
+range) each failed the test for its own reason. The test covers one diode
+and one round, writes the placer's reach into its setup, and judges a legal
+position by the site grid and the placement check alone.
