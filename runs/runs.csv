@@ -48,3 +48,4 @@ signoff_05,0394194,6_final,,,,,,,,10195
 release_03,0394194,6_final,-0.811,-4.10,0.014,0,0,,80291,10195
 signoff_06,0394194,6_final,-0.811,-4.10,0.014,0,0,,80291,10195
 eco_07,d97c743,5_eco,-0.574,,,,,,,
+eco_08,a29574f,6_final,-0.82,-4.74,0.01,,0,,,10143

@@ -60,8 +60,7 @@ report_check_types -max_slew -max_capacitance -max_fanout
 
 # ---------------------------------------------------------------- repair
 
-# Every cell that repair does not touch stays where it is: it is locked
-# around legalization, so that only new and resized cells move.
+# Cell masters and positions before repair
 remove_fillers
 set before {}
 foreach inst [$block getInsts] {
@@ -72,37 +71,6 @@ routing_layers_global
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
-# Output ports that miss setup get a buf_8 beside their start register,
-# which then drives a short net instead of the wire to the port. In
-# release_03 the last register of scan chain 1 drove 0.12 pF and took
-# 1.27 ns from clock to output at ss. repair_timing spent its passes on
-# these ports without a move (RSZ-0075), so they are buffered first.
-#
-# A path object is freed by the next timing query or netlist change (its
-# use afterwards ended eco_07 with signal 11), so each step copies what it
-# needs from its paths before it changes anything.
-set port_paths {}
-foreach path [find_timing_paths -path_delay max -to [all_outputs] -slack_max 0.2 -group_path_count 20 -endpoint_path_count 1] {
-  set points [get_property $path points]
-  if {[llength $points] < 3} continue
-  set load [get_full_name [get_property [lindex $points 1] pin]]
-  if {[llength [get_pins -quiet $load]] == 0} continue
-  set start [get_cells -of_objects [get_property [lindex $points 0] pin]]
-  lappend port_paths [get_full_name [get_property $path endpoint]] [get_property $path slack] \
-    [sta::sta_to_db_inst $start] $load
-}
-set dbu [$block getDbUnitsPerMicron]
-set ported 0
-foreach {port slack inst load} $port_paths {
-  set box [$inst getBBox]
-  set x   [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-  set y   [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [list $load] -location [list $x $y] \
-    -buffer_name eco_port_$ported -net_name eco_port_net_$ported
-  utl::report [format "eco: buf_8 beside %s for %s (setup slack %.3f ns)" [$inst getName] $port $slack]
-  incr ported
-}
-
 # The setup margin covers the change from the repaired wires to the wires
 # that the router then draws. In eco_06 no register path read worse than
 # -0.477 ns after repair, and the symbol accumulator's read -0.68 ns after
@@ -110,16 +78,19 @@ foreach {port slack inst load} $port_paths {
 set setup_margin 0.2
 repair_timing -setup_margin $setup_margin -hold_margin 0.03 -verbose
 
-# Register endpoints that still miss setup, and whose own outputs have
-# 0.6 ns to spare, take their clock later: a clkdlybuf4s25_2 in front of
+# Register endpoints within 0.3 ns of missing setup, and whose own outputs
+# have 0.6 ns to spare, take their clock later: a clkdlybuf4s25_2 in front of
 # their clock pins, one for each leaf net. In release_03 the symbol
 # accumulator's top bits (acc_sum[33] to [38]) missed by up to 0.811 ns with
 # 0.89 to 1.79 ns to spare at their outputs. The cell gave them 0.36 to
 # 0.45 ns at ss and took up to 0.17 ns of hold at their data pins, with
 # 87 ps of slew at their clock pins. The hold step below covers what hold
-# then misses.
+# then misses. Registers on port paths keep their clock, since sign-off
+# holds them near the mean arrival. The 0.3 ns cover the change from the
+# repaired to the routed wires: in eco_08 the accumulator's bits lost 0.3
+# to 0.6 ns there.
 set late_ends {}
-foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max 0.3 -group_path_count 100 -endpoint_path_count 1] {
   lappend late_ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
 }
 set skew_pins {}
@@ -129,12 +100,15 @@ foreach {end slack} $late_ends {
   set clock [get_pins -quiet $cell/CLK]
   set out   [get_pins -quiet $cell/Q]
   if {[llength $clock] == 0 || [llength $out] == 0} continue
+  set inputs [get_pins -of_objects [get_cells $cell] -filter "direction == input"]
+  if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to $inputs -group_path_count 1]] > 0} continue
+  if {[llength [find_timing_paths -through $out -to [all_outputs] -group_path_count 1]] > 0} continue
   set through [find_timing_paths -path_delay max -through $out -group_path_count 1 -endpoint_path_count 1]
   if {[llength $through] == 0} continue
   set spare [get_property [lindex $through 0] slack]
   if {$spare < 0.6} continue
   dict lappend skew_pins [get_full_name [get_nets -of_objects $clock]] [get_full_name $clock]
-  utl::report [format "eco: %s misses by %.3f ns, %.3f ns to spare at Q" $end $slack $spare]
+  utl::report [format "eco: %s at %.3f ns, %.3f ns to spare at Q" $end $slack $spare]
 }
 set skewed 0
 dict for {net pins} $skew_pins {
@@ -172,26 +146,50 @@ foreach {pin slack} $hold_ends {
   incr mended
 }
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
+# Every cell that repair did not add or resize is locked around
+# legalization, so that only new and resized cells move.
+proc legalize_changes {before hooks} {
+  set block [ord::get_db_block]
+  set changed {}
+  set moves {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+      }
+    } else {
+      lappend changed $inst
+      dict set moves $inst [$inst getLocation]
     }
-  } else {
-    lappend changed $inst
   }
+  source $hooks/padding.tcl
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set far 0
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {inst start} $moves {
+    lassign $start x y
+    lassign [$inst getLocation] nx ny
+    if {abs($nx - $x) + abs($ny - $y) > 50 * $dbu} {
+      incr far
+    }
+  }
+  utl::report "eco: [llength $changed] new or resized cells, $far moved over 50 um by legalization"
 }
-utl::report "eco: [llength $changed] new or resized cells"
 
-source $hooks/padding.tcl
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    $inst setPlacementStatus PLACED
-  }
-}
+legalize_changes $before $hooks
+
+# Legalization can move a new buffer far from the wire that it was put on.
+# In eco_08 a clkbuf_1 for an SRAM mask pin ended 1,000 um from the pin,
+# with 4.47 ns of slew there. A second round of repair_design on the
+# legalized positions covers such nets.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+legalize_changes $before $hooks
 
 # Every signal net is routed again from its guides, and the changed nets
 # get new guides. A new session of the detailed router reroutes every net
