@@ -79,10 +79,10 @@ S6     medium    An AHB reset during a configuration write can   Level request, 
 R14 and R15 rest partly on layout runs. R14 passes: on the floorplan of
 place_12 the pin-access check passes (closest used met4 pin 1.030 um from a
 reserved track, all 636 reserved tracks blocked), and on the routed layout
-judged by release_03 the reserved-track check found no wire on a reserved
-track. R15 passes on the synthesized netlist (7.86%) but stays open on the
-final netlist of release_03, where the idle ratio is 20.05% against 15% with
-98.40% of the flops gated. The free-running part of the clock tree above
+judged by release_04 the reserved-track check found no wire or via on a
+reserved track. R15 passes on the synthesized netlist (7.86%) but stays
+open on the final netlist of release_04, where the idle ratio is 20.06%
+against 15% with 98.40% of the flops gated. The free-running part of the clock tree above
 the gates burns most of the idle power, and the enable gates that it
 reaches outside every root gate can move behind root gates only by an RTL
 change (run power_02).

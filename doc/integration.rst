@@ -208,24 +208,26 @@ the first buffer of the block's clock trunk. The clock arrival at the
 block's sinks, from the clock pin, is given in this table for each corner,
 in ns. Sinks are the register clock pins and, for ``clk``, the 16 SRAM
 clock pins. The figures were measured by the block's clock check on the
-final database of release_03 with the sign-off parasitics of run
-signoff_06, and were the same in modes func and shift.
+final database of release_04 with the sign-off parasitics of run
+signoff_07, and were the same in modes func and shift.
 
 ======  ==============  ======  ========  ========  =====  ==========================
 Clock   Corner          Sinks   Earliest  Latest    Skew   Limit (skew, latest)
 ======  ==============  ======  ========  ========  =====  ==========================
-clk     ss_100C_1v60    14,635  3.189     4.184     0.995  0.6, 3.5 (both missed)
-clk     tt_025C_1v80    14,635  1.734     2.243     0.510  0.6, 3.5
-clk     ff_n40C_1v95    14,635  1.138     1.457     0.319  0.6, 3.5
-hclk    ss_100C_1v60       109  1.697     1.892     0.196  not set
-hclk    tt_025C_1v80       109  0.948     1.032     0.085  not set
-hclk    ff_n40C_1v95       109  0.642     0.692     0.050  not set
+clk     ss_100C_1v60    14,635  3.189     4.191     1.002  0.6, 3.5 (both missed)
+clk     tt_025C_1v80    14,635  1.733     2.276     0.542  0.6, 3.5
+clk     ff_n40C_1v95    14,635  1.139     1.502     0.363  0.6, 3.5
+hclk    ss_100C_1v60       109  1.698     1.894     0.196  not set
+hclk    tt_025C_1v80       109  0.948     1.034     0.085  not set
+hclk    ff_n40C_1v95       109  0.643     0.693     0.050  not set
 ======  ==============  ======  ========  ========  =====  ==========================
 
 The ``clk`` tree meets its limits at tt_025C_1v80 and ff_n40C_1v95 and
 misses both at ss_100C_1v60. Parts of its trunk nets are routed on met1 to
 met3, so these figures are expected to change when the block is routed
-again.
+again. Seven registers of lane 0 and one of lane 1 that were close to missing
+setup take their clock through one more cell (clkdlybuf4s25_2), about
+0.45 ns later at ss, and one of them is the latest sink at tt and ff.
 
 The latest arrival is the insertion delay that the chip balances against its
 other sinks. The SRAM clock pins are timed with the kit's typical-only
@@ -472,40 +474,43 @@ Target                   Bad input                                       Reason 
                          that matches nothing
 =======================  ==============================================  ========================================
 
-11. Release run release_03
+11. Release run release_04
 ==========================
 
-Run release_03 ran the whole sign-off command with the release bars in
-modes func and shift on the design built by the flow of commit 0394194: the
-placement of place_12, routed without a router violation and repaired on
-the routed database. Its verdict was SIGNOFF FAIL, so the block is not
+Run release_04 ran the whole sign-off command with the release bars in
+modes func and shift on the design built by the flow of commit 257b94f
+(checked out at ffa2618, which adds only records): the placement of
+place_12, routed without a router violation and repaired on the routed
+database in eco_09. Its verdict was SIGNOFF FAIL, so the block is not
 signed off. Every miss stands in the list of open items with its figure.
 This section is replaced with the figures of each later sign-off run. The
-main figures are given in this table.
+main figures, from the recording run signoff_07 on the same database, are
+given in this table.
 
 ===================================  ==============================================
-Figure                               release_03
+Figure                               signoff_07 and release_04
 ===================================  ==============================================
 Die area                             5,705,154 um2 (2,925.36 x 1,950.24 um)
-Placed cells without taps and fill   80,291
-Setup WNS, func, ss / tt / ff        -0.811 / 0.570 / 1.031 ns (11 endpoints
+Placed cells without taps and fill   80,231
+Setup WNS, func, ss / tt / ff        -0.409 / 0.862 / 1.225 ns (6 endpoints
                                      missed at ss)
-Output setup, func, ss               -0.444 ns at scan_out[1] (4 of 61 ports)
-Setup WNS, shift, ss / tt / ff       7.085 / 9.558 / 10.578 ns
-Hold WHS, both modes, ss / tt / ff   0.226 / 0.062 / 0.014 ns
-Clock group (clock-pin slew at tt)   pass
-Slew / capacitance pins, ss          2 / 1 over the limit
-Static IR drop                       pass
-Idle power, standard cells, tt       20.05% of full load (limit 15%)
+Output setup, func, ss               -0.429 ns at scan_out[1] (4 of 61 ports)
+Setup WNS, shift, ss / tt / ff       7.084 / 9.558 / 10.578 ns
+Hold WHS, both modes, ss / tt / ff   0.204 / 0.058 / 0.012 ns
+Clock group (clock-pin slew at tt)   pass, 124.57 ps
+Slew / capacitance pins, ss          5 / 1 over the limit (one net at every
+                                     corner, bank 1 ``wmask0[3]``)
+Static IR drop, VDD / VSS            0.659% / 0.597% (limit 3%)
+Idle power, standard cells, tt       20.06% of full load (limit 15%)
 Router violations                    0
 DRC (deck)                           pass
 LVS                                  pass (11 of 11)
-Antenna                              1 net, at an SRAM ``addr0`` pin
+Antenna                              pass (no net)
 Gate-level simulation                24 of 24 pass
 ===================================  ==============================================
 
-The placed cells are 59,282 logic cells, 3,568 clock tree cells, 202 port
-buffers, 7,044 repair buffers and 10,195 antenna diodes. The routed clock
+The placed cells are 59,294 logic cells, 3,568 clock tree cells, 202 port
+buffers, 7,035 repair buffers and 10,132 antenna diodes. The routed clock
 skew and insertion delay are given in section 5.
 
 The rule checks of section 10 gave these results on the final database of
@@ -516,7 +521,7 @@ Check    Result  Figure
 =======  ======  ====================================================
 tracks   pass    no met4 wire or via on a reserved track, blockage on
                  all 636 tracks
-layers   fail    4,748 trunk wires below met4 over 2.0 um from a pin
+layers   fail    4,755 trunk wires below met4 over 2.0 um from a pin
                  (worst 498.5 um), and no shape of a signal or leaf
                  clock net off met1 to met4
 padding  pass    no padding site taken

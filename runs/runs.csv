@@ -49,3 +49,6 @@ release_03,0394194,6_final,-0.811,-4.10,0.014,0,0,,80291,10195
 signoff_06,0394194,6_final,-0.811,-4.10,0.014,0,0,,80291,10195
 eco_07,d97c743,5_eco,-0.574,,,,,,,
 eco_08,a29574f,6_final,-0.82,-4.74,0.01,,0,,,10143
+eco_09,257b94f,6_final,-0.57,-2.99,0.01,,0,,,10132
+signoff_07,257b94f,6_final,-0.409,-1.21,0.012,0,0,,,10132
+release_04,ffa2618,6_final,-0.409,-1.21,0.012,0,0,,,10132

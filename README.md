@@ -11,49 +11,47 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 ![Routed layout](runs/layout_final.png)
 
 The design is not signed off. The last whole run on the design is the
-release run release_03 (`runs/release_03.rst`), made on a checkout of
-commit 0394194 with `signoff run --release` on the result of that commit's
-flow: the placement of place_12, routed without a router violation in
-route_07 and repaired on the routed database in eco_06. It gave SIGNOFF
-FAIL, with 26 groups passed and antenna, slack, electrical and record
-failed. The recording run beside it (signoff_05) was stopped by the
-out-of-memory killer, so the record group compared with signoff_04's
-figures. The recording run then ran again alone (signoff_06,
-`runs/signoff_06.rst`), wrote `runs/signoff.csv` and gave the same figures
-and SIGNOFF FAIL with antenna, slack and electrical failed. Every miss
-stands in `signoff/pending` with its figure, and the table below gives the
-figures of release_03.
+release run release_04 (`runs/release_04.rst`), made with `signoff run
+--release` on a clean checkout of commit ffa2618, on the result of the flow
+of commit 257b94f (ffa2618 adds only records): the placement of place_12,
+routed without a router violation in route_07 and repaired on the routed
+database in eco_09. The recording run signoff_07 (`runs/signoff_07.rst`)
+ran before it on the same database and wrote `runs/signoff.csv`. Both gave
+SIGNOFF FAIL with 27 groups passed and slack and electrical failed. Every
+miss stands in `signoff/pending` with its figure, and the table below gives
+the figures of signoff_07 and release_04.
 
-What closed since signoff_04:
+What closed since release_03:
 
-- DRC, router violations and LVS are clean, and the clocks group passes
-  (clock-pin slew at tt included). The SRAM x positions keep the met4 track
-  outside every edge pin either over the pin or clear of it, and never on
-  a reserved track (`runs/place_12.rst`, review findings F15 and F16).
-- Setup at ss fell from -2.190 ns over 312 endpoints to -0.811 ns over 11
-  (TNS -338.8 to -4.10 ns). The dump queue presents its head from
-  registers (RTL change 40751f4, reason in `runs/signoff_04.rst`), and the
-  placement density is 0.50. In eco_05 every register path met at ss.
-- Hold meets at every corner (0.014 ns at ff), and slew and capacitance
-  misses fell from 238 and 8 pins to 2 and 1.
-- The antenna rounds' diodes keep the padding (no padding site taken).
+- The antenna group passes (no net breaks a rule), along with DRC, LVS,
+  routing and the clocks group (clock-pin slew 124.57 ps at tt).
+- The repair stage now times with the kit's max and min extraction rules
+  per corner, as sign-off does (it read 0.13 ns too little with the
+  platform's nominal rules). Its hold step takes the smallest cell that
+  covers the miss, which removed the -0.726 ns scan-input path of
+  release_03, and registers within 0.3 ns of missing with time to spare at
+  their outputs take a later clock. Setup at ss went from -0.811 ns over 11
+  endpoints to -0.409 ns over 6 (TNS -4.10 to -1.211 ns).
+- The antenna rounds' diode legalization has a planted-failure test
+  (`make test-diode-legalize`, review finding F17).
 
 What stays open, each with its cause in its record:
 
-- Setup at ss_100C_1v60 misses at 11 endpoints: six bits of lane 0's
-  symbol accumulator (-0.811 ns), which met in eco_05's placement, and a
-  scan input behind the delay cell that the new hold step of the repair
-  stage put in (-0.726 ns), a larger cell than the hold need.
-- Four scan outputs miss their func-mode budget at ss (-0.444 ns), since
+- Setup at ss_100C_1v60 misses at the six top bits of lane 0's symbol
+  accumulator (-0.409 ns), launched from a register whose clock arrives
+  0.78 ns after theirs. They met in eco_05's placement.
+- Four scan outputs miss their func-mode budget at ss (-0.429 ns), since
   the last flops of those chains lie far from their ports.
-- One antenna net at an SRAM `addr0` pin, 2 slew pins at SRAM `addr0`
-  inputs and 1 capacitance pin at an SRAM output.
+- Electrical: a clkbuf_1 that the repair stage put on bank 1's wmask0[3]
+  net was legalized about 1,000 um from the pin, which gives 4.475 ns of
+  slew at ss (1.776 ns at ff) and 183.8 fF on the buffer. Two SRAM
+  `addr0` pins and one register pin also exceed 1.5 ns at ss.
 - The detailed router does not keep the trunk nets to their guides'
-  layers: 4,748 trunk wires lie below met4 away from their pins.
-- Idle power is 20.05% of full load against 15% (R15), until the enable
-  gates outside every root gate move behind root gates, an RTL change
+  layers: 4,755 trunk wires lie below met4 away from their pins.
+- Idle power is 20.06% of full load against 15% (R15) until the enable gates
+  outside every root gate move behind root gates, an RTL change
   (`runs/power_02.rst`).
-- Clock skew and insertion delay at ss are 0.995 and 4.184 ns against 0.6
+- Clock skew and insertion delay at ss are 1.002 and 4.191 ns against 0.6
   and 3.5 ns (they meet at tt and ff), with parts of the trunk nets routed
   below met4.
 
@@ -64,38 +62,40 @@ its commit).
 
 ## Targets and measured results
 
-Routed figures are from the release run release_03 (`runs/release_03.rst`),
-made on a checkout of commit 0394194, and from the own checks on the same
-final database, unless the row names another run.
+Routed figures are from the recording run signoff_07 (`runs/signoff_07.rst`)
+and the release run release_04 (`runs/release_04.rst`) on the design built
+by the flow of commit 257b94f, and from the own checks on the same final
+database, unless the row names another run.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | WNS >= 0 | -0.811 ns, 11 endpoints (TNS -4.10 ns) | 0394194, release_03 |
-| Setup, func, tt / ff | WNS >= 0 | 0.570 / 1.031 ns | 0394194, release_03 |
-| Setup, shift, ss / tt / ff | WNS >= 0 | 7.085 / 9.558 / 10.578 ns | 0394194, release_03 |
-| Output setup, func, ss | WNS >= 0 | -0.444 ns at scan_out[1], 4 of 61 ports | 0394194, release_03 |
-| Hold, both modes, ss / tt / ff | WHS >= 0 | 0.226 / 0.062 / 0.014 ns | 0394194, release_03 |
-| Clock skew, clk, ss / tt / ff | 0.6 ns | 0.995 / 0.510 / 0.319 ns | 0394194, own clock check on signoff_06's parasitics |
-| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.184 / 2.243 / 1.457 ns | 0394194, own clock check on signoff_06's parasitics |
-| Clock group (clock-pin slew at tt among its items) | 150 ps | pass (16 of 16) | 0394194, release_03 |
+| Setup, func, ss_100C_1v60 | WNS >= 0 | -0.409 ns, 6 endpoints (TNS -1.211 ns) | 257b94f, signoff_07 |
+| Setup, func, tt / ff | WNS >= 0 | 0.862 / 1.225 ns | 257b94f, signoff_07 |
+| Setup, shift, ss / tt / ff | WNS >= 0 | 7.084 / 9.558 / 10.578 ns | 257b94f, signoff_07 |
+| Output setup, func, ss | WNS >= 0 | -0.429 ns at scan_out[1], 4 of 61 ports | 257b94f, signoff_07 |
+| Hold, both modes, ss / tt / ff | WHS >= 0 | 0.204 / 0.058 / 0.012 ns | 257b94f, signoff_07 |
+| Clock skew, clk, ss / tt / ff | 0.6 ns | 1.002 / 0.542 / 0.363 ns | 257b94f, own clock check on signoff_07's parasitics |
+| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.191 / 2.276 / 1.502 ns | 257b94f, own clock check on signoff_07's parasitics |
+| Clock group (clock-pin slew at tt among its items) | 150 ps | pass (16 of 16), 124.57 ps | 257b94f, signoff_07 |
 | Global routing overflow | none, none allowed | 0 | grt_22 |
-| LVS | clean | pass (11 of 11) | 0394194, release_03 |
-| DRC | clean | pass (3 of 3) | 0394194, release_03 |
-| Router violations | none | 0 | 0394194, route_07 and eco_06; routing group pass (6 of 6) |
-| Antenna | none | 1 net (ratio 25,466.8 against 20,526.9 at an SRAM addr0 pin); 10,195 diodes | 0394194, release_03 |
-| Static IR drop | 3% per rail | pass (2 of 2), fed at the boundary | 0394194, release_03 |
-| Slew / capacitance | library limits | 2 / 1 pins at ss, none at tt or ff | 0394194, release_03 |
-| Reserved tracks | none used | 0 wires or vias on reserved tracks | 0394194, own tracks check |
-| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,748 trunk wires below met4 over 2 um from a pin (worst 498.5 um); 0 signal or leaf shapes off met1 to met4 | 0394194, own layers check |
-| Padding | every qualifying cell | 0 padding sites taken | 0394194, own padding check |
-| Gate-level simulation, RTL next state | pass | 24 of 24 (synthesized and final netlists) | 0394194, release_03 |
-| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | 0394194, own bound check |
-| Throughput per lane | 10 cycles per channel-epoch | 10.000 (`FIGURE lane_interval`) | 0394194, release_03 bench |
-| Cells | synthesized at most 1.5 x 74,000 | 63,313 synthesized; 80,291 placed without taps and fill (59,282 logic, 3,568 clock tree, 202 port buffers, 7,044 repair buffers, 10,195 diodes) | 0394194, `make cell-counts` |
+| LVS | clean | pass (11 of 11) | 257b94f, signoff_07 |
+| DRC | clean | pass (3 of 3) | 257b94f, signoff_07 |
+| Router violations | none | 0 | route_07 and eco_09; routing group pass (6 of 6) in signoff_07 |
+| Antenna | none | 0 nets | 257b94f, signoff_07 |
+| Static IR drop | 3% per rail | 0.659% VDD, 0.597% VSS, fed at the boundary | 257b94f, signoff_07 |
+| Slew / capacitance | library and SDC limits | 5 / 1 pins at ss, 2 / 1 at tt, 1 / 0 at ff (one net at every corner: bank 1 wmask0[3]) | 257b94f, signoff_07 |
+| Reserved tracks | none used | 0 wires or vias on reserved tracks | 257b94f, own tracks check |
+| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,755 trunk wires below met4 over 2 um from a pin (worst 498.5 um); 0 signal or leaf shapes off met1 to met4 | 257b94f, own layers check |
+| Padding | every qualifying cell | 0 padding sites taken | 257b94f, own padding check |
+| Gate-level simulation, RTL next state | pass | 24 of 24 (synthesized and final netlists) | 257b94f, signoff_07 |
+| Scan flush, four-state reset simulation | pass | pass, pass | 257b94f, own scan and xprop checks |
+| Latency from acceptance to write-back | 14 cycles | BOUND_FIGURE | BOUND_RUN |
+| Throughput per lane | 10 cycles per channel-epoch | 10.000 (`bench_lane_interval`) | 257b94f, signoff_07 bench |
+| Cells | synthesized at most 1.5 x 74,000 | 63,313 synthesized; 80,231 placed without taps and fill (59,294 logic, 3,568 clock tree, 202 port buffers, 7,035 repair buffers, 10,132 diodes) | 257b94f, `make cell-counts` |
 | Outline | 5,705,154 um2, 1.5:1 | 2,925.36 x 1,950.24 um | frozen at c26785d |
-| Utilization | 46% at the floorplan | pass | 0394194, own utilization check |
-| Idle power, standard cells | at most 15% of full load | 20.05% on the final netlist (idle 8.535 mW, full 42.570 mW) | 0394194, own power check |
-| Flops behind clock gates | at least 85% | 98.40% (14,508 of 14,744) | 0394194, own power check |
+| Utilization | 46% at the floorplan | pass (46.32%) | 257b94f, own utilization check |
+| Idle power, standard cells | at most 15% of full load | 20.06% on the final netlist (idle 8.554 mW, full 42.649 mW) | 257b94f, own power check |
+| Flops behind clock gates | at least 85% | 98.40% (14,508 of 14,744) | 257b94f, own power check |
 
 The specification (doc/specification.rst) derives the widths, the schedule,
 the budgets and the floorplan; doc/interface.rst gives the ports and
@@ -127,20 +127,14 @@ lock,design,bench,coverage,mutants`; the 14-cycle bound check; and the
 layout branch, which builds the product floorplan, places a CI variant of
 its own (neither timing- nor routability-driven) and runs the setup check,
 `signoff run --early` and the floorplan and scan check on it, each with its
-bad inputs. The CI run on d93ef59 failed after 552 s in the early
-sign-off's exceptions check, because a comment pass had merged the reasons
-of four clock-crossing exceptions into one paragraph; 6a21e17 puts a reason
-above each again. `make verify` passed on the sources of 40751f4, and on a
-clean clone of 299c2d6 under load the bound check and the layout branch
-passed, except the planted access fault of the floorplan check, which
-9013b1c corrects (11 of 11 planted faults caught on a rerun of that
-target). The CI run before
-d93ef59 passed in 550 s.
+bad inputs. The last CI run on record, on the landed state of 7cf88db,
+passed in 603 s.
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
 (a listed failing check is reported open, a listed passing check fails),
-then each own check on its bad input. The own checks cover what the
+then each own check on its bad input and the diode legalization test with
+its planted failure. The own checks cover what the
 sign-off command does not measure: utilization, clock skew and insertion
 delay per corner and mode, reserved tracks, trunk and signal layers,
 padding, the scan chain flush, the four-state reset simulation, the idle
@@ -162,6 +156,7 @@ Open items stand in `signoff/pending`, a row each with its figure.
 | `make slack-classes` | failing setup and hold endpoints of the last sign-off run by kind, one corner a session |
 | `make handoff` | views under `build/handoff/`: GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC |
 | `make check-views` | the views against the routed design |
+| `make test-diode-legalize` | the antenna rounds' diode legalization on the routed database, a free and a blocked site (`scripts/test_diode_legalize.tcl`); `test-diode-legalize-bad` must fail |
 | `make check-rules DB=...` | reserved-track, trunk-layer, signal-layer and padding checks on any database or DEF (`scripts/check_rules.sh`) |
 | `make cell-counts` | synthesized and placed cell counts by kind |
 | `make power-sources` | the supply feed points of `signoff/guarana_nsd.power.toml` from the floorplan |
