@@ -2,9 +2,9 @@
 .. eco_07.rst : repair stage on sign-off's extraction rules, stopped
 .. ============================================================================
 
-=========================================================
+============================================================
 eco_07: repair stage on sign-off's extraction rules, stopped
-=========================================================
+============================================================
 
 The repair stage of commit d97c743 ran on route_07's routed database in the
 separate build folder at 8 threads. It is the first to extract with the

@@ -2,9 +2,9 @@
 .. eco_08.rst : repair stage with useful skew and port buffers
 .. ============================================================================
 
-=================================================
+======================================================
 eco_08: repair stage with useful skew and port buffers
-=================================================
+======================================================
 
 The repair stage of commit a29574f ran on route_07's routed database in the
 separate build folder at 8 threads, and the final stage after it. It read

@@ -2,9 +2,9 @@
 .. eco_09.rst : repair stage with useful skew and a second repair round
 .. ============================================================================
 
-=========================================================
+===============================================================
 eco_09: repair stage with useful skew and a second repair round
-=========================================================
+===============================================================
 
 The repair stage of commit 257b94f ran on route_07's routed database in the
 separate build folder at 8 threads, then the final stage. It extracts with

@@ -82,8 +82,14 @@ scan         pass    flush of all eight chains (2,090 to 2,091 flops, and 109)
 xprop        pass    four-state reset simulation
 power        fail    idle 8.554 mW, full 42.649 mW, 20.06% against 15%;
                      gated flops 98.40%
-bound        BOUND_RESULT
-views        VIEWS_RESULT
+bound        pass    13 cycles from acceptance, 14 from the port
+views        pass    218 LEF pins against 218 ports, 636 reserved tracks open;
+                     682 Liberty arcs per corner within 0.03 ps of the flat
+                     analysis; netlist with supplies, 0 pins wrong
 ===========  ======  ===========================================================
 
-BAD_SENTENCE
+``make own-checks-bad`` then saw every own check fail on its planted bad
+input (layout, netlist simulations, bound, idle power at 95.48% and views),
+and the diode legalization test passed its free and blocked cases on
+route_07's database and failed as planted on its bad input. It ended with
+status 0.

@@ -2,9 +2,9 @@
 .. signoff_07.rst : recording sign-off run on the design of eco_09
 .. ============================================================================
 
-=======================================================
+==========================================================
 signoff_07: recording sign-off run on the design of eco_09
-=======================================================
+==========================================================
 
 ``make signoff-run`` (``signoff run --record``, 14 jobs) ran alone on the
 final database of eco_09, in the separate checkout of commit 257b94f and

@@ -89,7 +89,7 @@ database, unless the row names another run.
 | Padding | every qualifying cell | 0 padding sites taken | 257b94f, own padding check |
 | Gate-level simulation, RTL next state | pass | 24 of 24 (synthesized and final netlists) | 257b94f, signoff_07 |
 | Scan flush, four-state reset simulation | pass | pass, pass | 257b94f, own scan and xprop checks |
-| Latency from acceptance to write-back | 14 cycles | BOUND_FIGURE | BOUND_RUN |
+| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | 257b94f, own bound check |
 | Throughput per lane | 10 cycles per channel-epoch | 10.000 (`bench_lane_interval`) | 257b94f, signoff_07 bench |
 | Cells | synthesized at most 1.5 x 74,000 | 63,313 synthesized; 80,231 placed without taps and fill (59,294 logic, 3,568 clock tree, 202 port buffers, 7,035 repair buffers, 10,132 diodes) | 257b94f, `make cell-counts` |
 | Outline | 5,705,154 um2, 1.5:1 | 2,925.36 x 1,950.24 um | frozen at c26785d |
