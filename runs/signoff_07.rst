@@ -16,22 +16,22 @@ committed with this record::
 The antenna group passes for the first time. The run's figures are given
 in this table beside signoff_06, the run on release_03's design.
 
-=======================================  =====================  =====================
-Figure                                   signoff_06             signoff_07
-=======================================  =====================  =====================
-Setup WNS func, ss (ns, endpoints)       -0.811 (11)            -0.409 (6)
-Setup TNS func, ss (ns)                  -4.10                  -1.211
-Setup WNS func, tt / ff (ns)             0.570 / 1.031          0.862 / 1.225
-Setup WNS shift, ss / tt / ff (ns)       7.085 / 9.558 / 10.578 7.084 / 9.558 / 10.578
-Output setup func, ss (ns)               -0.444 (4 ports)       -0.429 (4 ports)
-Hold WHS, both modes, ss / tt / ff (ns)  0.226 / 0.062 / 0.014  0.204 / 0.058 / 0.012
-Slew pins over, ss / tt / ff             2 / 0 / 0              5 / 2 / 1
-Capacitance pins over, ss / tt / ff      1 / 0 / 0              1 / 1 / 0
-Antenna nets                             1                      0
-Static IR drop, VDD / VSS                pass                   0.659% / 0.597%
-Clock-pin slew at tt (ps)                pass                   124.57
-DRC, LVS, routing, clocks                pass                   pass
-=======================================  =====================  =====================
+=========================================  ========================  ========================
+Figure                                     signoff_06                signoff_07
+=========================================  ========================  ========================
+Setup WNS func, ss (ns, endpoints)         -0.811 (11)               -0.409 (6)
+Setup TNS func, ss (ns)                    -4.10                     -1.211
+Setup WNS func, tt / ff (ns)               0.570 / 1.031             0.862 / 1.225
+Setup WNS shift, ss / tt / ff (ns)         7.085 / 9.558 / 10.578    7.084 / 9.558 / 10.578
+Output setup func, ss (ns)                 -0.444 (4 ports)          -0.429 (4 ports)
+Hold WHS, both modes, ss / tt / ff (ns)    0.226 / 0.062 / 0.014     0.204 / 0.058 / 0.012
+Slew pins over, ss / tt / ff               2 / 0 / 0                 5 / 2 / 1
+Capacitance pins over, ss / tt / ff        1 / 0 / 0                 1 / 1 / 0
+Antenna nets                               1                         0
+Static IR drop, VDD / VSS                  pass                      0.659% / 0.597%
+Clock-pin slew at tt (ps)                  pass                      124.57
+DRC, LVS, routing, clocks                  pass                      pass
+=========================================  ========================  ========================
 
 The register misses are the six top bits of lane 0's symbol accumulator.
 read_word[0], the two slot_cfg bits, write_word[49] and bank_write_byte[2]
