@@ -69,16 +69,438 @@ foreach inst [$block getInsts] {
 
 routing_layers_global
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# ---------------------------------------------------------------- scan outputs
+
+# The placement stitches each chain through a region of the die, and the
+# scan pins sit together at the middle of the south edge, so the last flop
+# of a chain drives its scan output over up to 1.9 mm. In signoff_07 four
+# chains missed the output budget of mode func (worst -0.429 ns at
+# scan_out[1], whose last flop lay 1,474 um from its port buffer and drove
+# 0.117 pF with 1.27 ns from clock to output). Chains whose output path is
+# within 0.3 ns of missing are taken worst first. Each takes as its new last
+# flop a scan flop within 300 um of its port buffer whose clock arrives
+# within 0.3 ns of the mean at both corners, since sign-off holds port
+# registers near the mean: the flop leaves its place in its chain, whose
+# neighbours are joined, and its scan input takes the port buffer's place
+# at the end of the old chain. The chain lengths change by a flop or two.
+# A chain for which no such flop is left takes a buf_8 beside its last flop
+# for the wire to the port, so that the flop drives only its own loads.
+set ::eco_reach_um  300
+set ::eco_window_ns 0.3
+
+proc eco_is_buffer {inst} {
+  regexp {__(buf|clkbuf|dlygate|clkdlybuf|dlymetal)} [[$inst getMaster] getName]
+}
+
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The first output through buffers ahead of an input pin that is not a
+# buffer's, and the input pin on that output's net that leads to the pin
+proc eco_source {pin} {
+  set lead $pin
+  while 1 {
+    set driver [eco_driver [$lead getNet]]
+    if {$driver eq ""} {
+      return [list "" $lead]
+    }
+    set inst [$driver getInst]
+    if {![eco_is_buffer $inst]} {
+      return [list $driver $lead]
+    }
+    set lead [$inst findITerm A]
+  }
+}
+
+proc eco_centre {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc eco_distance {a b} {
+  lassign [eco_centre $a] ax ay
+  lassign [eco_centre $b] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Clock arrival at a register's clock pin at one corner, in ns: the mean of
+# its early and late arrival, as the port budgets take it, read from the
+# launch clock of the register's paths (empty if it launches none).
+proc eco_clock_arrival {inst corner} {
+  set times {}
+  foreach side {min max} {
+    sta::redirect_string_begin
+    report_checks -from [get_pins [$inst getName]/CLK] -path_delay $side -corner $corner -format full
+    set text [sta::redirect_string_end]
+    if {![regexp {([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $text -> time]} {
+      return ""
+    }
+    lappend times $time
+  }
+  expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
+}
+
+
+proc eco_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Clock arrival against the mean at both corners, empty when outside the
+# window
+proc eco_mean_offsets {inst means} {
+  set offsets {}
+  foreach {corner mean} $means {
+    set time [eco_clock_arrival $inst $corner]
+    if {$time eq "" || abs($time - $mean) > $::eco_window_ns} {
+      return ""
+    }
+    lappend offsets [expr {$time - $mean}]
+  }
+  return $offsets
+}
+
+proc eco_is_diode {inst} {
+  string match *diode* [[$inst getMaster] getName]
+}
+
+# The lead reaches the successor's scan input through buffers that feed
+# nothing else but antenna diodes.
+proc eco_lead_clean {lead successor} {
+  set pin $lead
+  while {[$pin getInst] ne $successor} {
+    set inst [$pin getInst]
+    if {![eco_is_buffer $inst]} {
+      return 0
+    }
+    set loads {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![eco_is_diode [$iterm getInst]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      return 0
+    }
+    set pin [lindex $loads 0]
+  }
+  return 1
+}
+
+# Chains 0 to 6 on clk, traced from each scan output back to its input:
+# for each flop, its chain, its predecessor, and its successor with the pin
+# on the flop's Q net that leads to the successor's scan input (the port
+# buffer's input at the end of a chain).
+proc trace_chains {} {
+  set block [ord::get_db_block]
+  array unset ::eco_chain
+  array unset ::eco_next
+  array unset ::eco_prev
+  array unset ::eco_last
+  for {set chain 0} {$chain < 7} {incr chain} {
+    set buffer [[eco_driver [[$block findBTerm "scan_out\[$chain\]"] getNet]] getInst]
+    lassign [eco_source [$buffer findITerm A]] driver lead
+    set next ""
+    set length 0
+    while {$driver ne ""} {
+      set flop [$driver getInst]
+      if {[$flop findITerm SCD] eq "NULL" || [info exists ::eco_chain($flop)]} {
+        utl::error FLW 963 "eco: chain $chain does not trace back through scan flops at [$flop getName]"
+      }
+      set ::eco_chain($flop) $chain
+      set ::eco_next($flop) [list $next $lead]
+      if {$next eq ""} {
+        set ::eco_last($chain) [list $flop $buffer]
+      } else {
+        set ::eco_prev($next) $flop
+      }
+      set next $flop
+      incr length
+      lassign [eco_source [$flop findITerm SCD]] driver lead
+    }
+    set ::eco_prev($next) ""
+    utl::report "eco: scan chain $chain has $length flops"
+  }
+}
+
+# The flop leaves its chain and ends the given chain.
+proc end_chain_on {chain flop} {
+  lassign $::eco_last($chain) last buffer
+  lassign $::eco_next($flop) successor lead
+  set previous $::eco_prev($flop)
+  set scan_in [$flop findITerm SCD]
+  set before  [$scan_in getNet]
+  # Its successor's scan input joins the net at its own scan input.
+  $lead disconnect
+  $lead connect $before
+  if {$previous ne ""} {
+    lassign $::eco_next($previous) - previous_lead
+    if {$previous_lead eq $scan_in} {
+      set previous_lead $lead
+    }
+    set ::eco_next($previous) [list $successor $previous_lead]
+  }
+  set ::eco_prev($successor) $previous
+  # It takes the port buffer's place at the end of the old chain.
+  set buffer_in [$buffer findITerm A]
+  lassign $::eco_next($last) - last_lead
+  if {$last_lead eq $buffer_in} {
+    set last_lead $scan_in
+  }
+  $scan_in disconnect
+  $scan_in connect [$buffer_in getNet]
+  $buffer_in disconnect
+  $buffer_in connect [[$flop findITerm Q] getNet]
+  set ::eco_next($last) [list $flop $last_lead]
+  set ::eco_prev($flop) $last
+  set ::eco_next($flop) [list "" $buffer_in]
+  set ::eco_chain($flop) $chain
+  set ::eco_last($chain) [list $flop $buffer]
+}
+
+set ::eco_kept {}
+
+proc scan_outputs {} {
+  # The mean clock arrival is taken as the port budgets take it, from the
+  # sign-off's SDC library that the mode SDCs source.
+  if {[info commands mean_clock_arrival] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
+  set means [list slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+  trace_chains
+  set failing {}
+  for {set chain 0} {$chain < 7} {incr chain} {
+    set paths [find_timing_paths -to [get_ports "scan_out\[$chain\]"] -path_delay max]
+    if {[llength $paths] == 0} continue
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack < 0.3} {
+      lappend failing [list $chain $slack]
+    }
+  }
+  # Flops within reach of the port buffers, with their clocks near the mean
+  set near {}
+  set buffers [lsort -unique [lmap {chain entry} [array get ::eco_last] {lindex $entry 1}]]
+  foreach flop [array names ::eco_chain] {
+    lassign $::eco_next($flop) successor lead
+    if {$successor eq "" || [string match *stage1_q* [$flop getName]]} continue
+    set reach [tcl::mathfunc::min {*}[lmap buffer $buffers {eco_distance $flop $buffer}]]
+    if {$reach > $::eco_reach_um} continue
+    # A lead through buffers that feed other pins would take those pins along.
+    if {![eco_lead_clean $lead $successor]} continue
+    set off [eco_mean_offsets $flop $means]
+    if {$off eq ""} continue
+    # A first flop's successor becomes the port register of the scan input.
+    if {$::eco_prev($flop) eq "" && [eco_mean_offsets $successor $means] eq ""} continue
+    lappend near [list $flop $off]
+  }
+  utl::report "eco: [llength $near] scan flops within $::eco_reach_um um of the scan port buffers with their clocks near the mean"
+
+  foreach entry [lsort -real -index 1 $failing] {
+    lassign $entry chain slack
+    lassign $::eco_last($chain) last buffer
+    set name "scan_out\[$chain\]"
+    # The nearest flop left that ends no chain
+    set best ""
+    set best_far $::eco_reach_um
+    foreach candidate $near {
+      lassign $candidate flop off
+      if {[lindex $::eco_next($flop) 0] eq ""} continue
+      set far [eco_distance $flop $buffer]
+      if {$far < $best_far} {
+        set best $candidate
+        set best_far $far
+      }
+    }
+    if {$best ne ""} {
+      lassign $best flop off
+      set from $::eco_chain($flop)
+      end_chain_on $chain $flop
+      utl::report [format "eco: %s at %.3f ns ends on %s (from chain %d), %.0f um from %s, clock %.3f / %.3f ns from the mean, in place of %s at %.0f um" \
+        $name $slack [$flop getName] $from $best_far [$buffer getName] {*}$off [$last getName] [eco_distance $last $buffer]]
+      continue
+    }
+    # No flop is left near the pins: the last flop drives only its own loads.
+    set driver [$last findITerm Q]
+    lassign $::eco_next($last) - lead
+    set loads [expr {[llength [[$driver getNet] getITerms]] - 1}]
+    if {$loads > 1} {
+      lassign [eco_centre $last] x y
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins [eco_pin $lead] -location [list $x $y] \
+        -buffer_name eco_scan_out_$chain -net_name eco_scan_out_net_$chain
+      # Timing repair below leaves the buffer in place.
+      set buffer_cell [[eco_driver [$lead getNet]] getInst]
+      if {![string match eco_scan_out_* [$buffer_cell getName]]} {
+        utl::error FLW 966 "eco: no buffer found on the scan output wire of chain $chain"
+      }
+      set_dont_touch [get_cells [$buffer_cell getName]]
+      lappend ::eco_kept [$buffer_cell getName]
+    }
+    set late {}
+    foreach {corner mean} $means {
+      set time [eco_clock_arrival $last $corner]
+      lappend late [expr {$time eq "" ? 0.0 : $time - $mean}]
+    }
+    utl::report [format "eco: %s at %.3f ns, last flop %s %.0f um from %s, %d loads, clock %.3f / %.3f ns from the mean" \
+      $name $slack [$last getName] [eco_distance $last $buffer] [$buffer getName] $loads {*}$late]
+  }
+}
+scan_outputs
+
+repair_design -slew_margin 25 -cap_margin 20 -verbose
 
 # The setup margin covers the change from the repaired wires to the wires
 # that the router then draws. In eco_06 no register path read worse than
 # -0.477 ns after repair, and the symbol accumulator's read -0.68 ns after
 # routing, on the same extraction rules.
 set setup_margin 0.2
-repair_timing -setup_margin $setup_margin -hold_margin 0.03 -verbose
 
-# Register endpoints within 0.3 ns of missing setup, and whose own outputs
+# ---------------------------------------------------------------- earlier launch
+
+# A register that starts a path within 0.3 ns of missing setup, and whose
+# own inputs have 1.5 ns to spare, moves to an earlier leaf net of the same
+# gated clock: a net driven by a leaf buffer below a clone of its clock gate
+# (same enable and test enable), whose driver lies within 100 um, with fewer
+# than 16 clock pins, and whose registers' clock arrives at least 0.1 ns
+# before its own at ss. It joins registers already on that net, so the
+# tree's skew and clock-pin slew stay as they were, and no trunk net takes a
+# register (the global router stopped on a register put on a trunk net
+# with met5 wire). In signoff_07 all six failing accumulator bits
+# (acc_sum[33] to [38], worst -0.409 ns) started at sync_held[0] of lane
+# 0's symbol unit, whose data input had 6.97 ns to spare and whose clock
+# passed a delay cell below its gate. Registers on port paths keep their
+# clock. The hold that the earlier launch takes is repaired by
+# repair_timing below.
+proc eco_clock_gate {pin} {
+  set net [$pin getNet]
+  while 1 {
+    set driver [eco_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    if {![eco_is_buffer $inst]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc eco_pin_net {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  [$iterm getNet] getName
+}
+
+# Clock gates with the same enable and test enable
+proc eco_gate_clones {gate} {
+  set clones {}
+  foreach iterm [[[$gate findITerm GATE] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "GATE" || [[$inst getMaster] getName] ne [[$gate getMaster] getName]} continue
+    if {[eco_pin_net $inst SCE] ne [eco_pin_net $gate SCE]} continue
+    lappend clones $inst
+  }
+  return $clones
+}
+
+# Nets driven by leaf buffers below a clock gate
+proc eco_leaf_nets {gate} {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![eco_is_buffer $inst] || [$inst findITerm X] eq "NULL"} continue
+      set out [[$inst findITerm X] getNet]
+      if {$out eq "NULL"} continue
+      if {[string match clock_leaf_* [$inst getName]]} {
+        lappend found $out
+      } else {
+        lappend nets $out
+      }
+    }
+  }
+  return $found
+}
+
+proc earlier_launch {} {
+  set starts {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0.3 -group_path_count 200 -endpoint_path_count 10] {
+    # A register's path starts at its output pin.
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} continue
+    set cell [get_cells -of_objects $start]
+    set name [get_full_name $cell]
+    if {[llength [get_pins -quiet $name/CLK]] == 0 || [dict exists $starts $name]} continue
+    dict set starts $name [get_property $path slack]
+  }
+  set moved 0
+  dict for {name slack} $starts {
+    set cell [get_cells $name]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength [find_timing_paths -from [all_inputs -no_clocks] -to $inputs -group_path_count 1]] > 0} continue
+    if {[llength [find_timing_paths -through [get_pins $name/Q] -to [all_outputs] -group_path_count 1]] > 0} continue
+    set ahead [find_timing_paths -path_delay max -to $inputs -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $ahead] == 0} continue
+    set spare [get_property [lindex $ahead 0] slack]
+    if {$spare < 1.5} continue
+    set inst [sta::sta_to_db_inst $cell]
+    set clock [$inst findITerm CLK]
+    set gate [eco_clock_gate $clock]
+    set own [eco_clock_arrival $inst slow]
+    if {$gate eq "" || $own eq ""} continue
+    set best ""
+    set best_time [expr {$own - 0.1}]
+    foreach clone [eco_gate_clones $gate] {
+      foreach net [eco_leaf_nets $clone] {
+        if {$net eq [$clock getNet]} continue
+        if {[eco_distance [[eco_driver $net] getInst] $inst] > 100} continue
+        set sinks {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks [$iterm getInst]
+          }
+        }
+        if {[llength $sinks] == 0 || [llength $sinks] >= 16} continue
+        set time [eco_clock_arrival [lindex $sinks 0] slow]
+        if {$time ne "" && $time < $best_time} {
+          set best $net
+          set best_time $time
+        }
+      }
+    }
+    if {$best eq ""} continue
+    set leaf [[$clock getNet] getName]
+    $clock disconnect
+    $clock connect $best
+    utl::report [format "eco: %s at %.3f ns, %.3f ns to spare at its inputs, clock from %s (%.3f ns at ss) in place of %s (%.3f ns)" \
+      $name $slack $spare [$best getName] $best_time $leaf $own]
+    incr moved
+  }
+  utl::report "eco: $moved registers launch earlier"
+}
+earlier_launch
+
+repair_timing -setup_margin $setup_margin -hold_margin 0.03 -verbose
+foreach name $::eco_kept {
+  unset_dont_touch [get_cells $name]
+}
+
+# Register endpoints within 0.5 ns of missing setup, and whose own outputs
 # have 0.6 ns to spare, take their clock later: a clkdlybuf4s25_2 in front of
 # their clock pins, one for each leaf net. In release_03 the symbol
 # accumulator's top bits (acc_sum[33] to [38]) missed by up to 0.811 ns with
@@ -86,11 +508,11 @@ repair_timing -setup_margin $setup_margin -hold_margin 0.03 -verbose
 # 0.45 ns at ss and took up to 0.17 ns of hold at their data pins, with
 # 87 ps of slew at their clock pins. The hold step below covers what hold
 # then misses. Registers on port paths keep their clock, since sign-off
-# holds them near the mean arrival. The 0.3 ns cover the change from the
+# holds them near the mean arrival. The 0.5 ns cover the change from the
 # repaired to the routed wires: in eco_08 the accumulator's bits lost 0.3
 # to 0.6 ns there.
 set late_ends {}
-foreach path [find_timing_paths -path_delay max -slack_max 0.3 -group_path_count 100 -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -slack_max 0.5 -group_path_count 100 -endpoint_path_count 1] {
   lappend late_ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
 }
 set skew_pins {}
@@ -136,6 +558,14 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_pat
 }
 set mended 0
 foreach {pin slack} $hold_ends {
+  # An endpoint that holds and is within 0.5 ns of missing setup takes no
+  # cell: in eco_09 a buf_1 put in for 0.004 ns of hold took 0.17 ns of
+  # setup from the worst accumulator bit.
+  set setup [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1]
+  if {$slack >= 0 && [llength $setup] > 0 && [get_property [lindex $setup 0] slack] < 0.5} {
+    utl::report [format "eco: %s left at %.3f ns of hold, %.3f ns of setup" $pin $slack [get_property [lindex $setup 0] slack]]
+    continue
+  }
   set miss [expr {$hold_goal - $slack + 0.02}]
   foreach {cell gain} $hold_gains {
     if {$gain >= $miss} break
@@ -170,26 +600,81 @@ proc legalize_changes {before hooks} {
       $inst setPlacementStatus PLACED
     }
   }
-  set far 0
+  set far {}
   set dbu [$block getDbUnitsPerMicron]
   dict for {inst start} $moves {
     lassign $start x y
     lassign [$inst getLocation] nx ny
-    if {abs($nx - $x) + abs($ny - $y) > 50 * $dbu} {
-      incr far
+    set moved [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+    if {$moved > 50} {
+      lappend far $inst
+      utl::report [format "eco: %s (%s) moved %.0f um by legalization" \
+        [$inst getName] [[$inst getMaster] getName] $moved]
     }
   }
-  utl::report "eco: [llength $changed] new or resized cells, $far moved over 50 um by legalization"
+  utl::report "eco: [llength $changed] new or resized cells, [llength $far] moved over 50 um by legalization"
+  return $far
 }
 
-legalize_changes $before $hooks
+set far [legalize_changes $before $hooks]
 
 # Legalization can move a new buffer far from the wire that it was put on.
-# In eco_08 a clkbuf_1 for an SRAM mask pin ended 1,000 um from the pin,
-# with 4.47 ns of slew there. A second round of repair_design on the
-# legalized positions covers such nets.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+# In eco_09 a clkbuf_1 that repair_design put over bank 1 for its wmask0[3]
+# pin was legalized to the macro's corner, 1,000 um of wire from the pin,
+# and read 4.48 ns of slew there at ss; the second repair_design, which has
+# no extracted wire for the new net, left it. A plain buffer moved over
+# 50 um becomes a buf_8, which drives such a wire within the limit, before
+# a second legalization and a second round of repair_design.
+set upsized 0
+foreach inst $far {
+  set master [[$inst getMaster] getName]
+  if {![regexp {__(buf|clkbuf)_[0-6]$} $master]} continue
+  replace_cell [$inst getName] sky130_fd_sc_hd__buf_8
+  utl::report "eco: [$inst getName] from $master to buf_8"
+  incr upsized
+}
+if {$upsized > 0} {
+  legalize_changes $before $hooks
+}
+repair_design -slew_margin 25 -cap_margin 20 -verbose
 legalize_changes $before $hooks
+
+# The nets that repair changed have no extracted wire, and repair_design
+# reads them from the straight line to their pins, across the macros that
+# their routes go round. In a trial of this stage on route_07's database a
+# clkbuf_1 that repair_design put on bank 1's mask net met every limit so
+# and drove 0.15 pF against 0.08 pF by the placement's estimate. A new or
+# resized buffer that drives a slew or capacitance miss by that estimate
+# becomes a buf_8 (a buf_16 if it is a buf_8 already), and the changed
+# cells are legalized again.
+estimate_parasitics -placement
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set misses [sta::redirect_string_end]
+set larger {}
+foreach line [split $misses \n] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} continue
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before [$inst getName]] && [lindex [dict get $before [$inst getName]] 0] eq $master} continue
+    if {[regexp {__(buf|clkbuf)_[0-6]$} $master]} {
+      dict set larger $inst [list sky130_fd_sc_hd__buf_8 $name]
+    } elseif {[regexp {__(buf|clkbuf)_8$} $master]} {
+      dict set larger $inst [list sky130_fd_sc_hd__buf_16 $name]
+    }
+  }
+}
+dict for {inst entry} $larger {
+  lassign $entry master name
+  utl::report "eco: [$inst getName] from [[$inst getMaster] getName] to $master for $name"
+  replace_cell [$inst getName] $master
+}
+if {[dict size $larger] > 0} {
+  legalize_changes $before $hooks
+}
 
 # Every signal net is routed again from its guides, and the changed nets
 # get new guides. A new session of the detailed router reroutes every net
