@@ -715,7 +715,9 @@ too late for a registered root-gate enable, so these registers get their
 own enable gates at synthesis instead.
 
 Scan is full, stitched by placement into eight chains, seven on ``clk`` and
-one on ``hclk``. No chain ends on a synchronizer's first stage.
+one on ``hclk``. No chain ends on a synchronizer's first stage. The repair
+stage on the routed database can end a ``clk`` chain on another flop, as
+given below with the tree.
 
 The clock tree is built by the flow's own stage. Each clock port drives a
 clkbuf_16 at the pin, which carries ``clk`` on met4 and met5 to the root
@@ -751,6 +753,18 @@ in its clock range it also sent signal nets across the SRAMs on met5, and a
 met5 guide outside the trunk stops the stage. The tree's
 cells are named ``clock_trunk_*`` and ``clock_leaf_*`` and are kept from
 every later repair.
+
+The repair stage on the routed database changes three things. A ``clk``
+chain whose output misses by less than 0.3 ns of margin ends on a scan flop
+within 300 um of the port buffers, if one is left whose clock lies within
+0.3 ns of the mean arrival at both corners. That flop leaves its place in
+its own chain, so chain lengths differ by a few flops. Other such chains get
+a buf_8 beside their last flop, which then drives only its own loads. A
+register that starts a path within 0.3 ns of missing, with 1.5 ns to spare
+at its inputs, can move to an earlier leaf net below a clone of its own
+gate, and a register within 0.5 ns of missing at its input, with 0.6 ns to
+spare at its output, takes a clkdlybuf4s25_2 ahead of its clock pin. Neither
+move puts a register on a trunk net.
 
 10. Synchronization state machines
 ==================================
