@@ -79,14 +79,15 @@ global_route -start_incremental
 # scan_out[1], whose last flop lay 1,474 um from its port buffer and drove
 # 0.117 pF with 1.27 ns from clock to output). Chains whose output path is
 # within 0.3 ns of missing are taken worst first. Each takes as its new last
-# flop a scan flop within 300 um of its port buffer whose clock arrives
+# flop a scan flop within 450 um of its port buffer, not the first of its
+# chain, whose clock arrives
 # within 0.3 ns of the mean at both corners, since sign-off holds port
 # registers near the mean: the flop leaves its place in its chain, whose
 # neighbours are joined, and its scan input takes the port buffer's place
 # at the end of the old chain. The chain lengths change by a flop or two.
 # A chain for which no such flop is left takes a buf_8 beside its last flop
 # for the wire to the port, so that the flop drives only its own loads.
-set ::eco_reach_um  300
+set ::eco_reach_um  450
 set ::eco_window_ns 0.3
 
 proc eco_is_buffer {inst} {
@@ -294,10 +295,11 @@ proc scan_outputs {} {
     if {$reach > $::eco_reach_um} continue
     # A lead through buffers that feed other pins would take those pins along.
     if {![eco_lead_clean $lead $successor]} continue
+    # A first flop stays, since its successor would take the scan input's
+    # longer path (in eco_10 that path missed setup by 0.06 ns).
+    if {$::eco_prev($flop) eq ""} continue
     set off [eco_mean_offsets $flop $means]
     if {$off eq ""} continue
-    # A first flop's successor becomes the port register of the scan input.
-    if {$::eco_prev($flop) eq "" && [eco_mean_offsets $successor $means] eq ""} continue
     lappend near [list $flop $off]
   }
   utl::report "eco: [llength $near] scan flops within $::eco_reach_um um of the scan port buffers with their clocks near the mean"
@@ -352,6 +354,59 @@ proc scan_outputs {} {
   }
 }
 scan_outputs
+
+# ---------------------------------------------------------------- SRAM inputs
+
+# Nets into the SRAM inputs run up to 800 um along the channels from their
+# drivers (lane 0's context addresses from x = 1,069 to 263 um). In eco_10
+# repair_design buffered four of them, and the new nets broke the antenna
+# rule on met3 at the pins after three rounds of diodes, which cannot stand
+# beside a pin inside an SRAM's halo. These nets keep their topology: they
+# are left out of repair, and a buffer that drives one with more than
+# 0.9 ns of slew at ss (the limit less 40%) becomes a buf_8, or a buf_16 if
+# it is one already. The margin is wide because lane 0's address nets read
+# under 1.125 ns on route_07's wires and up to 1.742 ns in signoff_07, after
+# the route of eco_09 and its antenna diodes.
+set sram_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getIoType] ne "INPUT"} continue
+    if {[string match clock_* [$net getName]]} continue
+    dict set sram_nets [$net getName] $net
+  }
+}
+foreach name [dict keys $sram_nets] {
+  set_dont_touch [get_nets $name]
+}
+set_max_transition 0.9 [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slow_pins [sta::redirect_string_end]
+set_max_transition 1.5 [current_design]
+set stronger {}
+foreach line [split $slow_pins \n] {
+  if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} continue
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {![dict exists $sram_nets [$net getName]]} continue
+  set driver [eco_driver $net]
+  if {$driver eq ""} continue
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {__(buf|clkbuf)_[0-6]$} $master]} {
+    dict set stronger $inst sky130_fd_sc_hd__buf_8
+  } elseif {[regexp {__(buf|clkbuf)_8$} $master]} {
+    dict set stronger $inst sky130_fd_sc_hd__buf_16
+  }
+}
+dict for {inst master} $stronger {
+  utl::report "eco: [$inst getName] from [[$inst getMaster] getName] to $master for an SRAM input"
+  replace_cell [$inst getName] $master
+}
+utl::report "eco: [dict size $sram_nets] SRAM input nets left out of repair, [dict size $stronger] drivers made stronger"
 
 repair_design -slew_margin 25 -cap_margin 20 -verbose
 
@@ -558,15 +613,17 @@ foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_pat
 }
 set mended 0
 foreach {pin slack} $hold_ends {
-  # An endpoint that holds and is within 0.5 ns of missing setup takes no
-  # cell: in eco_09 a buf_1 put in for 0.004 ns of hold took 0.17 ns of
-  # setup from the worst accumulator bit.
+  # An endpoint that holds and is within 1 ns of missing setup takes no
+  # cell: in eco_09 and eco_10 a buf_1 put in for 0.004 ns of hold took
+  # 0.17 ns of setup from the worst accumulator bit. The cell covers the
+  # miss with 0.04 ns to spare, since in eco_10 a buf_1 put in for a miss of
+  # 0.014 ns left 0.02 ns after routing.
   set setup [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1]
-  if {$slack >= 0 && [llength $setup] > 0 && [get_property [lindex $setup 0] slack] < 0.5} {
+  if {$slack >= 0 && [llength $setup] > 0 && [get_property [lindex $setup 0] slack] < 1.0} {
     utl::report [format "eco: %s left at %.3f ns of hold, %.3f ns of setup" $pin $slack [get_property [lindex $setup 0] slack]]
     continue
   }
-  set miss [expr {$hold_goal - $slack + 0.02}]
+  set miss [expr {$hold_goal - $slack + 0.04}]
   foreach {cell gain} $hold_gains {
     if {$gain >= $miss} break
   }
@@ -674,6 +731,10 @@ dict for {inst entry} $larger {
 }
 if {[dict size $larger] > 0} {
   legalize_changes $before $hooks
+}
+
+foreach name [dict keys $sram_nets] {
+  unset_dont_touch [get_nets $name]
 }
 
 # Every signal net is routed again from its guides, and the changed nets
