@@ -557,7 +557,7 @@ foreach name $::eco_kept {
 
 # Register endpoints within 0.5 ns of missing setup, and whose own outputs
 # have 0.6 ns to spare, take their clock later: a clkdlybuf4s25_2 in front of
-# their clock pins, one for each leaf net. In release_03 the symbol
+# their clock pins on each leaf net. In release_03 the symbol
 # accumulator's top bits (acc_sum[33] to [38]) missed by up to 0.811 ns with
 # 0.89 to 1.79 ns to spare at their outputs. The cell gave them 0.36 to
 # 0.45 ns at ss and took up to 0.17 ns of hold at their data pins, with
@@ -588,11 +588,16 @@ foreach {end slack} $late_ends {
   utl::report [format "eco: %s at %.3f ns, %.3f ns to spare at Q" $end $slack $spare]
 }
 set skewed 0
+# A cell drives two clock pins at most: one that drove four in eco_10 gave
+# them 184 ps of slew at tt, against the clock group's 150 ps.
 dict for {net pins} $skew_pins {
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_2 -load_pins $pins \
-    -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
-  utl::report "eco: clkdlybuf4s25_2 on $net before [llength $pins] clock pins"
-  incr skewed
+  for {set first 0} {$first < [llength $pins]} {incr first 2} {
+    set group [lrange $pins $first [expr {$first + 1}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_2 -load_pins $group \
+      -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
+    utl::report "eco: clkdlybuf4s25_2 on $net before [llength $group] clock pins"
+    incr skewed
+  }
 }
 
 # Hold endpoints that repair_timing leaves (RSZ-0064) get one cell in front
