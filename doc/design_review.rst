@@ -276,3 +276,61 @@ end of the incremental route on failure, no return to the detailed layer
 range) each failed the test for its own reason. The test covers one diode
 and one round, writes the placer's reach into its setup, and judges a legal
 position by the site grid and the placement check alone.
+
+6. Findings of the repair stage review
+======================================
+
+The repair stage's scan-output, earlier-launch and buffer-resizing steps
+(section 9 of the specification) were read against the requirements and
+the sign-off's timing rules, and worked through on route_07's routed
+database with the stage's own extraction and a typical-corner extraction.
+The chain re-ending was traced by hand for every case that the code allows
+and run in memory for the four re-endings of the first trial. All seven
+chains then traced with 14,635 flops, none lost or on two chains, and none
+ending on a synchronizer's first stage. The cases that failed are listed
+in this table.
+
+=====  ========  ==============================================  ===============================================  ==============================  ========
+Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
+=====  ========  ==============================================  ===============================================  ==============================  ========
+F20    high      A register moved onto a trunk net with met5     A register moves only onto a leaf net, driven    eco_10, which ran to its        pass
+                 wire (sync_held[0] of lane 0's symbol unit      by a leaf buffer below a clone of its own clock  database with one register
+                 onto its clock gate's output) stops the         gate (same enable and test enable)               moved
+                 incremental global route (assertion in
+                 removeWireUsage), and the stage writes no
+                 database
+F21    high      term_signed[0] and term_carry, moved past two   As F20: a moved register joins registers         own clock check on the          open
+                 leaf buffers, become the earliest sinks of      already on its new leaf net, so no arrival       parasitics of a sign-off run
+                 clk: skew 0.998 to 1.214 ns at ss and 0.516 to  leaves the tree's range                          (not yet run)
+                 0.623 ns at tt, against 0.6 ns
+F22    high      A clock gate's output net as the new clock      As F20, on leaf nets with fewer than 16 clock    clocks group of signoff_08      pass
+                 carries 151 to 165 ps of slew at tt, against    pins                                             (its four pins over 150 ps are
+                 the clock group's 150 ps                                                                         a skew cell's, none a moved
+                                                                                                                  register's)
+F23    medium    Three of five moved registers land on trunk     As F20, and the comment removed                  own layers check (register      open
+                 nets, and a comment says the trunk nets above                                                    clock pins on trunk nets, not
+                 the leaves keep to met4 and met5                                                                 yet run)
+                 (clock_trunk_delay_44_clock lies on met1 and
+                 met2)
+F24    medium    set_dont_touch misses the buffer of a scan      The buffer is taken as the driver of the lead's  eco_10 log (no STA-0349)        pass
+                 output, since insert_buffer appends a number    net, and the stage stops (FLW 966) if that is
+                 to its name (STA-0349), and timing repair then  not it
+                 works on it
+F25    medium    A taken flop whose lead is a buffer that also   A flop is taken only if its lead reaches the     rtl group of signoff_08 (final  pass
+                 feeds functional pins would feed them from its  successor's scan input through buffers that      netlist against the RTL with
+                 predecessor's scan net (9 such flops on         feed nothing else, antenna diodes aside          scan_en = 0), scan flush
+                 route_07's database, for example step[4],
+                 whose load_slew15246 also drives three GATE
+                 pins)
+F26    low       Taking a chain's first flop makes its           The successor was held to the same 0.3 ns        clocks group of signoff_08      pass
+                 successor the port register of the scan input,  window in eco_10, and from eco_11 on no first    (port registers near the mean)
+                 with no check against the mean arrival          flop is taken
+F27    low       The last upsizing pass is said to go one size   Comment reworded                                 script text                     pass
+                 up, but takes every buffer up to size 6 to a
+                 buf_8
+=====  ========  ==============================================  ===============================================  ==============================  ========
+
+F21, F22 and F23 cannot arise with the fix of F20, since a moved register
+joins a leaf net that already clocks registers. F21 and F23 stay open
+until the own clock and layer checks run on a design built with the fix.
+The scan flush of F25 has not yet run on such a design either.
