@@ -85,8 +85,8 @@ global_route -start_incremental
 # registers near the mean: the flop leaves its place in its chain, whose
 # neighbours are joined, and its scan input takes the port buffer's place
 # at the end of the old chain. The chain lengths change by a flop or two.
-# A chain for which no such flop is left takes a buf_8 beside its last flop
-# for the wire to the port, so that the flop drives only its own loads.
+# Each such chain's last flop, taken or not, then gets a buf_8 beside it for
+# the wire to the port, so that the flop drives only its own loads.
 set ::eco_reach_um  450
 set ::eco_window_ns 0.3
 
@@ -326,9 +326,11 @@ proc scan_outputs {} {
       end_chain_on $chain $flop
       utl::report [format "eco: %s at %.3f ns ends on %s (from chain %d), %.0f um from %s, clock %.3f / %.3f ns from the mean, in place of %s at %.0f um" \
         $name $slack [$flop getName] $from $best_far [$buffer getName] {*}$off [$last getName] [eco_distance $last $buffer]]
-      continue
+      set last $flop
     }
-    # No flop is left near the pins: the last flop drives only its own loads.
+    # The last flop drives only its own loads. In eco_11 a flop taken 363 um
+    # from its port buffer, whose output also fed its own loads, still
+    # missed by 0.24 ns.
     set driver [$last findITerm Q]
     lassign $::eco_next($last) - lead
     set loads [expr {[llength [[$driver getNet] getITerms]] - 1}]
