@@ -302,23 +302,26 @@ every port in shift, to 4.9 ns input and 5.5 ns output.
 8. Scan
 =======
 
-Scan is full. The 14,602 flops are stitched by placement into eight
+Scan is full. The 14,744 flops are stitched by placement into eight
 chains, seven on ``clk`` and one on ``hclk``. Each chain runs from
 ``scan_in[i]`` to ``scan_out[i]``, with one port buffer on each of the 16
 scan pins. The chain lengths are given in this table. They were traced in
-the final netlist of run signoff_04 by the scan flush check, which then
-shifted a pattern through every chain with no bit lost.
+the final netlist of release_04's design by the scan flush check, which
+then shifted a pattern through every chain with no bit lost. The repair
+stage at the head commit ends some ``clk`` chains on other flops nearer the
+pins (section 9 of the specification), which changes their lengths by a
+few flops.
 
 =====  =====  =====
 Chain  Clock  Flops
 =====  =====  =====
-0      clk    2,070
-1      clk    2,070
-2      clk    2,071
-3      clk    2,070
-4      clk    2,071
-5      clk    2,070
-6      clk    2,071
+0      clk    2,090
+1      clk    2,091
+2      clk    2,091
+3      clk    2,090
+4      clk    2,091
+5      clk    2,091
+6      clk    2,091
 7      hclk   109
 =====  =====  =====
 
@@ -331,7 +334,7 @@ The chains are shifted as follows.
 3. Drive ``scan_in[i]`` before each rising edge of the chain's clock and
    sample ``scan_out[i]`` at the falling edge after it. A bit driven before
    rising edge k + 1 appears at ``scan_out[i]`` after edge k + L, where L
-   is the chain length, so the longest chain takes 2,071 edges (82.84 us)
+   is the chain length, so the longest chain takes 2,091 edges (83.64 us)
    to load.
 
 Only the shift is timed. A capture cycle, with ``test_mode`` high and

@@ -52,3 +52,6 @@ eco_08,a29574f,6_final,-0.82,-4.74,0.01,,0,,,10143
 eco_09,257b94f,6_final,-0.57,-2.99,0.01,,0,,,10132
 signoff_07,257b94f,6_final,-0.409,-1.21,0.012,0,0,,,10132
 release_04,ffa2618,6_final,-0.409,-1.21,0.012,0,0,,,10132
+eco_10,3809dad,6_final,-0.31,-1.08,-0.02,,0,,80386,10231
+signoff_08,362b578,6_final,-0.306,-0.96,-0.018,0,0,,80386,10231
+eco_11,9a23705,5_eco,-0.29,-1.04,-0.00,,0,,80309,10196
