@@ -756,15 +756,18 @@ every later repair.
 
 The repair stage on the routed database changes three things. A ``clk``
 chain whose output misses by less than 0.3 ns of margin ends on a scan flop
-within 300 um of the port buffers, if one is left whose clock lies within
-0.3 ns of the mean arrival at both corners. That flop leaves its place in
-its own chain, so chain lengths differ by a few flops. Other such chains get
-a buf_8 beside their last flop, which then drives only its own loads. A
+within 450 um of the port buffers, if one is left that is not the first of
+its chain and whose clock lies within 0.3 ns of the mean arrival at both
+corners. That flop leaves its place in its own chain, so chain lengths
+differ by a few flops. The last flop of every such chain then gets a buf_8
+beside it for the wire to the pin, so that it drives only its own loads. A
 register that starts a path within 0.3 ns of missing, with 1.5 ns to spare
 at its inputs, can move to an earlier leaf net below a clone of its own
 gate, and a register within 0.5 ns of missing at its input, with 0.6 ns to
-spare at its output, takes a clkdlybuf4s25_2 ahead of its clock pin. Neither
-move puts a register on a trunk net.
+spare at its output, takes a clkdlybuf4s25_2 ahead of its clock pin (one
+cell for at most two pins). Neither move puts a register on a trunk net.
+The nets into the SRAM inputs are left out of repair, and their buffer
+drivers become a buf_8 where they read over 0.9 ns of slew at ss.
 
 10. Synchronization state machines
 ==================================
