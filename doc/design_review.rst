@@ -299,17 +299,18 @@ F20    high      A register moved onto a trunk net with met5     A register move
                  incremental global route (assertion in
                  removeWireUsage), and the stage writes no
                  database
-F21    high      term_signed[0] and term_carry, moved past two   As F20: a moved register joins registers         own clock check on the          open
-                 leaf buffers, become the earliest sinks of      already on its new leaf net, so no arrival       parasitics of a sign-off run
-                 clk: skew 0.998 to 1.214 ns at ss and 0.516 to  leaves the tree's range                          (not yet run)
-                 0.623 ns at tt, against 0.6 ns
+F21    high      term_signed[0] and term_carry, moved past two   As F20: a moved register joins registers         own clock check on              pass
+                 leaf buffers, become the earliest sinks of      already on its new leaf net, so no arrival       signoff_08's parasitics
+                 clk: skew 0.998 to 1.214 ns at ss and 0.516 to  leaves the tree's range                          (eco_10's design): skew 1.018
+                 0.623 ns at tt, against 0.6 ns                                                                   / 0.540 / 0.361 ns at ss / tt
+                                                                                                                  / ff
 F22    high      A clock gate's output net as the new clock      As F20, on leaf nets with fewer than 16 clock    clocks group of signoff_08      pass
                  carries 151 to 165 ps of slew at tt, against    pins                                             (its four pins over 150 ps are
                  the clock group's 150 ps                                                                         a skew cell's, none a moved
                                                                                                                   register's)
-F23    medium    Three of five moved registers land on trunk     As F20, and the comment removed                  own layers check (register      open
-                 nets, and a comment says the trunk nets above                                                    clock pins on trunk nets, not
-                 the leaves keep to met4 and met5                                                                 yet run)
+F23    medium    Three of five moved registers land on trunk     As F20, and the comment removed                  own layers check on eco_10's    pass
+                 nets, and a comment says the trunk nets above                                                    design: no register clock pin
+                 the leaves keep to met4 and met5                                                                 on a trunk net
                  (clock_trunk_delay_44_clock lies on met1 and
                  met2)
 F24    medium    set_dont_touch misses the buffer of a scan      The buffer is taken as the driver of the lead's  eco_10 log (no STA-0349)        pass
@@ -318,8 +319,8 @@ F24    medium    set_dont_touch misses the buffer of a scan      The buffer is t
                  works on it
 F25    medium    A taken flop whose lead is a buffer that also   A flop is taken only if its lead reaches the     rtl group of signoff_08 (final  pass
                  feeds functional pins would feed them from its  successor's scan input through buffers that      netlist against the RTL with
-                 predecessor's scan net (9 such flops on         feed nothing else, antenna diodes aside          scan_en = 0), scan flush
-                 route_07's database, for example step[4],
+                 predecessor's scan net (9 such flops on         feed nothing else, antenna diodes aside          scan_en = 0), scan flush of
+                 route_07's database, for example step[4],                                                        eco_10's netlist
                  whose load_slew15246 also drives three GATE
                  pins)
 F26    low       Taking a chain's first flop makes its           The successor was held to the same 0.3 ns        clocks group of signoff_08      pass
@@ -331,6 +332,9 @@ F27    low       The last upsizing pass is said to go one size   Comment reworde
 =====  ========  ==============================================  ===============================================  ==============================  ========
 
 F21, F22 and F23 cannot arise with the fix of F20, since a moved register
-joins a leaf net that already clocks registers. F21 and F23 stay open
-until the own clock and layer checks run on a design built with the fix.
-The scan flush of F25 has not yet run on such a design either.
+joins a leaf net that already clocks registers. The own clock and layer
+checks confirm it on eco_10's design, where the clock check still fails at
+ss (1.018 ns of skew) and the layer check on the trunks' low-metal wires
+(4,789), for the causes of section 3. The scan flush passed on eco_10's
+netlist with chains of 2,091, 2,092, 2,091, 2,088, 2,090, 2,091, 2,092 and
+109 flops.

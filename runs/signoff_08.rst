@@ -43,3 +43,16 @@ configuration net named in runs/eco_10.rst. The four clock pins over
 clkdlybuf4s25_2 that drives four slot_cfg registers of lane 1. The skew
 step does not bound the clock pins on one cell, and is listed as a
 weakness.
+
+Three own checks then ran on the same database and parasitics, beside the
+repair stage of eco_12. The other own checks were not run on this design.
+
+===========  ======  ===========================================================
+Check        Result  Figure
+===========  ======  ===========================================================
+clock        fail    clk skew / insertion 1.018 / 4.207 ns at ss, 0.540 / 2.277
+                     at tt, 0.361 / 1.502 at ff
+layers       fail    4,789 trunk wires below met4 over 2 um from a pin (worst
+                     497.85 um), no register clock pin on a trunk net
+scan         pass    flush of all eight chains (2,088 to 2,092 flops, and 109)
+===========  ======  ===========================================================
