@@ -10,42 +10,51 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 
 ![Routed layout](runs/layout_final.png)
 
-The design is not signed off. The last whole run on the design is the
-release run release_04 (`runs/release_04.rst`), made with `signoff run
---release` on a clean checkout of commit ffa2618, on the result of the flow
-of commit 257b94f (ffa2618 adds only records): the placement of place_12,
-routed without a router violation in route_07 and repaired on the routed
-database in eco_09. The recording run signoff_07 (`runs/signoff_07.rst`)
-ran before it on the same database and wrote `runs/signoff.csv`. Both gave
-SIGNOFF FAIL with 27 groups passed and slack and electrical failed. Every
-miss stands in `signoff/pending` with its figure, and the table below gives
-the figures of signoff_07 and release_04.
+The design is not signed off. The last release run is release_04
+(`runs/release_04.rst`), made with `signoff run --release` on a clean
+checkout of commit ffa2618, on the result of the flow of commit 257b94f
+(ffa2618 adds only records): the placement of place_12, routed without a
+router violation in route_07 and repaired on the routed database in eco_09.
+The recording run signoff_07 (`runs/signoff_07.rst`) ran before it on the
+same database and wrote `runs/signoff.csv`. Both gave SIGNOFF FAIL, with
+slack and electrical failed (27 groups passed in signoff_07 and 28 in
+release_04, whose record group compared its figures). Every miss of that
+design stands in `signoff/pending` with its figure, and the table below
+gives the figures of signoff_07 and release_04.
 
-What closed since release_03:
-
-- The antenna group passes (no net breaks a rule), along with DRC, LVS,
-  routing and the clocks group (clock-pin slew 124.57 ps at tt).
-- The repair stage now times with the kit's max and min extraction rules
-  per corner, as sign-off does (it read 0.13 ns too little with the
-  platform's nominal rules). Its hold step takes the smallest cell that
-  covers the miss, which removed the -0.726 ns scan-input path of
-  release_03, and registers within 0.3 ns of missing with time to spare at
-  their outputs take a later clock. Setup at ss went from -0.811 ns over 11
-  endpoints to -0.409 ns over 6 (TNS -4.10 to -1.211 ns).
-- The antenna rounds' diode legalization has a planted-failure test
-  (`make test-diode-legalize`, review finding F17).
+Since release_04 the repair stage on the routed database has been reworked
+three times, each run from route_07's database (`runs/eco_10.rst`,
+`runs/eco_11.rst`, `runs/eco_12.rst`). eco_10 re-ends the scan chains on
+flops near the scan pins, moves a near-failing launch register to an
+earlier leaf of its own gated clock, and resizes far-moved repair buffers.
+Its sign-off run signoff_08 (`runs/signoff_08.rst`) passed the electrical
+group for the first time and cut the setup miss at ss from -0.409 to
+-0.306 ns, but failed antenna (4 nets, three of them SRAM address nets
+that the stage had buffered) and clocks (one skew cell before four clock
+pins, 184.24 ps at tt), so 26 groups passed and release_04 stands. eco_11
+and eco_12 answer those two faults. eco_12, whose repair stage is the one
+at the head commit, leaves by its own extraction only the six accumulator
+bits (-0.29 ns at ss), one antenna net (an SRAM address net) and one SRAM
+slew pin (bank 1's csb1), and every scan output meets. `make` at the head
+builds eco_12's design.
 
 What stays open, each with its cause in its record:
 
-- Setup at ss_100C_1v60 misses at the six top bits of lane 0's symbol
-  accumulator (-0.409 ns), launched from a register whose clock arrives
-  0.78 ns after theirs. They met in eco_05's placement.
-- Four scan outputs miss their func-mode budget at ss (-0.429 ns), since
-  the last flops of those chains lie far from their ports.
-- Electrical: a clkbuf_1 that the repair stage put on bank 1's wmask0[3]
-  net was legalized about 1,000 um from the pin, which gives 4.475 ns of
-  slew at ss (1.776 ns at ff) and 183.8 fF on the buffer. Two SRAM
-  `addr0` pins and one register pin also exceed 1.5 ns at ss.
+- Setup at ss_100C_1v60 misses at the top bits of lane 0's symbol
+  accumulator (-0.409 ns in release_04, -0.306 ns in signoff_08). The path
+  is a 39-bit ripple-carry adder of maj3 cells, about 11 ns of logic at ss
+  in the 12.219 ns period. Later clocks at the accumulator, an earlier
+  launch and keeping hold cells off its data pins, over eco_08 to eco_12,
+  took about 0.1 ns off at sign-off. The fix is a faster adder from
+  synthesis, which needs a new placement.
+- Scan outputs miss their func-mode budget at ss (-0.429 ns in release_04,
+  -0.177 ns at one port in signoff_08). Chains re-ended on flops within
+  260 um of the pins meet; the rest need a stitching that ends every chain
+  at the pins, at the next placement.
+- Electrical in release_04: a clkbuf_1 that the repair stage put on bank
+  1's wmask0[3] net was legalized about 1,000 um from the pin (4.475 ns of
+  slew at ss). The repair stage since eco_10 resizes such buffers, and
+  signoff_08 passed the group.
 - The detailed router does not keep the trunk nets to their guides'
   layers: 4,755 trunk wires lie below met4 away from their pins.
 - Idle power is 20.06% of full load against 15% (R15) until the enable gates
@@ -127,8 +136,8 @@ lock,design,bench,coverage,mutants`; the 14-cycle bound check; and the
 layout branch, which builds the product floorplan, places a CI variant of
 its own (neither timing- nor routability-driven) and runs the setup check,
 `signoff run --early` and the floorplan and scan check on it, each with its
-bad inputs. The last CI run on record, on the landed state of 7cf88db,
-passed in 603 s.
+bad inputs. The last CI run on record, on the landed state of 5d0ecf1,
+passed in 583 s.
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
