@@ -32,29 +32,34 @@ group for the first time and cut the setup miss at ss from -0.409 to
 -0.306 ns, but failed antenna (4 nets, three of them SRAM address nets
 that the stage had buffered) and clocks (one skew cell before four clock
 pins, 184.24 ps at tt), so 26 groups passed and release_04 stands. eco_11
-and eco_12 answer those two faults. eco_12, whose repair stage is the one
-at the head commit, leaves by its own extraction only the six accumulator
-bits (-0.29 ns at ss), one antenna net (an SRAM address net) and one SRAM
-slew pin (bank 1's csb1), and every scan output meets. `make` at the head
-builds eco_12's design.
+and eco_12 answer those two faults. eco_12's repair stage is the one at the
+head commit, so `make` at the head builds eco_12's design. Its recording
+run signoff_09 (`runs/signoff_09.rst`) gave SIGNOFF FAIL with 26 groups passed and antenna, slack and electrical
+failed, each on one or two nets or on the accumulator bits alone. No release
+run was made on it.
 
 What stays open, each with its cause in its record:
 
 - Setup at ss_100C_1v60 misses at the top bits of lane 0's symbol
-  accumulator (-0.409 ns in release_04, -0.306 ns in signoff_08). The path
+  accumulator (-0.409 ns in release_04, -0.291 ns in signoff_09). The path
   is a 39-bit ripple-carry adder of maj3 cells, about 11 ns of logic at ss
   in the 12.219 ns period. Later clocks at the accumulator, an earlier
   launch and keeping hold cells off its data pins, over eco_08 to eco_12,
   took about 0.1 ns off at sign-off. The fix is a faster adder from
   synthesis, which needs a new placement.
-- Scan outputs miss their func-mode budget at ss (-0.429 ns in release_04,
-  -0.177 ns at one port in signoff_08). Chains re-ended on flops within
-  260 um of the pins meet; the rest need a stitching that ends every chain
-  at the pins, at the next placement.
+- Scan outputs miss their func-mode budget at ss in release_04 (-0.429 ns),
+  since the chains' last flops lie far from the pins. The repair stage
+  since eco_12 ends them on flops within 450 um of the pins, each with a
+  buffer for the wire, and every output meets in signoff_09.
 - Electrical in release_04: a clkbuf_1 that the repair stage put on bank
   1's wmask0[3] net was legalized about 1,000 um from the pin (4.475 ns of
-  slew at ss). The repair stage since eco_10 resizes such buffers, and
-  signoff_08 passed the group.
+  slew at ss). That is fixed since eco_10, but in signoff_09 bank 1's csb1
+  (1.641 ns, driven by an inv_1 that repair leaves alone) and dout1[30]
+  (28.2 fF against 27.56) miss.
+- Antennas: release_04 has none, but since eco_10 one to four nets into
+  the SRAMs or through the configuration unit break the rule after the
+  repair stage's three antenna rounds (one net, lane 0's context addr0[4],
+  in signoff_09).
 - The detailed router does not keep the trunk nets to their guides'
   layers: 4,755 trunk wires lie below met4 away from their pins.
 - Idle power is 20.06% of full load against 15% (R15) until the enable gates
