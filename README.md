@@ -28,15 +28,15 @@ three times, each run from route_07's database (`runs/eco_10.rst`,
 flops near the scan pins, moves a near-failing launch register to an
 earlier leaf of its own gated clock, and resizes far-moved repair buffers.
 Its sign-off run signoff_08 (`runs/signoff_08.rst`) passed the electrical
-group for the first time and cut the setup miss at ss from -0.409 to
--0.306 ns, but failed antenna (4 nets, three of them SRAM address nets
-that the stage had buffered) and clocks (one skew cell before four clock
-pins, 184.24 ps at tt), so 26 groups passed and release_04 stands. eco_11
-and eco_12 answer those two faults. eco_12's repair stage is the one at the
+group for the first time and cut the setup miss at ss from -0.409 to -0.306
+ns, but failed antenna (4 nets, three of them SRAM address nets that the
+stage had buffered) and clocks (one skew cell before four clock pins,
+184.24 ps at tt), so 26 groups passed and release_04 stands. eco_11 and
+eco_12 address those two faults. eco_12's repair stage is the one at the
 head commit, so `make` at the head builds eco_12's design. Its recording
-run signoff_09 (`runs/signoff_09.rst`) gave SIGNOFF FAIL with 26 groups passed and antenna, slack and electrical
-failed, each on one or two nets or on the accumulator bits alone. No release
-run was made on it.
+run signoff_09 (`runs/signoff_09.rst`) gave SIGNOFF FAIL with 26 groups
+passed and antenna, slack and electrical failed, each on one or two nets or
+on the accumulator bits alone. No release run was made on it.
 
 What stays open, each with its cause in its record:
 
