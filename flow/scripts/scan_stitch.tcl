@@ -217,9 +217,72 @@ proc end_on_reset {chain second_of followers} {
   utl::error FLW 936 "scan stitch: no flop with a reset on a chain"
 }
 
+# ---------------------------------------------------------------- ends at the scan ports
+
+# The scan ports lie together at the south edge, while the stripes span the
+# width, so a chain's first and last flops in stripe order can lie 1,300 um
+# from its ports. Each clk chain instead begins on the free flop nearest its
+# scan_in pin and ends on the free flop with a reset nearest its scan_out pin,
+# and the chain jumps once from each of them to its stripe. Synchronizer
+# stages are never taken. The hclk chain keeps its order: no hclk flop lies
+# near the south edge.
+proc pin_centre {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+    utl::error FLW 937 "scan stitch: port $name has no pin"
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest_free {insts taken px py need_reset second_of followers} {
+  set best "NULL"
+  set best_distance 0
+  foreach inst $insts {
+    set name [$inst getName]
+    if {[dict exists $taken $name]} continue
+    if {[dict exists $second_of $name] || [dict exists $followers $name]} continue
+    if {$need_reset && [$inst findITerm RESET_B] eq "NULL" && [$inst findITerm SET_B] eq "NULL"} continue
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 938 "scan stitch: no free flop for a chain end"
+  }
+  return $best
+}
+
+set clk_flops [dict get $flops clk]
+set taken {}
+set heads {}
+set tails {}
+for {set chain 0} {$chain < $clk_chains} {incr chain} {
+  lassign [pin_centre $block "scan_in\[$chain\]"] px py
+  set head [nearest_free $clk_flops $taken $px $py 0 $second_of $followers]
+  dict set taken [$head getName] 1
+  lappend heads $head
+  lassign [pin_centre $block "scan_out\[$chain\]"] px py
+  set tail [nearest_free $clk_flops $taken $px $py 1 $second_of $followers]
+  dict set taken [$tail getName] 1
+  lappend tails $tail
+}
+set stripe_flops {}
+foreach inst $clk_flops {
+  if {![dict exists $taken [$inst getName]]} {
+    lappend stripe_flops $inst
+  }
+}
+
 set chains {}
-foreach order [chain_orders [dict get $flops clk] $clk_chains $band_height] {
-  lappend chains [end_on_reset [with_pairs $order $second_of $followers] $second_of $followers]
+set chain 0
+foreach order [chain_orders $stripe_flops $clk_chains $band_height] {
+  lappend chains [concat [list [lindex $heads $chain]] [with_pairs $order $second_of $followers] \
+    [list [lindex $tails $chain]]]
+  incr chain
 }
 foreach order [chain_orders [dict get $flops hclk] 1 $band_height] {
   lappend chains [end_on_reset [with_pairs $order $second_of $followers] $second_of $followers]

@@ -21,6 +21,17 @@ synth -run :fine
 keep_hierarchy
 synth -flatten -run coarse:fine {*}$synth_args
 
+# The symbol accumulator's adder is mapped as a module of its own. ABC maps
+# each module to its best arrival and then recovers area on every path up to
+# that module's deepest one (about 10 ns at ss_100C_1v60 in the symbol unit),
+# which turned the 39-bit Kogge-Stone adder into maj3 chains of the same
+# depth. Mapped on its own, the adder takes its own best depth; it is
+# flattened back into the symbol unit after mapping.
+setattr -set submod {"accumulator_adder"} \
+  {*/w:acc_sum} %ci1:+\$dff\[Q\] %x:+\$dff\[D\] %ci1 t:\$alu %i
+select -assert-count 2 a:submod
+submod
+
 json -o $::env(RESULTS_DIR)/mem.json
 exec -- $::env(PYTHON_EXE) $::env(SCRIPTS_DIR)/mem_dump.py \
   --max-bits $::env(SYNTH_MEMORY_MAX_BITS) $::env(RESULTS_DIR)/mem.json
@@ -56,6 +67,9 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 log_cmd abc {*}$abc_args
+select -assert-count 2 t:*accumulator_adder
+flatten
+select -assert-none t:*accumulator_adder
 splitnets
 opt_clean -purge
 hilomap -singleton \
