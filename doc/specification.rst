@@ -715,9 +715,15 @@ too late for a registered root-gate enable, so these registers get their
 own enable gates at synthesis instead.
 
 Scan is full, stitched by placement into eight chains, seven on ``clk`` and
-one on ``hclk``. No chain ends on a synchronizer's first stage. The repair
-stage on the routed database can end a ``clk`` chain on another flop, as
-given below with the tree.
+one on ``hclk``. No chain ends on a synchronizer's first stage. The scan
+ports lie together at the south edge. Each ``clk`` chain begins on the free
+flop nearest its ``scan_in`` pin, takes a stripe of the core in x (north
+through its west half, back south through its east half), and ends on the
+free flop with an asynchronous reset nearest its ``scan_out`` pin, so that
+both port paths are short and the output is known from reset on. The
+``hclk`` chain keeps its stripe order, since no ``hclk`` flop lies near the
+south edge. The repair stage on the routed database can end a ``clk`` chain
+on another flop, as given below with the tree.
 
 The clock tree is built by the flow's own stage. Each clock port drives a
 clkbuf_16 at the pin, which carries ``clk`` on met4 and met5 to the root
@@ -767,7 +773,8 @@ gate, and a register within 0.5 ns of missing at its input, with 0.6 ns to
 spare at its output, takes a clkdlybuf4s25_2 ahead of its clock pin (one
 cell for at most two pins). Neither move puts a register on a trunk net.
 The nets into the SRAM inputs are left out of repair, and their buffer
-drivers become a buf_8 where they read over 0.9 ns of slew at ss.
+drivers become a buf_8 where they read over 0.9 ns of slew at ss (a logic
+driver takes the next size of its function of at least drive 4).
 
 10. Synchronization state machines
 ==================================
@@ -801,6 +808,14 @@ cells and nets, and 10% on the SRAM macros, which have only a typical view.
 At the slow corner a full adder or a four-input multiplexer takes about
 1.2 ns, so each pipeline stage holds at most about 8 ns of logic, one adder
 tree or two to three comparator levels.
+
+Synthesis maps each unit as a module of its own, and ABC recovers area on
+every path of a module up to that module's deepest path. In the symbol
+unit that path is the nibble products (about 10 ns at ss_100C_1v60 before
+placement), so the 39-bit symbol accumulator was mapped to the same depth
+and missed setup after routing. The accumulator's adder is therefore mapped
+as a module of its own and flattened back after mapping: its path at ss
+before placement is 5.8 ns, against 9.9 ns when mapped with the unit.
 
 The context and deinterleaver reads capture the macro's data at the rising
 edge after the falling edge that launches it, with no logic before the

@@ -369,6 +369,30 @@ scan_outputs
 # it is one already. The margin is wide because lane 0's address nets read
 # under 1.125 ns on route_07's wires and up to 1.742 ns in signoff_07, after
 # the route of eco_09 and its antenna diodes.
+# A logic cell that drives such a net (in signoff_09 an inv_1 drove bank
+# 1's csb1 at 1.641 ns of slew) takes the next size of its own function of
+# at least drive 4, or the largest size that the library has.
+proc eco_stronger_logic {master} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_([0-9]+)$} $master -> family size]} {
+    return ""
+  }
+  set sizes {}
+  foreach candidate {2 4 6 8 12 16} {
+    if {$candidate > $size && [[ord::get_db] findMaster ${family}_$candidate] ne "NULL"} {
+      lappend sizes $candidate
+    }
+  }
+  foreach candidate $sizes {
+    if {$candidate >= 4} {
+      return ${family}_$candidate
+    }
+  }
+  if {[llength $sizes] > 0} {
+    return ${family}_[lindex $sizes end]
+  }
+  return ""
+}
+
 set sram_nets {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -402,6 +426,8 @@ foreach line [split $slow_pins \n] {
     dict set stronger $inst sky130_fd_sc_hd__buf_8
   } elseif {[regexp {__(buf|clkbuf)_8$} $master]} {
     dict set stronger $inst sky130_fd_sc_hd__buf_16
+  } elseif {[set larger [eco_stronger_logic $master]] ne ""} {
+    dict set stronger $inst $larger
   }
 }
 dict for {inst master} $stronger {
