@@ -57,3 +57,4 @@ signoff_08,362b578,6_final,-0.306,-0.96,-0.018,0,0,,80386,10231
 eco_11,9a23705,5_eco,-0.29,-1.04,-0.00,,0,,80309,10196
 eco_12,cc86417,6_final,-0.29,-0.83,0.01,,0,,80295,10172
 signoff_09,d5e2c3d,6_final,-0.291,-0.90,0.010,0,0,,80295,10172
+eco_13,3488d09,5_eco,-0.43,-1.61,0.01,,0,,,

@@ -35,7 +35,14 @@ proc legalize_diodes {existing} {
       incr diodes
     }
   }
-  routing_layers_global
+  # The incremental route takes the detailed router's range, met5 included.
+  # With met4 as the top layer the global router stopped in the route of
+  # place_13 on an index assertion in removeWireUsage, which takes the
+  # drawn wires of each rerouted net layer by layer over the range; met5
+  # wires (those of the trunk nets) lie outside a met4 range. Trunk nets
+  # keep met4 and met5 by the clock range, and the met5 guides of other
+  # nets move to met3 (signal_guides.tcl) before each detailed route.
+  routing_layers_detailed
   global_route -start_incremental
   set failed [catch {detailed_placement} message]
   global_route -end_incremental
@@ -51,6 +58,10 @@ proc legalize_diodes {existing} {
     utl::report "antennas: $diodes new diodes legalized with the padding"
   }
 }
+
+# The database before the rounds, so that a stop in them does not cost the
+# route before it (the results folder's antennas_start.odb)
+write_db $::env(RESULTS_DIR)/antennas_start.odb
 
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
