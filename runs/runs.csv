@@ -58,3 +58,6 @@ eco_11,9a23705,5_eco,-0.29,-1.04,-0.00,,0,,80309,10196
 eco_12,cc86417,6_final,-0.29,-0.83,0.01,,0,,80295,10172
 signoff_09,d5e2c3d,6_final,-0.291,-0.90,0.010,0,0,,80295,10172
 eco_13,3488d09,5_eco,-0.43,-1.61,0.01,,0,,,
+place_13,74f53e5,4_cts,0.10,0.00,0.00,,,,,
+grt_23,74f53e5,5_1_grt,0.06,0.00,-0.13,0,,,,9763
+route_08,21ba1ba,5_route,0.04,0.00,-0.03,,0,,,10647
