@@ -578,7 +578,12 @@ proc earlier_launch {} {
 }
 earlier_launch
 
-repair_timing -setup_margin $setup_margin -hold_margin 0.03 -verbose
+# No gate is cloned on the routed database. In eco_14 repair_timing cloned
+# a mux2_4 whose new input wire it timed by the wire load model (EST-0027),
+# and after routing the flop that drives it (an sdfrtp_1) carried 0.18 pF
+# with 2.34 ns of slew, so that lane 1's queue gate enable missed setup by
+# 1.46 ns where the routed database had met it.
+repair_timing -setup_margin $setup_margin -hold_margin 0.03 -skip_gate_cloning -verbose
 foreach name $::eco_kept {
   unset_dont_touch [get_cells $name]
 }
