@@ -774,7 +774,9 @@ spare at its output, takes a clkdlybuf4s25_2 ahead of its clock pin (one
 cell for at most two pins). Neither move puts a register on a trunk net.
 The nets into the SRAM inputs are left out of repair, and their buffer
 drivers become a buf_8 where they read over 0.9 ns of slew at ss (a logic
-driver takes the next size of its function of at least drive 4).
+driver takes the next size of its function of at least drive 4). Timing
+repair on the routed database sizes cells and inserts buffers, but clones
+no gate.
 
 10. Synchronization state machines
 ==================================

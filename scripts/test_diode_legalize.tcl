@@ -96,8 +96,6 @@ if {[catch {
   }
 
   source [file join $hooks route_detail.tcl]
-  routing_layers_global
-  set global_range [layer_range]
   routing_layers_detailed
   set detailed_range [layer_range]
 
@@ -413,8 +411,8 @@ if {[catch {
     set pair_message "start and end succeed"
   }
   verify "new incremental" [expr {!$pair}] $pair_message "a new incremental route failed"
-  verify "layers at placement" [expr {$placement_range eq $global_range}] \
-    "$placement_range" "the placer did not run with the global layer range"
+  verify "layers at placement" [expr {$placement_range eq $detailed_range}] \
+    "$placement_range" "the placer did not run with the detailed layer range, up to met5"
   verify "layers restored" [expr {$after_range eq $detailed_range}] \
     "$after_range" "the detailed layer range is not restored"
   verify "detailed route" [expr {[llength $routes] == 1 && [lindex $routes 0 0] eq $::all_args

@@ -60,8 +60,11 @@ proc legalize_diodes {existing} {
 }
 
 # The database before the rounds, so that a stop in them does not cost the
-# route before it (the results folder's antennas_start.odb)
-write_db $::env(RESULTS_DIR)/antennas_start.odb
+# route before it (the results folder's antennas_start.odb). Outside the
+# flow's stages, as in the diode legalization test, there is no folder.
+if {[info exists ::env(RESULTS_DIR)]} {
+  write_db $::env(RESULTS_DIR)/antennas_start.odb
+}
 
 set rounds 3
 for {set round 1} {$round <= $rounds} {incr round} {
