@@ -338,3 +338,39 @@ ss (1.018 ns of skew) and the layer check on the trunks' low-metal wires
 (4,789), for the causes of section 3. The scan flush passed on eco_10's
 netlist with chains of 2,091, 2,092, 2,091, 2,088, 2,090, 2,091, 2,092 and
 109 flops.
+
+7. Findings of the place_13 runs
+================================
+
+The runs of place_13, route_08, eco_14 and eco_15 (their records in runs/)
+found the cases in this table, each from a log or a report of the run
+named. No separate review was held on them.
+
+=====  ========  ==============================================  ===============================================  ==============================  ========
+Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
+=====  ========  ==============================================  ===============================================  ==============================  ========
+F28    high      ABC recovers area on every path of a module up  The adder is mapped as a module of its own and   OpenSTA on place_13's           pass
+                 to the module's deepest path, so the symbol     flattened back after mapping (synth.tcl)         synthesized netlist (5.84 ns
+                 accumulator's adder became maj3 chains of the                                                    at ss); route_08's database
+                 nibble products' depth (9.89 ns at ss before                                                     meets setup at ss (+0.04 ns)
+                 placement) and missed setup after routing                                                        before repair
+F29    high      50 of the 166 nets of route_08's first antenna  The incremental route takes the range up to      route_08's second attempt       pass
+                 round are trunk nets with met5 wire; with met4  met5, and the database is written before the     (three rounds, no stop);
+                 as top layer the incremental route that         rounds                                           ``make test-diode-legalize``
+                 legalizes their diodes stopped on an assertion                                                   on route_08's database, which
+                 in removeWireUsage (as F20), and the stage                                                       a copy with the met4 range
+                 wrote no database                                                                                fails
+F30    high      repair_timing clones gates on the routed        No gate is cloned on the routed database         eco_15                          see eco_15
+                 database and times the clone's new input wire   (``-skip_gate_cloning``)
+                 by the wire load model (EST-0027): in eco_14 a
+                 mux2_4 clone left its driving flop at 2.34 ns
+                 of slew and a gate enable at -1.46 ns
+F31    medium    The same wire load model times the buffers      Not fixed. The stage's estimate-based pass       none                            open
+                 that repair_timing and repair_design insert on  after repair resizes new buffers that miss a
+                 the routed database (two load-splitting         slew or capacitance limit, but does not time
+                 buffers in eco_15)                              their paths again
+F32    low       The checkpoint write of the antenna rounds      Written only where the folder exists             ``make test-diode-legalize``    pass
+                 read RESULTS_DIR, which the diode legalization                                                   and its bad case on route_08's
+                 test does not set, and the test stopped on a                                                     database
+                 Tcl error
+=====  ========  ==============================================  ===============================================  ==============================  ========

@@ -60,21 +60,21 @@ flops with an asynchronous reset stand there.
 The table compares the stages with those of place_12 (its global route is
 the row grt_23 of the run table).
 
-======================================  ===============  ===============
-Figure                                  place_12         place_13
-======================================  ===============  ===============
-HPWL after legalization (um)            3,184,068        3,152,760
-Tree stage setup WNS before repair (ns) -3.95            -1.61
-Tree stage setup WNS / TNS (ns)         -0.42 / -1.51    +0.10 / 0.00
-Tree stage hold WHS (ns)                0.05             0.00
-First global route, overflow            0                0
-First global route, usage               33.23%           32.59%
-First global route setup WNS (ns)       -1.16            -1.07
-First global route setup TNS (ns)       -47.11           -26.95
-First global route hold WHS (ns)        -0.04            -0.13
-End of stage setup WNS / TNS (ns)       -0.55 / -3.21    +0.06 / 0.00
-Antenna diodes at global routing        9,370            9,763
-======================================  ===============  ===============
+========================================  ===============  ===============
+Figure                                    place_12         place_13
+========================================  ===============  ===============
+HPWL after legalization (um)              3,184,068        3,152,760
+Tree stage setup WNS before repair (ns)   -3.95            -1.61
+Tree stage setup WNS / TNS (ns)           -0.42 / -1.51    +0.10 / 0.00
+Tree stage hold WHS (ns)                  0.05             0.00
+First global route, overflow              0                0
+First global route, usage                 33.23%           32.59%
+First global route setup WNS (ns)         -1.16            -1.07
+First global route setup TNS (ns)         -47.11           -26.95
+First global route hold WHS (ns)          -0.04            -0.13
+End of stage setup WNS / TNS (ns)         -0.55 / -3.21    +0.06 / 0.00
+Antenna diodes at global routing          9,370            9,763
+========================================  ===============  ===============
 
 The tree stage's remaining miss in place_12 was scan_out[0] (-0.42 ns),
 which the new chain ends remove. The global route has no overflow, with

@@ -50,13 +50,14 @@ with sign-off's rules, before any repair (eco_14), gave setup WNS +0.04 ns
 and TNS 0 at ss, hold WHS -0.03 ns, one slew pin (bank 1's addr0[7],
 1.90 ns against 1.5) and one capacitance pin (0.18 pF against 0.15 at a
 lane 0 cell output). On route_07's database the same extraction, at the
-start of eco_13, had given setup WNS -0.57 ns.
+start of eco_13, had given setup WNS -0.57 ns. The table compares the
+route with route_07.
 
-==================================  ==========  ==========
-Figure                              route_07    route_08
-==================================  ==========  ==========
-Violations after routing            0           0
-Violations after the antenna rounds 0           0
-Nets in antenna rounds 1 to 3       140, 18, 4  166, 26, 5
-Diodes of the antenna rounds        711         884
-==================================  ==========  ==========
+====================================  ==========  ==========
+Figure                                route_07    route_08
+====================================  ==========  ==========
+Violations after routing              0           0
+Violations after the antenna rounds   0           0
+Nets in antenna rounds 1 to 3         140, 18, 4  166, 26, 5
+Diodes of the antenna rounds          711         884
+====================================  ==========  ==========
