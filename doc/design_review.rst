@@ -360,9 +360,9 @@ F29    high      50 of the 166 nets of route_08's first antenna  The incremental
                  legalizes their diodes stopped on an assertion                                                   on route_08's database, which
                  in removeWireUsage (as F20), and the stage                                                       a copy with the met4 range
                  wrote no database                                                                                fails
-F30    high      repair_timing clones gates on the routed        No gate is cloned on the routed database         eco_15                          see eco_15
-                 database and times the clone's new input wire   (``-skip_gate_cloning``)
-                 by the wire load model (EST-0027): in eco_14 a
+F30    high      repair_timing clones gates on the routed        No gate is cloned on the routed database         eco_15 (no clone; setup +0.14   pass
+                 database and times the clone's new input wire   (``-skip_gate_cloning``)                         ns at ss on the stage's
+                 by the wire load model (EST-0027): in eco_14 a                                                   extraction; no sign-off run)
                  mux2_4 clone left its driving flop at 2.34 ns
                  of slew and a gate enable at -1.46 ns
 F31    medium    The same wire load model times the buffers      Not fixed. The stage's estimate-based pass       none                            open

@@ -32,21 +32,44 @@ group for the first time and cut the setup miss at ss from -0.409 to -0.306
 ns, but failed antenna (4 nets, three of them SRAM address nets that the
 stage had buffered) and clocks (one skew cell before four clock pins,
 184.24 ps at tt), so 26 groups passed and release_04 stands. eco_11 and
-eco_12 address those two faults. eco_12's repair stage is the one at the
-head commit, so `make` at the head builds eco_12's design. Its recording
-run signoff_09 (`runs/signoff_09.rst`) gave SIGNOFF FAIL with 26 groups
-passed and antenna, slack and electrical failed, each on one or two nets or
-on the accumulator bits alone. No release run was made on it.
+eco_12 address those two faults. eco_12's recording run signoff_09
+(`runs/signoff_09.rst`) gave SIGNOFF FAIL with 26 groups passed and
+antenna, slack and electrical failed, each on one or two nets or on the
+accumulator bits alone. No release run was made on it. eco_13
+(`runs/eco_13.rst`) then made the logic drivers of SRAM input nets
+stronger, which mends bank 1's csb1.
+
+The accumulator's miss was then traced to synthesis: ABC maps each unit to
+its best arrival and recovers area on every path up to the unit's deepest
+one, and in the symbol unit (the nibble products, about 10 ns at ss) that
+turned the 39-bit Kogge-Stone adder into maj3 chains of the same depth.
+The adder is now mapped as a module of its own (5.8 ns at ss before
+placement, against 9.9 ns), and each scan chain begins and ends on the
+flops nearest its scan ports. The new placement place_13
+(`runs/place_13.rst`) met setup at the tree stage and routed without a
+router violation in route_08 (`runs/route_08.rst`), whose database gave
+setup WNS +0.04 ns and hold WHS -0.03 ns at ss on the repair stage's
+extraction before any repair. The first repair run on it, eco_14
+(`runs/eco_14.rst`), made it worse (-1.62 ns) through a gate clone that
+repair_timing timed by the wire load model. The repair stage now clones no
+gate, and eco_15 (`runs/eco_15.rst`), on the stage's own extraction,
+meets setup at ss (+0.14 ns, TNS 0) and leaves hold at -0.01 ns, one slew
+pin, one capacitance pin and three antenna nets. The final stage and a
+sign-off run on place_13's design have not been made yet, so release_04
+stands. `make` at the head builds place_13's design through the repair
+stage of the head commit.
 
 What stays open, each with its cause in its record:
 
 - Setup at ss_100C_1v60 misses at the top bits of lane 0's symbol
   accumulator (-0.409 ns in release_04, -0.291 ns in signoff_09). The path
-  is a 39-bit ripple-carry adder of maj3 cells, about 11 ns of logic at ss
-  in the 12.219 ns period. Later clocks at the accumulator, an earlier
-  launch and keeping hold cells off its data pins, over eco_08 to eco_12,
-  took about 0.1 ns off at sign-off. The fix is a faster adder from
-  synthesis, which needs a new placement.
+  was maj3 chains of about 11 ns of logic at ss in the 12.219 ns period.
+  Later clocks at the accumulator, an earlier launch and keeping hold
+  cells off its data pins, over eco_08 to eco_12, took about 0.1 ns off at
+  sign-off. The fix, the adder's own mapping, is in place_13, whose routed
+  database meets setup at ss before repair (+0.04 ns) and after it (+0.14
+  ns in eco_15), both on the repair stage's extraction; it awaits a
+  sign-off run.
 - Scan outputs miss their func-mode budget at ss in release_04 (-0.429 ns),
   since the chains' last flops lie far from the pins. The repair stage
   since eco_12 ends them on flops within 450 um of the pins, each with a
@@ -54,12 +77,16 @@ What stays open, each with its cause in its record:
 - Electrical in release_04: a clkbuf_1 that the repair stage put on bank
   1's wmask0[3] net was legalized about 1,000 um from the pin (4.475 ns of
   slew at ss). That is fixed since eco_10, but in signoff_09 bank 1's csb1
-  (1.641 ns, driven by an inv_1 that repair leaves alone) and dout1[30]
-  (28.2 fF against 27.56) miss.
+  (1.641 ns, driven by an inv_1 that repair then left alone) and dout1[30]
+  (28.2 fF against 27.56) miss. The inverter is made an inv_4 since eco_13.
 - Antennas: release_04 has none, but since eco_10 one to four nets into
   the SRAMs or through the configuration unit break the rule after the
   repair stage's three antenna rounds (one net, lane 0's context addr0[4],
-  in signoff_09).
+  in signoff_09, three after eco_15).
+- After eco_15, on the stage's extraction: hold -0.01 ns, one slew pin
+  (1.83 ns at a lane 0 buffer input) and one capacitance pin (a repair
+  buffer at 0.10 pF against 0.08). The stage's repairs time their new
+  nets by the wire load model (review finding F31).
 - The detailed router does not keep the trunk nets to their guides'
   layers: 4,755 trunk wires lie below met4 away from their pins.
 - Idle power is 20.06% of full load against 15% (R15) until the enable gates
@@ -141,8 +168,9 @@ lock,design,bench,coverage,mutants`; the 14-cycle bound check; and the
 layout branch, which builds the product floorplan, places a CI variant of
 its own (neither timing- nor routability-driven) and runs the setup check,
 `signoff run --early` and the floorplan and scan check on it, each with its
-bad inputs. The last CI run on record, on the landed state of 5d0ecf1,
-passed in 583 s.
+bad inputs. The last CI run on record,
+`.ci/run` on a clean checkout of 3488d09 with an empty HOME, passed in
+about 13 minutes (09:14 to 09:27 UTC), beside two flow runs.
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
