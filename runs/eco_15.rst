@@ -8,7 +8,8 @@ eco_15: repair stage on route_08's database without gate cloning
 
 The repair stage of commit b68fab9 ran on route_08's routed database in the
 separate build folder at 8 threads. Against eco_14, repair_timing clones no
-gate. The final stage and a sign-off run were not made in this session.
+gate. The final stage then ran on its result (6_final.gds written); no
+sign-off run was made on it in this session.
 The head's route_antennas.tcl differs from the one this run read only in
 the guard around its checkpoint write, which the flow's stages always
 take, but its content is a stage input, so ``make`` at the head runs the

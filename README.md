@@ -54,9 +54,9 @@ extraction before any repair. The first repair run on it, eco_14
 repair_timing timed by the wire load model. The repair stage now clones no
 gate, and eco_15 (`runs/eco_15.rst`), on the stage's own extraction,
 meets setup at ss (+0.14 ns, TNS 0) and leaves hold at -0.01 ns, one slew
-pin, one capacitance pin and three antenna nets. The final stage and a
-sign-off run on place_13's design have not been made yet, so release_04
-stands. `make` at the head builds place_13's design through the repair
+pin, one capacitance pin and three antenna nets. The final stage ran on
+eco_15's result, but no sign-off run has been made on place_13's design
+yet, so release_04 stands. `make` at the head builds place_13's design through the repair
 stage of the head commit.
 
 What stays open, each with its cause in its record:
