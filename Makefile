@@ -48,6 +48,8 @@ GRT_HOOKS        := $(addprefix $(HOOKS)/,global_route.tcl route_layers.tcl rout
 ROUTE_HOOKS      := $(addprefix $(HOOKS)/,route_detail.tcl route_antennas.tcl padding.tcl signal_guides.tcl) $(ROOT)/flow/backend.mk
 ECO_HOOKS        := $(addprefix $(HOOKS)/,route_eco.tcl route_detail.tcl route_antennas.tcl padding.tcl \
                     signal_guides.tcl) $(ROOT)/flow/backend.mk
+FIX_HOOKS        := $(addprefix $(HOOKS)/,route_fix.tcl route_detail.tcl route_antennas.tcl padding.tcl \
+                    signal_guides.tcl) $(ROOT)/flow/backend.mk $(ROOT)/constraints/func.sdc
 
 # ---------------------------------------------------------------- SRAM views
 
@@ -93,10 +95,11 @@ $(eval $(call stage_key,cts,,$(CTS_HOOKS) $(SDC_FILES),$(STAGES)/place.key))
 $(eval $(call stage_key,grt,,$(GRT_HOOKS),$(STAGES)/cts.key))
 $(eval $(call stage_key,route,,$(ROUTE_HOOKS),$(STAGES)/grt.key))
 $(eval $(call stage_key,eco,,$(ECO_HOOKS),$(STAGES)/route.key))
+$(eval $(call stage_key,fix,,$(FIX_HOOKS),$(STAGES)/eco.key))
 
 # ---------------------------------------------------------------- stages
 
-.PHONY: synth floorplan place cts grt route eco final
+.PHONY: synth floorplan place cts grt route eco fix final
 synth:     $(STAGES)/1_synth.v
 floorplan: $(STAGES)/2_floorplan.odb
 place:     $(STAGES)/3_place.odb
@@ -104,6 +107,7 @@ cts:       $(STAGES)/4_cts.odb
 grt:       $(STAGES)/5_1_grt.odb
 route:     $(STAGES)/5_route.odb
 eco:       $(STAGES)/5_eco.odb
+fix:       $(STAGES)/5_fix.odb
 final:     $(STAGES)/6_final.gds
 
 $(STAGES)/1_synth.v: $(STAGES)/synth.key
@@ -166,11 +170,25 @@ $(STAGES)/5_eco.odb: $(STAGES)/eco.key $(STAGES)/5_route.odb
 	cp $(ORFS_RESULTS)/5_eco.sdc $(STAGES)/5_eco.sdc
 	cp $(ORFS_RESULTS)/5_eco.odb $@
 
+# The fix stage mends the hold, slew and capacitance misses that the repair
+# stage leaves, on named cells, with the port budgets read again on its
+# wires, and routes the block again.
+$(STAGES)/5_fix.odb: $(STAGES)/fix.key $(STAGES)/5_eco.odb
+	cp $(STAGES)/5_eco.odb $(STAGES)/5_eco.sdc $(ORFS_RESULTS)/
+	rm -f $(ORFS_RESULTS)/5_fix.odb $(ORFS_RESULTS)/5_fix.sdc
+	$(ORFS) run RUN_SCRIPT=$(HOOKS)/route_fix.tcl RUN_LOG_NAME_STEM=5_5_fix
+	! grep -E '^\[ERROR|^Error' $(ORFS_LOGS)/5_5_fix.log \
+	  | grep -vx '\[ERROR DPL-0033\] detailed placement checks failed\.'
+	! grep -q 'DPL-0033' $(ORFS_LOGS)/5_5_fix.log || grep -q 'FLW-0966' $(ORFS_LOGS)/5_5_fix.log
+	test -s $(ORFS_RESULTS)/5_fix.odb
+	cp $(ORFS_RESULTS)/5_fix.sdc $(STAGES)/5_fix.sdc
+	cp $(ORFS_RESULTS)/5_fix.odb $@
+
 # Final report, netlist, DEF and the streamed GDS. The GDS is streamed from
 # the flow's results folder, where the layer file finds the LEFs.
-$(STAGES)/6_final.gds: $(STAGES)/5_eco.odb
-	cp $(STAGES)/5_eco.odb $(ORFS_RESULTS)/5_route.odb
-	cp $(STAGES)/5_eco.sdc $(ORFS_RESULTS)/5_route.sdc
+$(STAGES)/6_final.gds: $(STAGES)/5_fix.odb
+	cp $(STAGES)/5_fix.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(STAGES)/5_fix.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	for file in 6_final.odb 6_final.v 6_final.def 6_final.sdc 6_final.spef; do \

@@ -374,3 +374,54 @@ F32    low       The checkpoint write of the antenna rounds      Written only wh
                  test does not set, and the test stopped on a                                                     database
                  Tcl error
 =====  ========  ==============================================  ===============================================  ==============================  ========
+
+8. Findings of signoff_10 and the fix stage
+===========================================
+
+The recording run signoff_10 on eco_15's design and the runs of the fix
+stage (their records in runs/) found the cases in this table, each from a
+report or a log of the run named. No separate review was held on them.
+
+=====  ========  ==============================================  ===============================================  ==============================  ========
+Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
+=====  ========  ==============================================  ===============================================  ==============================  ========
+F33    high      The flow's SDC keeps the port budgets'          The fix stage reads the constraints again after  fix_16: the stage read -0.05    pass
+                 reference pins as an earlier stage chose them;  its own extraction, as sign-off reads them       ns of hold at scan_in[6], as
+                 sign-off takes the register nearest the mean                                                     signoff_10 did (-0.046 ns)
+                 clock arrival of the final wires
+                 (lane_view[607], 0.18 ns earlier at ff than
+                 lane_view[219]), so four scan inputs missed
+                 hold at tt and ff in signoff_10 that the
+                 repair stage had seen meet
+F34    high      repair_design's clkbuf_1 cells on long nets     Drivers of nets over 1.2 ns of slew or over      fix_16: no slew pin over        pass
+                 (wire15160, wire15158, u_cfg/wire15155), timed  their capacitance limit, on the stage's          (worst 1.42 ns), the three
+                 by the wire load model (F31), drove up to 99.8  extraction, become stronger                      cells buf_8
+                 fF against 81.5 fF and gave a lane 0 net 1.831
+                 ns of slew in signoff_10
+F35    high      A hold cell was withheld from every endpoint    Withheld only where setup does not cover 2.5     fix_16 log (cells before all    pass
+                 within 1 ns of missing setup, so the scan       times the cell's hold gain at ff with 0.1 ns to  four scan input ends)
+                 input ends (0.57 to 0.66 ns of setup at ss)     spare
+                 could take none
+F36    medium    A new session of the detailed router does not   The first pass routes the whole block again;     fix_16 attempts 3 to 5; fix_17  pass
+                 route the changed nets alone: it stopped on     the second pass routes only what changed, in     (second pass routed in two
+                 132 nets with DRT-1010 (a wire path that        the same session                                 iterations)
+                 begins with an extended point), and with those
+                 nets' wires destroyed too its first iteration
+                 left 776,952 shorts and spacing faults against
+                 the kept wires
+F37    medium    The full route moves what the first pass        A second pass repairs on the new wires; an SRAM  the release run's fix stage     open
+                 judged: in fix_16 bank 1's dout1[22] came out   output over its limit drives its net through a
+                 at its capacitance limit (28.45 fF against      buf_4 at the pin
+                 27.56 fF), and setup at ss fell from +0.14 to
+                 +0.03 ns
+F38    medium    report_check_types -violators listed neither    The misses are read from the worst 1,000 pins    OpenSTA on fix_17's database    pass
+                 bank 1's dout1[22] capacitance miss nor slew    of each check                                    (the pin listed, a buf_4 put
+                 pins up to 1.42 ns against a 1.2 ns limit on                                                     in and legalized)
+                 fix_17's database, so the second pass of
+                 fix_17 buffered nothing there
+F39    medium    Two of lane 0's context address nets into the   Up to nine more antenna rounds in the second     the release run's fix stage     open
+                 SRAM (addr0[1], addr0[6], met3) still broke     pass
+                 the side-area rule after six rounds; each
+                 round's diodes raise the allowed ratio by
+                 about 1,900
+=====  ========  ==============================================  ===============================================  ==============================  ========

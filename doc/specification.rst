@@ -778,6 +778,23 @@ driver takes the next size of its function of at least drive 4). Timing
 repair on the routed database sizes cells and inserts buffers, but clones
 no gate.
 
+A fix stage then mends, on the repair stage's routed database, what that
+stage's repairs leave after their route. It reads the constraints again
+after its own extraction, so that the port budgets are taken against the
+register nearest the mean clock arrival of these wires, as sign-off takes
+them. The driver of every net with over 1.2 ns of slew at ss, or over its
+capacitance limit, becomes stronger (a buffer a buf_8, or a buf_16 if it is
+one already; a logic cell the next size of its function of at least drive
+4). Every endpoint within 0.03 ns of missing hold at any corner takes one
+delay cell before its pin, the smallest that covers the miss with 0.04 ns
+to spare, unless the endpoint's setup slack does not cover 2.5 times that
+cell's hold gain at ff with 0.1 ns to spare. An SRAM output over its
+capacitance limit drives its net through a buf_4 at the pin. Only the new
+and resized cells move in legalization. After the first pass the block is
+routed again from its guides, with three antenna rounds; a second pass
+then repairs on the new wires, the router routes what it changed in the
+same session, and up to nine antenna rounds follow.
+
 10. Synchronization state machines
 ==================================
 

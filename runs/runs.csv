@@ -63,3 +63,6 @@ grt_23,74f53e5,5_1_grt,0.06,0.00,-0.13,0,,,,9763
 route_08,21ba1ba,5_route,0.04,0.00,-0.03,,0,,,10647
 eco_14,21ba1ba,6_final,-1.62,-92.82,-0.01,,0,,,
 eco_15,b68fab9,5_eco,0.14,0.00,-0.01,,0,,,
+signoff_10,b68fab9,signoff,0.135,0.00,-0.046,,0,,,
+fix_16,b68fab9-dirty,5_fix,0.03,0.00,0.03,,0,,,
+fix_17,b68fab9-dirty,5_fix,0.03,0.00,0.03,,0,,,
