@@ -57,10 +57,10 @@ positions are given in this table.
 ====================================  ==================================  ======  ==================  ==================
 Instance                              Master                              Orient  x (um)              y (um)
 ====================================  ==================================  ======  ==================  ==================
-``g_lane[1].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MXR90    126.01 to  523.51    42.99 to  522.77
-``g_lane[0].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R270     126.01 to  523.51  1426.11 to 1905.89
-``g_lane[1].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R90      664.21 to 1061.71    42.99 to  522.77
-``g_lane[0].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MYR90    664.21 to 1061.71  1426.11 to 1905.89
+``g_lane[1].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MXR90    125.70 to  523.20    42.99 to  522.77
+``g_lane[0].u_lane/u_ctx_hi/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R270     125.70 to  523.20  1426.11 to 1905.89
+``g_lane[1].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   R90      663.90 to 1061.40    42.99 to  522.77
+``g_lane[0].u_lane/u_ctx_lo/u_ram``   sky130_sram_1kbyte_1rw1r_32x256_8   MYR90    663.90 to 1061.40  1426.11 to 1905.89
 ``u_deint/u_bank_2/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   MXR90   1827.69 to 2244.23    42.99 to  726.09
 ``u_deint/u_bank_0/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R270    1827.69 to 2244.23  1222.79 to 1905.89
 ``u_deint/u_bank_3/u_ram``            sky130_sram_2kbyte_1rw1r_32x512_8   R90     2384.29 to 2800.83    42.99 to  726.09

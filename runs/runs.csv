@@ -66,3 +66,5 @@ eco_15,b68fab9,5_eco,0.14,0.00,-0.01,,0,,,
 signoff_10,b68fab9,signoff,0.135,0.00,-0.046,,0,,,
 fix_16,b68fab9-dirty,5_fix,0.03,0.00,0.03,,0,,,
 fix_17,b68fab9-dirty,5_fix,0.03,0.00,0.03,,0,,,
+signoff_11,b68fab9-dirty,signoff,0.042,0.00,0.031,,0,,,
+signoff_12,1e0f448,signoff,0.042,0.00,0.031,,0,,,
