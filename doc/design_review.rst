@@ -77,15 +77,17 @@ S6     medium    An AHB reset during a configuration write can   Level request, 
 =====  ========  ==============================================  ==============================================  ==============================  ========
 
 R14 and R15 rest partly on layout runs. R14 passes: on the floorplan of
-place_12 the pin-access check passes (closest used met4 pin 1.030 um from a
-reserved track, all 636 reserved tracks blocked), and on the routed layout
-judged by release_04 the reserved-track check found no wire or via on a
-reserved track. R15 passes on the synthesized netlist (7.86%) but stays
-open on the final netlist of release_04, where the idle ratio is 20.06%
-against 15% with 98.40% of the flops gated. The free-running part of the clock tree above
-the gates burns most of the idle power, and the enable gates that it
-reaches outside every root gate can move behind root gates only by an RTL
-change (run power_02).
+place_12, which place_13 keeps, the pin-access check passes (closest used
+met4 pin 1.030 um from a reserved track, all 636 reserved tracks blocked),
+and on the routed layout of release 1.0 (signoff_12 and release_05) the
+reserved-track check found no wire or via on a reserved track and the LEF
+abstract leaves all 636 tracks open. R15 passes on the synthesized netlist
+(7.86%) but stays open on the final netlist of release 1.0, where the idle
+ratio is 20.69% against 15% with 98.40% of the flops gated. The
+free-running part of the clock tree above the gates burns most of the idle
+power (7.07 of 8.66 mW), and the enable gates that it reaches outside
+every root gate can move behind root gates only by an RTL change (run
+power_02).
 
 3. Findings of the floorplan and clock tree review
 ==================================================
@@ -387,31 +389,31 @@ Ref    Severity  Failing case                                    Fix            
 =====  ========  ==============================================  ===============================================  ==============================  ========
 F33    high      The flow's SDC keeps the port budgets'          The fix stage reads the constraints again after  fix_16: the stage read -0.05    pass
                  reference pins as an earlier stage chose them;  its own extraction, as sign-off reads them       ns of hold at scan_in[6], as
-                 sign-off takes the register nearest the mean                                                     signoff_10 did (-0.046 ns)
-                 clock arrival of the final wires
-                 (lane_view[607], 0.18 ns earlier at ff than
+                 sign-off takes the register nearest the mean                                                     signoff_10 did (-0.046 ns);
+                 clock arrival of the final wires                                                                 signoff_12: hold met at every
+                 (lane_view[607], 0.18 ns earlier at ff than                                                      corner
                  lane_view[219]), so four scan inputs missed
                  hold at tt and ff in signoff_10 that the
                  repair stage had seen meet
 F34    high      repair_design's clkbuf_1 cells on long nets     Drivers of nets over 1.2 ns of slew or over      fix_16: no slew pin over        pass
                  (wire15160, wire15158, u_cfg/wire15155), timed  their capacitance limit, on the stage's          (worst 1.42 ns), the three
-                 by the wire load model (F31), drove up to 99.8  extraction, become stronger                      cells buf_8
-                 fF against 81.5 fF and gave a lane 0 net 1.831
+                 by the wire load model (F31), drove up to 99.8  extraction, become stronger                      cells buf_8; signoff_12:
+                 fF against 81.5 fF and gave a lane 0 net 1.831                                                   electrical 19 of 19
                  ns of slew in signoff_10
 F35    high      A hold cell was withheld from every endpoint    Withheld only where setup does not cover 2.5     fix_16 log (cells before all    pass
-                 within 1 ns of missing setup, so the scan       times the cell's hold gain at ff with 0.1 ns to  four scan input ends)
-                 input ends (0.57 to 0.66 ns of setup at ss)     spare
-                 could take none
+                 within 1 ns of missing setup, so the scan       times the cell's hold gain at ff with 0.1 ns to  four scan input ends);
+                 input ends (0.57 to 0.66 ns of setup at ss)     spare                                            signoff_12: setup +0.042 ns at
+                 could take none                                                                                  ss at scan_in[4]
 F36    medium    A new session of the detailed router does not   The first pass routes the whole block again;     fix_16 attempts 3 to 5; fix_17  pass
-                 route the changed nets alone: it stopped on     the second pass routes only what changed, in     (second pass routed in two
+                 route the changed nets alone: it stopped on     the second pass routes only what changed, in     (second pass routed in four
                  132 nets with DRT-1010 (a wire path that        the same session                                 iterations)
                  begins with an extended point), and with those
                  nets' wires destroyed too its first iteration
                  left 776,952 shorts and spacing faults against
                  the kept wires
-F37    medium    The full route moves what the first pass        A second pass repairs on the new wires; an SRAM  the release run's fix stage     open
-                 judged: in fix_16 bank 1's dout1[22] came out   output over its limit drives its net through a
-                 at its capacitance limit (28.45 fF against      buf_4 at the pin
+F37    medium    The full route moves what the first pass        A second pass repairs on the new wires; an SRAM  release_05's fix stage (the     pass
+                 judged: in fix_16 bank 1's dout1[22] came out   output over its limit drives its net through a   buf_4 put in); signoff_12: no
+                 at its capacitance limit (28.45 fF against      buf_4 at the pin                                 capacitance pin over
                  27.56 fF), and setup at ss fell from +0.14 to
                  +0.03 ns
 F38    medium    report_check_types -violators listed neither    The misses are read from the worst 1,000 pins    OpenSTA on fix_17's database    pass
@@ -419,9 +421,9 @@ F38    medium    report_check_types -violators listed neither    The misses are 
                  pins up to 1.42 ns against a 1.2 ns limit on                                                     in and legalized)
                  fix_17's database, so the second pass of
                  fix_17 buffered nothing there
-F39    medium    Two of lane 0's context address nets into the   Up to nine more antenna rounds in the second     the release run's fix stage     open
-                 SRAM (addr0[1], addr0[6], met3) still broke     pass
-                 the side-area rule after six rounds; each
-                 round's diodes raise the allowed ratio by
+F39    medium    Two of lane 0's context address nets into the   Up to nine more antenna rounds in the second     release_05's fix stage (no net  pass
+                 SRAM (addr0[1], addr0[6], met3) still broke     pass                                             after six rounds of the second
+                 the side-area rule after six rounds; each                                                        pass); signoff_12: antenna
+                 round's diodes raise the allowed ratio by                                                        pass
                  about 1,900
 =====  ========  ==============================================  ===============================================  ==============================  ========

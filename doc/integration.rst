@@ -41,9 +41,10 @@ Die        2,925.36 x 1,950.24                       5,705,154
 Core       (11.04, 10.88) to (2,914.56, 1,939.36)    5,599,380
 =========  ========================================  ==============
 
-The tables of this section are printed by ``scripts/pin_table.tcl`` from the
-final database of run signoff_04 (``make pin-table``, or ``make pin-table
-DB=FILE.odb`` for another database). They must be printed again after every
+The tables of this section are printed by ``scripts/pin_table.tcl`` (``make
+pin-table``, or ``make pin-table DB=FILE.odb`` for another database). They
+were printed from fix_17's final database, which has the floorplan and
+pins of signoff_12's design. They must be printed again after every
 change of the floorplan.
 
 2.2 Macros
@@ -154,9 +155,9 @@ on a reserved track inside the outline, because met3 and met5 there are the
 block's. A wider wire, or a wire over an SRAM, needs its own check against
 the block's GDS.
 
-On the final database of run signoff_04 the track check found no met4
+On the final database of run signoff_12 the track check found no met4
 wire or via of the block on a reserved track within the open spans. It
-examined 16,297 signal, 8,207 clock and 55,597 supply met4 shapes, and
+examined 12,831 signal, 7,057 clock and 55,597 supply met4 shapes, and
 found the flow's blockage on all 636 tracks.
 
 4. Supply
@@ -182,15 +183,15 @@ must bring the supply to the block's boundary within the rest of the chip
 budget.
 
 The static IR drop in this table was measured by the sign-off run
-signoff_04 with these feed points. The power figures come from the block's
-own power check on the final netlist of the same run.
+signoff_12 with these feed points. The power figures come from the block's
+own power check on the final netlist of the same design.
 
 ===================================  ==============================================
 Figure                               Value
 ===================================  ==============================================
-Static IR drop, worst rail           0.66% (VDD, 11.8 mV), limit 3% (54 mV)
-Standard cells, full load, typical   41.39 mW (on the final netlist with its SPEF)
-Standard cells, idle, typical        8.71 mW, 21.06% of full load (limit 15%)
+Static IR drop, worst rail           0.66% (VDD, 11.9 mV), limit 3% (54 mV)
+Standard cells, full load, typical   41.84 mW (on the final netlist with its SPEF)
+Standard cells, idle, typical        8.66 mW, 20.69% of full load (limit 15%)
 SRAMs, typical (kit Liberty)         30.75 mW in all
 ===================================  ==============================================
 
@@ -208,26 +209,26 @@ the first buffer of the block's clock trunk. The clock arrival at the
 block's sinks, from the clock pin, is given in this table for each corner,
 in ns. Sinks are the register clock pins and, for ``clk``, the 16 SRAM
 clock pins. The figures were measured by the block's clock check on the
-final database of release_04 with the sign-off parasitics of run
-signoff_07, and were the same in modes func and shift.
+final database of signoff_12 with that run's sign-off parasitics, and
+were the same in modes func and shift.
 
 ======  ==============  ======  ========  ========  =====  ==========================
 Clock   Corner          Sinks   Earliest  Latest    Skew   Limit (skew, latest)
 ======  ==============  ======  ========  ========  =====  ==========================
-clk     ss_100C_1v60    14,635  3.189     4.191     1.002  0.6, 3.5 (both missed)
-clk     tt_025C_1v80    14,635  1.733     2.276     0.542  0.6, 3.5
-clk     ff_n40C_1v95    14,635  1.139     1.502     0.363  0.6, 3.5
-hclk    ss_100C_1v60       109  1.698     1.894     0.196  not set
-hclk    tt_025C_1v80       109  0.948     1.034     0.085  not set
-hclk    ff_n40C_1v95       109  0.643     0.693     0.050  not set
+clk     ss_100C_1v60    14,635  3.067     4.171     1.105  0.6, 3.5 (both missed)
+clk     tt_025C_1v80    14,635  1.662     2.272     0.611  0.6, 3.5 (skew missed)
+clk     ff_n40C_1v95    14,635  1.097     1.492     0.395  0.6, 3.5
+hclk    ss_100C_1v60       109  1.808     1.953     0.144  not set
+hclk    tt_025C_1v80       109  0.993     1.066     0.073  not set
+hclk    ff_n40C_1v95       109  0.667     0.714     0.047  not set
 ======  ==============  ======  ========  ========  =====  ==========================
 
-The ``clk`` tree meets its limits at tt_025C_1v80 and ff_n40C_1v95 and
-misses both at ss_100C_1v60. Parts of its trunk nets are routed on met1 to
-met3, so these figures are expected to change when the block is routed
-again. Seven registers of lane 0 and one of lane 1 that were close to missing
-setup take their clock through one more cell (clkdlybuf4s25_2), about
-0.45 ns later at ss, and one of them is the latest sink at tt and ff.
+The ``clk`` tree meets its limits at ff_n40C_1v95, misses skew by 0.011 ns
+at tt_025C_1v80 and misses both at ss_100C_1v60. Parts of its trunk nets
+are routed on met1 to met3, so these figures are expected to change when
+the block is routed again. Registers that were close to missing setup take
+their clock through one more cell (clkdlybuf4s25_2), about 0.45 ns later at
+ss; the latest sink at every corner is lane 1's slot_cfg[37].
 
 The latest arrival is the insertion delay that the chip balances against its
 other sinks. The SRAM clock pins are timed with the kit's typical-only
@@ -306,11 +307,10 @@ Scan is full. The 14,744 flops are stitched by placement into eight
 chains, seven on ``clk`` and one on ``hclk``. Each chain runs from
 ``scan_in[i]`` to ``scan_out[i]``, with one port buffer on each of the 16
 scan pins. The chain lengths are given in this table. They were traced in
-the final netlist of release_04's design by the scan flush check, which
+the final netlist of signoff_12's design by the scan flush check, which
 then shifted a pattern through every chain with no bit lost. The repair
-stage at the head commit ends some ``clk`` chains on other flops nearer the
-pins (section 9 of the specification), which changes their lengths by a
-few flops.
+stage may end a ``clk`` chain on another flop nearer its pins (section 9
+of the specification), which changes chain lengths by a few flops.
 
 =====  =====  =====
 Chain  Clock  Flops
@@ -477,34 +477,33 @@ Target                   Bad input                                       Reason 
                          that matches nothing
 =======================  ==============================================  ========================================
 
-11. Release run release_04
+11. Release run release_05
 ==========================
 
-Run release_04 ran the whole sign-off command with the release bars in
-modes func and shift on the design built by the flow of commit 257b94f
-(checked out at ffa2618, which adds only records): the placement of
-place_12, routed without a router violation and repaired on the routed
-database in eco_09. Its verdict was SIGNOFF FAIL, so the block is not
-signed off. Every miss stands in the list of open items with its figure.
-This section is replaced with the figures of each later sign-off run. The
-main figures, from the recording run signoff_07 on the same database, are
-given in this table.
+Release 1.0 is run release_05. It ran the whole sign-off command with the
+release bars in modes func and shift, on a clean checkout of commit
+95e24b5 (the flow of 1e0f448 and the records of its recording run
+signoff_12), on the design that ``make signoff`` built from an empty build
+folder: the placement of place_13, routed without a router violation in
+route_08, repaired on the routed database in eco_15 and mended by the fix
+stage. Its verdict was SIGNOFF PASS with 30 groups passed. Three of the
+block's own checks stay open (clock skew and insertion delay, trunk
+layers and idle power), each in the list of open items with its figure.
+The main figures are given in this table.
 
 ===================================  ==============================================
-Figure                               signoff_07 and release_04
+Figure                               signoff_12 and release_05
 ===================================  ==============================================
 Die area                             5,705,154 um2 (2,925.36 x 1,950.24 um)
-Placed cells without taps and fill   80,231
-Setup WNS, func, ss / tt / ff        -0.409 / 0.862 / 1.225 ns (6 endpoints
-                                     missed at ss)
-Output setup, func, ss               -0.429 ns at scan_out[1] (4 of 61 ports)
-Setup WNS, shift, ss / tt / ff       7.084 / 9.558 / 10.578 ns
-Hold WHS, both modes, ss / tt / ff   0.204 / 0.058 / 0.012 ns
-Clock group (clock-pin slew at tt)   pass, 124.57 ps
-Slew / capacitance pins, ss          5 / 1 over the limit (one net at every
-                                     corner, bank 1 ``wmask0[3]``)
-Static IR drop, VDD / VSS            0.659% / 0.597% (limit 3%)
-Idle power, standard cells, tt       20.06% of full load (limit 15%)
+Placed cells without taps and fill   80,695
+Setup WNS, func, ss / tt / ff        +0.042 / 0.946 / 1.280 ns
+Setup WNS, shift, ss / tt / ff       5.622 / 8.656 / 9.938 ns
+Hold WHS, func, ss / tt / ff         0.123 / 0.092 / 0.031 ns
+Hold WHS, shift, ss / tt / ff        0.243 / 0.092 / 0.031 ns
+Clock group (clock-pin slew at tt)   pass (16 of 16)
+Slew / capacitance pins              0 / 0 over the limit
+Static IR drop, VDD / VSS            0.66% / 0.60% (limit 3%)
+Idle power, standard cells, tt       20.69% of full load (limit 15%)
 Router violations                    0
 DRC (deck)                           pass
 LVS                                  pass (11 of 11)
@@ -512,8 +511,8 @@ Antenna                              pass (no net)
 Gate-level simulation                24 of 24 pass
 ===================================  ==============================================
 
-The placed cells are 59,294 logic cells, 3,568 clock tree cells, 202 port
-buffers, 7,035 repair buffers and 10,132 antenna diodes. The routed clock
+The placed cells are 59,369 logic cells, 3,449 clock tree cells, 202 port
+buffers, 6,687 repair buffers and 10,988 antenna diodes. The routed clock
 skew and insertion delay are given in section 5.
 
 The rule checks of section 10 gave these results on the final database of
@@ -524,8 +523,7 @@ Check    Result  Figure
 =======  ======  ====================================================
 tracks   pass    no met4 wire or via on a reserved track, blockage on
                  all 636 tracks
-layers   fail    4,755 trunk wires below met4 over 2.0 um from a pin
-                 (worst 498.5 um), and no shape of a signal or leaf
-                 clock net off met1 to met4
+layers   fail    4,479 trunk wires below met4 over 2.0 um from a pin
+                 (worst 517.57 um)
 padding  pass    no padding site taken
 =======  ======  ====================================================

@@ -10,91 +10,44 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 
 ![Routed layout](runs/layout_final.png)
 
-The design is not signed off. The last release run is release_04
-(`runs/release_04.rst`), made with `signoff run --release` on a clean
-checkout of commit ffa2618, on the result of the flow of commit 257b94f
-(ffa2618 adds only records): the placement of place_12, routed without a
-router violation in route_07 and repaired on the routed database in eco_09.
-The recording run signoff_07 (`runs/signoff_07.rst`) ran before it on the
-same database and wrote `runs/signoff.csv`. Both gave SIGNOFF FAIL, with
-slack and electrical failed (27 groups passed in signoff_07 and 28 in
-release_04, whose record group compared its figures). Every miss of that
-design stands in `signoff/pending` with its figure, and the table below
-gives the figures of signoff_07 and release_04.
+Guarana-NSD is signed off by the sign-off command: the recording run
+signoff_12 (`runs/signoff_12.rst`) gave `SIGNOFF PASS guarana_nsd: 29
+passed` on the design built by `make signoff` in a checkout of commit
+1e0f448, and the release run release_05 (`runs/release_05.rst`) ran with
+the release bars on a clean checkout of 95e24b5, which adds only the
+records of that run, on the same result, and gave `SIGNOFF PASS
+guarana_nsd: 30 passed` (its record group compared its figures with
+`runs/signoff.csv` of signoff_12). That is release 1.0: setup and hold
+meet at every corner in both modes, and slew, capacitance, antenna, DRC,
+LVS, routing and IR drop pass. Three of the project's own checks still
+fail, so the block does not yet meet every target of the requirements: the
+open items are listed below and in `signoff/pending`.
 
-Since release_04 the repair stage on the routed database has been reworked
-three times, each run from route_07's database (`runs/eco_10.rst`,
-`runs/eco_11.rst`, `runs/eco_12.rst`). eco_10 re-ends the scan chains on
-flops near the scan pins, moves a near-failing launch register to an
-earlier leaf of its own gated clock, and resizes far-moved repair buffers.
-Its sign-off run signoff_08 (`runs/signoff_08.rst`) passed the electrical
-group for the first time and cut the setup miss at ss from -0.409 to -0.306
-ns, but failed antenna (4 nets, three of them SRAM address nets that the
-stage had buffered) and clocks (one skew cell before four clock pins,
-184.24 ps at tt), so 26 groups passed and release_04 stands. eco_11 and
-eco_12 address those two faults. eco_12's recording run signoff_09
-(`runs/signoff_09.rst`) gave SIGNOFF FAIL with 26 groups passed and
-antenna, slack and electrical failed, each on one or two nets or on the
-accumulator bits alone. No release run was made on it. eco_13
-(`runs/eco_13.rst`) then made the logic drivers of SRAM input nets
-stronger, which mends bank 1's csb1.
+The design is place_13's placement (the symbol accumulator's adder mapped
+as a module of its own, `runs/place_13.rst`), routed in route_08
+(`runs/route_08.rst`), repaired on the routed database by the repair stage
+(`runs/eco_15.rst`) and mended by the fix stage (`flow/scripts/route_fix.tcl`,
+`runs/fix_16.rst`, `runs/fix_17.rst`): the fix stage reads the port
+budgets again on the routed wires, makes the drivers of slow or overloaded
+nets stronger, puts hold cells in, routes the block again, and repairs a
+second time on the new wires before more antenna rounds.
 
-The accumulator's miss was then traced to synthesis: ABC maps each unit to
-its best arrival and recovers area on every path up to the unit's deepest
-one, and in the symbol unit (the nibble products, about 10 ns at ss) that
-turned the 39-bit Kogge-Stone adder into maj3 chains of the same depth.
-The adder is now mapped as a module of its own (5.8 ns at ss before
-placement, against 9.9 ns), and each scan chain begins and ends on the
-flops nearest its scan ports. The new placement place_13
-(`runs/place_13.rst`) met setup at the tree stage and routed without a
-router violation in route_08 (`runs/route_08.rst`), whose database gave
-setup WNS +0.04 ns and hold WHS -0.03 ns at ss on the repair stage's
-extraction before any repair. The first repair run on it, eco_14
-(`runs/eco_14.rst`), made it worse (-1.62 ns) through a gate clone that
-repair_timing timed by the wire load model. The repair stage now clones no
-gate, and eco_15 (`runs/eco_15.rst`), on the stage's own extraction,
-meets setup at ss (+0.14 ns, TNS 0) and leaves hold at -0.01 ns, one slew
-pin, one capacitance pin and three antenna nets. The final stage ran on
-eco_15's result, but no sign-off run has been made on place_13's design
-yet, so release_04 stands. `make` at the head builds place_13's design through the repair
-stage of the head commit.
+Three own checks stay open, each with its cause in its record and its row
+in `signoff/pending`:
 
-What stays open, each with its cause in its record:
-
-- Setup at ss_100C_1v60 misses at the top bits of lane 0's symbol
-  accumulator (-0.409 ns in release_04, -0.291 ns in signoff_09). The path
-  was maj3 chains of about 11 ns of logic at ss in the 12.219 ns period.
-  Later clocks at the accumulator, an earlier launch and keeping hold
-  cells off its data pins, over eco_08 to eco_12, took about 0.1 ns off at
-  sign-off. The fix, the adder's own mapping, is in place_13, whose routed
-  database meets setup at ss before repair (+0.04 ns) and after it (+0.14
-  ns in eco_15), both on the repair stage's extraction; it awaits a
-  sign-off run.
-- Scan outputs miss their func-mode budget at ss in release_04 (-0.429 ns),
-  since the chains' last flops lie far from the pins. The repair stage
-  since eco_12 ends them on flops within 450 um of the pins, each with a
-  buffer for the wire, and every output meets in signoff_09.
-- Electrical in release_04: a clkbuf_1 that the repair stage put on bank
-  1's wmask0[3] net was legalized about 1,000 um from the pin (4.475 ns of
-  slew at ss). That is fixed since eco_10, but in signoff_09 bank 1's csb1
-  (1.641 ns, driven by an inv_1 that repair then left alone) and dout1[30]
-  (28.2 fF against 27.56) miss. The inverter is made an inv_4 since eco_13.
-- Antennas: release_04 has none, but since eco_10 one to four nets into
-  the SRAMs or through the configuration unit break the rule after the
-  repair stage's three antenna rounds (one net, lane 0's context addr0[4],
-  in signoff_09, three after eco_15).
-- After eco_15, on the stage's extraction: hold -0.01 ns, one slew pin
-  (1.83 ns at a lane 0 buffer input) and one capacitance pin (a repair
-  buffer at 0.10 pF against 0.08). The stage's repairs time their new
-  nets by the wire load model (review finding F31).
-- The detailed router does not keep the trunk nets to their guides'
-  layers: 4,755 trunk wires lie below met4 away from their pins.
-- Idle power is 20.06% of full load against 15% (R15) until the enable gates
-  outside every root gate move behind root gates, an RTL change
-  (`runs/power_02.rst`).
-- Clock skew and insertion delay at ss are 1.002 and 4.191 ns against 0.6
-  and 3.5 ns (they meet at tt and ff), with parts of the trunk nets routed
-  below met4.
+- Clock skew and insertion delay of `clk`: 1.105 / 4.171 ns at
+  ss_100C_1v60 and 0.611 ns of skew at tt_025C_1v80, against 0.6 / 3.5 ns
+  (both modes; ff meets). Parts of the trunk nets run on met1 to met3, and
+  the registers that the repair stage clocks later for setup are the latest
+  sinks.
+- Trunk layers: 4,479 trunk wires lie below met4 more than 2 um from a pin
+  (worst 517.57 um). The detailed router takes the trunk guides' layers as
+  a preference.
+- Idle power: 20.69% of full load against 15% (R15) on the final netlist
+  (idle 8.655 mW, of which 7.073 mW is clock, full 41.836 mW, at tt). Most
+  of it is the free-running clock network, whose trunk reaches the enable
+  gates outside every root gate; moving them behind root gates is an RTL
+  change (`runs/power_02.rst`).
 
 RTL freeze is at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
 (5,705,154 um2) is fixed. After freeze, an RTL change needs a reason from a
@@ -103,40 +56,40 @@ its commit).
 
 ## Targets and measured results
 
-Routed figures are from the recording run signoff_07 (`runs/signoff_07.rst`)
-and the release run release_04 (`runs/release_04.rst`) on the design built
-by the flow of commit 257b94f, and from the own checks on the same final
-database, unless the row names another run.
+Routed figures are from the recording run signoff_12 (`runs/signoff_12.rst`)
+on the design built by `make signoff` at commit 1e0f448, and from the own
+checks of the same `make signoff` on the same final database, unless the
+row names another run.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | WNS >= 0 | -0.409 ns, 6 endpoints (TNS -1.211 ns) | 257b94f, signoff_07 |
-| Setup, func, tt / ff | WNS >= 0 | 0.862 / 1.225 ns | 257b94f, signoff_07 |
-| Setup, shift, ss / tt / ff | WNS >= 0 | 7.084 / 9.558 / 10.578 ns | 257b94f, signoff_07 |
-| Output setup, func, ss | WNS >= 0 | -0.429 ns at scan_out[1], 4 of 61 ports | 257b94f, signoff_07 |
-| Hold, both modes, ss / tt / ff | WHS >= 0 | 0.204 / 0.058 / 0.012 ns | 257b94f, signoff_07 |
-| Clock skew, clk, ss / tt / ff | 0.6 ns | 1.002 / 0.542 / 0.363 ns | 257b94f, own clock check on signoff_07's parasitics |
-| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.191 / 2.276 / 1.502 ns | 257b94f, own clock check on signoff_07's parasitics |
-| Clock group (clock-pin slew at tt among its items) | 150 ps | pass (16 of 16), 124.57 ps | 257b94f, signoff_07 |
-| Global routing overflow | none, none allowed | 0 | grt_22 |
-| LVS | clean | pass (11 of 11) | 257b94f, signoff_07 |
-| DRC | clean | pass (3 of 3) | 257b94f, signoff_07 |
-| Router violations | none | 0 | route_07 and eco_09; routing group pass (6 of 6) in signoff_07 |
-| Antenna | none | 0 nets | 257b94f, signoff_07 |
-| Static IR drop | 3% per rail | 0.659% VDD, 0.597% VSS, fed at the boundary | 257b94f, signoff_07 |
-| Slew / capacitance | library and SDC limits | 5 / 1 pins at ss, 2 / 1 at tt, 1 / 0 at ff (one net at every corner: bank 1 wmask0[3]) | 257b94f, signoff_07 |
-| Reserved tracks | none used | 0 wires or vias on reserved tracks | 257b94f, own tracks check |
-| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,755 trunk wires below met4 over 2 um from a pin (worst 498.5 um); 0 signal or leaf shapes off met1 to met4 | 257b94f, own layers check |
-| Padding | every qualifying cell | 0 padding sites taken | 257b94f, own padding check |
-| Gate-level simulation, RTL next state | pass | 24 of 24 (synthesized and final netlists) | 257b94f, signoff_07 |
-| Scan flush, four-state reset simulation | pass | pass, pass | 257b94f, own scan and xprop checks |
-| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | 257b94f, own bound check |
-| Throughput per lane | 10 cycles per channel-epoch | 10.000 (`bench_lane_interval`) | 257b94f, signoff_07 bench |
-| Cells | synthesized at most 1.5 x 74,000 | 63,313 synthesized; 80,231 placed without taps and fill (59,294 logic, 3,568 clock tree, 202 port buffers, 7,035 repair buffers, 10,132 diodes) | 257b94f, `make cell-counts` |
+| Setup, func, ss_100C_1v60 | WNS >= 0 | +0.042 ns (scan_in[4] into its chain's first flop) | 1e0f448, signoff_12 |
+| Setup, func, tt / ff | WNS >= 0 | 0.946 / 1.280 ns | 1e0f448, signoff_12 |
+| Setup, shift, ss / tt / ff | WNS >= 0 | 5.622 / 8.656 / 9.938 ns | 1e0f448, signoff_12 |
+| Hold, func, ss / tt / ff | WHS >= 0 | 0.123 / 0.092 / 0.031 ns | 1e0f448, signoff_12 |
+| Hold, shift, ss / tt / ff | WHS >= 0 | 0.243 / 0.092 / 0.031 ns | 1e0f448, signoff_12 |
+| Clock skew, clk, ss / tt / ff | 0.6 ns | 1.105 / 0.611 / 0.395 ns, both modes | 1e0f448, own clock check on signoff_12's parasitics |
+| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.171 / 2.272 / 1.492 ns, both modes | 1e0f448, own clock check on signoff_12's parasitics |
+| Clock group (clock-pin slew at tt among its items) | 150 ps | pass (16 of 16) | 1e0f448, signoff_12 |
+| Global routing overflow | none, none allowed | 0 | grt_23 |
+| LVS | clean | pass (11 of 11) | 1e0f448, signoff_12 |
+| DRC | clean | pass (3 of 3) | 1e0f448, signoff_12 |
+| Router violations | none | 0; routing group pass (6 of 6) | 1e0f448, signoff_12 |
+| Antenna | none | 0 nets | 1e0f448, signoff_12 |
+| Static IR drop | 3% per rail | 0.66% VDD, 0.60% VSS, fed at the boundary | 1e0f448, signoff_12 |
+| Slew / capacitance | library and SDC limits | 0 / 0 pins over (electrical 19 of 19); largest SRAM output load 27.19 fF against 27.56 fF | 1e0f448, signoff_12 |
+| Reserved tracks | none used | 0 wires or vias on reserved tracks | 1e0f448, own tracks check |
+| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,479 trunk wires below met4 over 2 um from a pin (worst 517.57 um) | 1e0f448, own layers check |
+| Padding | every qualifying cell | pass | 1e0f448, own padding check |
+| Gate-level simulation, RTL next state | pass | 24 of 24, 7 of 7 | 1e0f448, signoff_12 |
+| Scan flush, four-state reset simulation | pass | pass (8 chains, 2,090 to 2,091 flops and 109), pass | 1e0f448, own scan and xprop checks |
+| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | 1e0f448, own bound check |
+| Throughput per lane | 10 cycles per channel-epoch | 10 (`bench_lane_interval`) | 1e0f448, signoff_12 bench |
+| Cells | synthesized at most 1.5 x 74,000 | 63,346 synthesized; 80,695 placed without taps and fill (59,369 logic, 3,449 clock tree, 202 port buffers, 6,687 repair buffers, 10,988 diodes) | 1e0f448, `make cell-counts` |
 | Outline | 5,705,154 um2, 1.5:1 | 2,925.36 x 1,950.24 um | frozen at c26785d |
-| Utilization | 46% at the floorplan | pass (46.32%) | 257b94f, own utilization check |
-| Idle power, standard cells | at most 15% of full load | 20.06% on the final netlist (idle 8.554 mW, full 42.649 mW) | 257b94f, own power check |
-| Flops behind clock gates | at least 85% | 98.40% (14,508 of 14,744) | 257b94f, own power check |
+| Utilization | 46% at the floorplan | pass (46.31%; 51.78% at the end) | 1e0f448, own utilization check |
+| Idle power, standard cells | at most 15% of full load | 20.69% on the final netlist (idle 8.655 mW, full 41.836 mW) | 1e0f448, own power check |
+| Flops behind clock gates | at least 85% | 98.40% | 1e0f448, own power check |
 
 The specification (doc/specification.rst) derives the widths, the schedule,
 the budgets and the floorplan; doc/interface.rst gives the ports and
