@@ -110,3 +110,13 @@ spef/ff_n40C_1v95.spef                 114,680,695
 sdc/func.sdc                           6,101
 sdc/shift.sdc                          5,049
 =====================================  ============
+
+Each own check then ran on its bad input, and each failed as planted: the
+layout checks (layers, padding, trunks and the others of
+``check-layout-bad``), the scan flush and four-state simulations on
+broken netlists, the latency bound on mutated RTL, the idle-power check on
+an activity file with the gated clocks' activity set to the free-running
+clock's (CHECK idle_power FAIL, 95.53%), the views check on planted faults,
+and the diode legalization test (good case passes, bad case fails on
+FLW-0964). ``make signoff`` ended at 20:25 UTC with exit status 0, the three
+open own checks judged against their rows in signoff/pending.
