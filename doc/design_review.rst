@@ -165,9 +165,9 @@ the macro positions of the placed floorplan, and the pin sides of F8 from
 the macro abstracts. None of the cases has been run again on the new
 floorplan.
 
-The floorplan and tree of these findings were built and signed off in run
-signoff_02. F8 is settled in section 12 of the specification. F1, F2 and F3
-are confirmed by that run: routed, the trunk nets lay on met1 to met3 with
+The floorplan and tree of these findings were built and taken through the
+sign-off command in run signoff_02. F8 is settled in section 12 of the
+specification. F1, F2 and F3 are confirmed by that run: routed, the trunk nets lay on met1 to met3 with
 detours, and clk skew and insertion delay reached 2.035 and 5.089 ns at the
 slow corner. F4 is measured there at 20.83%. F5, F6 and F7 were not
 measured apart.

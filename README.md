@@ -10,18 +10,19 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 
 ![Routed layout](runs/layout_final.png)
 
-Guarana-NSD is signed off by the sign-off command: the recording run
-signoff_12 (`runs/signoff_12.rst`) gave `SIGNOFF PASS guarana_nsd: 29
-passed` on the design built by `make signoff` in a checkout of commit
-1e0f448, and the release run release_05 (`runs/release_05.rst`) ran with
-the release bars on a clean checkout of 95e24b5, which adds only the
-records of that run, on the same result, and gave `SIGNOFF PASS
+Guarana-NSD is not signed off. The sign-off command passes on it: the
+recording run signoff_12 (`runs/signoff_12.rst`) gave `SIGNOFF PASS
+guarana_nsd: 29 passed` on the design built by `make signoff` in a checkout
+of commit 1e0f448, and the release run release_05 (`runs/release_05.rst`)
+ran with the release bars on a clean checkout of 95e24b5, which adds only
+the records of that run, on the same result, and gave `SIGNOFF PASS
 guarana_nsd: 30 passed` (its record group compared its figures with
-`runs/signoff.csv` of signoff_12). That is release 1.0: setup and hold
-meet at every corner in both modes, and slew, capacitance, antenna, DRC,
-LVS, routing and IR drop pass. Three of the project's own checks still
-fail, so the block does not yet meet every target of the requirements: the
-open items are listed below and in `signoff/pending`.
+`runs/signoff.csv` of signoff_12). That result is release 1.0: setup and
+hold meet at every corner in both modes, and slew, capacitance, antenna,
+DRC, LVS, routing and IR drop pass. Three of the project's own checks still
+fail (clock skew and insertion delay, trunk layers and idle power), so the
+block does not meet every target of the requirements. The open items are
+listed below and in `signoff/pending`.
 
 The design is place_13's placement (the symbol accumulator's adder mapped
 as a module of its own, `runs/place_13.rst`), routed in route_08
