@@ -49,7 +49,8 @@ ROUTE_HOOKS      := $(addprefix $(HOOKS)/,route_detail.tcl route_antennas.tcl pa
 ECO_HOOKS        := $(addprefix $(HOOKS)/,route_eco.tcl route_detail.tcl route_antennas.tcl padding.tcl \
                     signal_guides.tcl) $(ROOT)/flow/backend.mk
 FIX_HOOKS        := $(addprefix $(HOOKS)/,route_fix.tcl route_detail.tcl route_antennas.tcl padding.tcl \
-                    signal_guides.tcl) $(ROOT)/flow/backend.mk $(ROOT)/constraints/func.sdc
+                    signal_guides.tcl clock_guides.tcl clock_guides.py trunk_route.tcl trunk_route_alone.tcl) \
+                    $(ROOT)/flow/backend.mk $(ROOT)/constraints/func.sdc
 
 # ---------------------------------------------------------------- SRAM views
 

@@ -380,8 +380,9 @@ F32    low       The checkpoint write of the antenna rounds      Written only wh
 8. Findings of signoff_10 and the fix stage
 ===========================================
 
-The recording run signoff_10 on eco_15's design and the runs of the fix
-stage (their records in runs/) found the cases in this table, each from a
+The recording run signoff_10 on eco_15's design, the runs of the fix
+stage and the trunk routing trials (their records in runs/) found the cases
+in this table, each from a
 report or a log of the run named. No separate review was held on them.
 
 =====  ========  ==============================================  ===============================================  ==============================  ========
@@ -426,4 +427,19 @@ F39    medium    Two of lane 0's context address nets into the   Up to nine more
                  the side-area rule after six rounds; each                                                        pass); signoff_12: antenna
                  round's diodes raise the allowed ratio by                                                        pass
                  about 1,900
+F40    high      Incremental global routes take a trunk net      The fix stage gives every trunk net its met4     trunk_01 trials 6 and 7;        pass
+                 that ends on a gate as a signal: in fix_17's    and met5 guides again after its incremental      fix_19 (the stage's log)
+                 database 26 trunk nets carried 8.4 mm of        global route
+                 guides on met1 to met3, and the longest
+                 trunk wires below met4 (up to 424 um) follow
+                 them
+F41    high      Routed with the signals, or alone with met1     The trunk nets are routed alone on met3 to met5  trunk_01; fix_19 and the own    open
+                 in its range, the detailed router leaves        and the signals around them; met4 and met5       layer check of its design
+                 thousands of trunk wires on met1 to met3; on    alone leave the pins unreachable (8,346
+                 met4 and met5 alone it cannot reach the trunk   violations after three iterations)
+                 cells' pins, whose via stacks must meet a
+                 free met4 track
+F42    high      Trunk nets routed ahead of the signals had no   The trunk nets take their guides back after the  fix_18 (the check stops on its  pass
+                 guides in the antenna rounds, and seven of      whole route, and the stage stops on any net      database with 7 nets); fix_19
+                 them were left without wires in fix_18          with two or more terminals and no wire
 =====  ========  ==============================================  ===============================================  ==============================  ========

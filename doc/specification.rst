@@ -790,10 +790,17 @@ delay cell before its pin, the smallest that covers the miss with 0.04 ns
 to spare, unless the endpoint's setup slack does not cover 2.5 times that
 cell's hold gain at ff with 0.1 ns to spare. An SRAM output over its
 capacitance limit drives its net through a buf_4 at the pin. Only the new
-and resized cells move in legalization. After the first pass the block is
-routed again from its guides, with three antenna rounds; a second pass
-then repairs on the new wires, the router routes what it changed in the
-same session, and up to nine antenna rounds follow.
+and resized cells move in legalization. After the first pass every trunk
+net gets its met4 and met5 guides again, because the incremental global
+routes of the repair stages take a trunk net that ends on a gate as a
+signal and give it guides on met1 to met4. The trunk nets are then routed
+alone on met3 to met5 in a session of their own, their wires are copied
+into the stage's database, and the block's other nets are routed around
+them from their guides, with three antenna rounds. The detailed router
+cannot keep the trunks to met4 and met5 alone, because the via stack at a
+trunk cell's pin must then meet a free met4 track. A second pass repairs on
+the new wires, the router routes what it changed in the same session, and
+up to nine antenna rounds follow.
 
 10. Synchronization state machines
 ==================================

@@ -279,6 +279,11 @@ global_route -start_incremental
 fix_repairs 1
 fix_legalize $before
 global_route -end_incremental
+
+# Incremental global routes take a trunk net that ends on a gate as a
+# signal, so in fix_17's database 26 trunk nets carried 8.4 mm of guides on
+# met1 to met3. Every trunk net gets its met4 and met5 guides again.
+source $hooks/clock_guides.tcl
 source $hooks/signal_guides.tcl
 routing_layers_detailed
 set open {}
@@ -298,11 +303,16 @@ if {[llength $open] > 0} {
 }
 utl::report "fix: $rerouted nets routed again"
 
+source $hooks/trunk_route.tcl
+trunk_route $::env(NUM_CORES)
+
 # The whole block's route stops after 30 iterations and each antenna
 # round's after 20, as in the repair stage.
 set ::all_args [concat -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt $::env(DETAILED_ROUTE_ARGS)]
 set ::all_args [regsub -- {-droute_end_iter \d+} $::all_args {-droute_end_iter 30}]
 detailed_route {*}$::all_args
+trunk_restore_guides
+trunk_check_routed
 set ::all_args [regsub -- {-droute_end_iter \d+} $::all_args {-droute_end_iter 20}]
 source $hooks/route_antennas.tcl
 
@@ -339,6 +349,7 @@ for {set turn 0} {$turn < 3 && [check_antennas] > 0} {incr turn} {
   source $hooks/route_antennas.tcl
 }
 check_antennas -report_file $::env(REPORTS_DIR)/fix_antennas.log
+trunk_check_routed
 
 # ---------------------------------------------------------------- result
 

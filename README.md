@@ -149,7 +149,7 @@ Open items stand in `signoff/pending`, a row each with its figure.
 | `make verify` | model checks, bench, coverage and mutants |
 | `make cts`, `grt`, `route`, `eco`, `fix`, `final` | the stages after placement, up to the GDS |
 | `make eco` | repair on the routed database and a route of the whole block from its guides (`flow/scripts/route_eco.tcl`) |
-| `make fix` | the last hold, slew and capacitance repairs on the repair stage's result, with the port budgets read again, and a route of the whole block (`flow/scripts/route_fix.tcl`); the final stage reads its result |
+| `make fix` | the last hold, slew and capacitance repairs on the repair stage's result, with the port budgets read again, and a route of the whole block with the clock trunks routed first, alone (`flow/scripts/route_fix.tcl`, `flow/scripts/trunk_route.tcl`); the final stage reads its result |
 | `make slack-classes` | failing setup and hold endpoints of the last sign-off run by kind, one corner a session |
 | `make handoff` | views under `build/handoff/`: GDS, LEF abstract, Liberty at ss, tt and ff, netlists, SPEF, SDC |
 | `make check-views` | the views against the routed design |
