@@ -686,33 +686,72 @@ Field                  Value
 =========================================
 
 Root clock gates (``nsd_clock_gate``) at the block centre gate each lane's
-pipeline, the deinterleaver read side, and the configuration and queue
-storage. Each gate's enable comes from a flop, so the gate's latch sees a
-settled value. Register groups with an enable get their own gates behind the
-root gates, inserted at synthesis. Only the synchronizers, the slot
-control, the handshake flags and the gate enables stay on the free clock.
+pipeline and slot control, the deinterleaver read side, the deinterleaver
+write side and page queue, the configuration and queue storage, the CRC
+state, the core register block and the core side of the register
+handshake. Each gate's enable comes from a flop, so the gate's latch sees a
+settled value, except for the terms given below the table. Register groups
+with an enable get their own gates behind the root gates, inserted at
+synthesis.
 
-=======================  ==========================================
+The conditions of the root gates are listed in this table. A gate is open at
+a clock edge when its condition held in the cycle before that edge, or, for
+a direct term, in the same cycle.
+
+=======================  ==================================================
 Root gate                Enabled while
-=======================  ==========================================
-lane ``n``               its queue is not empty, a slot is in flight
-                         or a byte request is held
+=======================  ==================================================
+lane ``n``               a dump was pushed into its queue, its queue is not
+                         empty, a channel-enable write was taken, a slot is
+                         in flight or a byte request is held
 lane ``n`` queue         a dump is pushed or held
 deinterleaver read       a page is queued, being read or in the skid
                          buffer
-deinterleaver pages      a byte is offered or accepted, or the read
-                         gate's condition holds
+deinterleaver pages      a byte is offered or accepted, a page completes,
+                         or the read gate's condition holds. A byte
+                         offered in the same cycle is a direct term.
 configuration            a register write is taken
-CRC                      a decoded bit or a page event is in flight
-=======================  ==========================================
+CRC                      a decoded bit is taken or in flight, or a page
+                         event is in flight
+core registers           direct terms: a register request, an overrun, a
+                         confirm or a reject event
+handshake, core side     direct terms: a request start or a response
+=======================  ==================================================
 
+A slot starts at the edge after the queue head appears, and an empty
+queue shows its head only in the cycle after the push. The lane gate's
+enable flop therefore takes the push of its queue, which opens the gate for
+the slot-start edge. In the same way it takes the channel-enable write,
+whose enable-rise pulse clears the lane's context flags and status one
+cycle later. All lane registers but the enable flop then run on the lane
+gate.
+
+Three gates take a direct term, because their loads are known only in the
+cycle before the edge and no earlier signal reaches the unit. The term is an
+OR of at most four flops of neighbouring units and reaches the gate's latch
+in the same cycle. The deinterleaver's accept stage takes a
+byte at the edge after the lane raises ``byte_valid``, so the lanes'
+``byte_valid`` flops open the pages gate directly. The core register block
+loads its response on the handshake's request flop and its interrupt status
+on the event flops of the deinterleaver and the CRC unit. The handshake
+captures a request on its start, formed from the request synchronizer and
+two flags, and holds a response on the register block's response flop. The
+path to such a gate's latch starts at a leaf register and ends at the root
+gate, whose clock arrives one trunk earlier, so it must be timed against
+that earlier clock.
+
+These registers stay on the free clock: the synchronizers, the gate enable
+flops, the handshake flags, the register response and interrupt level flops,
+the configuration write staging flags, the ``dump_ready`` flop, the input
+register and occupancy count of each lane queue, and the CRC unit's input
+stage, page and interrupt event registers, flush flags, verdict flags and
+frame-lock bits. The lane queue's input register and the CRC input stage
+load at the edge after the dump or decoded-bit handshake at the port, and a
+gate enable from the port would leave the gate latch only the port budget. The CRC flags load on a lane's
+slot start and on flush requests, whose decode would be a deep direct term.
 The CRC unit's verdict flags and frame-lock bits load under one shared
 enable, raised by a verdict, a lane's take or a flush, so that synthesis
-gives them one clock gate. A lane's slot-start registers (dump, configuration copy, clean flag and
-verdict flags) and its status flops load on the free clock. The head of an
-empty queue appears only in the cycle before the slot-start edge, which is
-too late for a registered root-gate enable, so these registers get their
-own enable gates at synthesis instead.
+gives them one clock gate.
 
 Scan is full, stitched by placement into eight chains, seven on ``clk`` and
 one on ``hclk``. No chain ends on a synchronizer's first stage. The scan

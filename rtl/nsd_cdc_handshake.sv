@@ -20,6 +20,7 @@ module nsd_cdc_handshake (
   // core side
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   output logic        request,
   output logic [11:0] address,
   output logic        write,
@@ -114,8 +115,24 @@ module nsd_cdc_handshake (
 
   assign start = request_sync & ~acknowledge_q & ~busy_q;
 
+  // ---------------------------------------------------------------- data gate
+  // The request capture and the held response load on the start and on the
+  // response, both known only in the cycle before their edge, so the gate
+  // takes them directly. The flags and synchronizers stay on the free clock.
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = start | response_valid;
+
+  nsd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
   // ---------------------------------------------------------------- request capture
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (start) begin
       address_q    <= held_address_q;
       write_q      <= held_write_q;
@@ -150,7 +167,7 @@ module nsd_cdc_handshake (
   end
 
   // ---------------------------------------------------------------- held response
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (response_valid) begin
       held_read_data_q <= read_data;
       held_error_q     <= response_error;

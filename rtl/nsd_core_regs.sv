@@ -7,6 +7,7 @@ module nsd_core_regs
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // register access from the handshake
   input  logic        request,
@@ -85,6 +86,24 @@ module nsd_core_regs
   logic [31:0]         overrun_event;
   logic [31:0]         overrun_clear;
 
+  // ---------------------------------------------------------------- register gate
+  // The response, overrun, interrupt status and enable registers load only at
+  // the edge after a request or a status event. Both come from flops of
+  // other units, set in the cycle before that edge, so the gate takes their
+  // OR directly. The response and interrupt level flops stay on the free
+  // clock, since each also falls in the cycle after its cause.
+  logic gate_enable;
+  logic gated_clk;
+
+  assign gate_enable = request | overrun_valid | confirm_event | reject_event;
+
+  nsd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
   // ---------------------------------------------------------------- decode
   assign word            = address[11:2];
   assign channel_row     = address[11:5];
@@ -153,7 +172,7 @@ module nsd_core_regs
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (request) begin
       response_error_q <= write & config_hit & channel_enabled;
       config_hit_q     <= config_hit;
@@ -177,7 +196,7 @@ module nsd_core_regs
   assign overrun_event = overrun_valid ? 32'd1 << overrun_channel : '0;
   assign overrun_clear = (write_request && word == OVERRUN_WORD) ? write_data & byte_mask : '0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status_q <= '0;
     end else if (|irq_event || |irq_clear) begin
@@ -185,7 +204,7 @@ module nsd_core_regs
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_q <= '0;
     end else if (overrun_valid || |overrun_clear) begin
@@ -194,7 +213,7 @@ module nsd_core_regs
   end
 
   // ---------------------------------------------------------------- interrupt enables
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_enable_q <= '0;
     end else if (write_request && word == IRQ_ENABLE_WORD && strobe[0]) begin

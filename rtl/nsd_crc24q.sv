@@ -137,7 +137,7 @@ module nsd_crc24q
   // ---------------------------------------------------------------- configuration stage
   assign cfg_channel = input_channel_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       check_valid_q <= 1'b0;
     end else begin
@@ -145,7 +145,7 @@ module nsd_crc24q
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (input_valid_q) begin
       check_bit_q     <= input_bit_q;
       check_channel_q <= input_channel_q;
@@ -191,12 +191,13 @@ module nsd_crc24q
 
   // ---------------------------------------------------------------- state gate
   // Each term is work that writes gated state at the end of the next cycle,
-  // so the enable flop opens the gate for exactly those edges.
+  // so the enable flop opens the gate for exactly those edges. The decoded
+  // bit taken at the port is the term of the configuration stage.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gate_enable_q <= 1'b0;
     end else begin
-      gate_enable_q <= input_valid_q | check_valid_q | page_done_valid | (flush_request != '0);
+      gate_enable_q <= (dec_valid & dec_ready) | input_valid_q | check_valid_q | page_done_valid | (flush_request != '0);
     end
   end
 
@@ -325,7 +326,7 @@ module nsd_crc24q
   // The verdict is applied one cycle after the page end to keep the zero test
   // and the flag updates out of the state loop. A bit of the same channel in
   // that cycle is ignored as if the channel were already halted.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid_q <= 1'b0;
     end else begin
@@ -333,7 +334,7 @@ module nsd_crc24q
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (verdict) begin
       result_zero_q    <= remainder_zero;
       result_channel_q <= check_channel_q;
@@ -412,7 +413,7 @@ module nsd_crc24q
 
   // ---------------------------------------------------------------- checks
   always_ff @(posedge clk) begin
-    if (check_valid_q || result_valid_q || done_valid_q || flush_q != '0) begin
+    if (input_valid_q || check_valid_q || result_valid_q || done_valid_q || flush_q != '0) begin
       state_gate_open : assert (gate_enable_q || test_mode);
     end
     if (verdict) begin

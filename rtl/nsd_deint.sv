@@ -70,6 +70,7 @@ module nsd_deint
   logic                    read_enable_q;
   logic                    read_clk;
   logic                    book_enable_q;
+  logic                    book_gate_enable;
   logic                    book_clk;
   logic                    accept_busy;
   logic                    book_event;
@@ -109,8 +110,11 @@ module nsd_deint
   );
 
   // ---------------------------------------------------------------- bookkeeping gate
-  // Page states change one cycle after a byte is offered, or when the read
-  // side takes or releases a page, which needs the read gate open too.
+  // The write side and the page queue run on this clock. Their registers
+  // change one cycle after a byte is accepted or a page completes, or when
+  // the read side takes or releases a page, which needs the read gate open
+  // too. A completion held for a lower lane is covered by the completion of
+  // the cycle before.
   always_comb begin
     byte_offered = 1'b0;
     for (int l = 0; l < LANES; l++) begin
@@ -122,19 +126,24 @@ module nsd_deint
     if (!rst_n) begin
       book_enable_q <= 1'b1;
     end else begin
-      book_enable_q <= byte_offered | accept_busy | queue_valid | read_busy | skid_busy;
+      book_enable_q <= byte_offered | accept_busy | page_done_valid | queue_valid | read_busy | skid_busy;
     end
   end
 
+  // The accept stage takes a byte at the first edge after it is offered, and
+  // the lanes give no earlier notice. The lanes' byte_valid flops therefore
+  // also open the gate directly, through one OR.
+  assign book_gate_enable = book_enable_q | byte_offered;
+
   nsd_clock_gate u_book_gate (
     .clk         (clk),
-    .enable      (book_enable_q),
+    .enable      (book_gate_enable),
     .test_enable (test_mode),
     .gated_clk   (book_clk)
   );
 
   nsd_deint_queue u_queue (
-    .clk          (clk),
+    .clk          (book_clk),
     .rst_n        (rst_n),
     .push         (page_done_valid),
     .push_channel (page_done_channel),
@@ -269,8 +278,8 @@ module nsd_deint
   end
 
   always_ff @(posedge clk) begin
-    if (book_event) begin
-      book_gate_open : assert (book_enable_q || test_mode);
+    if (book_event || page_done_valid || queue_pop) begin
+      book_gate_open : assert (book_gate_enable || test_mode);
     end
     if (read_busy || skid_busy) begin
       read_gate_open : assert (read_enable_q || test_mode);

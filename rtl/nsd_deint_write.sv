@@ -45,7 +45,7 @@ module nsd_deint_write
   output logic [1:0]              geometry_last_pair,
   output logic [5:0]              geometry_last_column,
 
-  // bookkeeping activity, for the bookkeeping clock gate
+  // activity, for the bookkeeping clock gate
   output logic                    accept_busy,
   output logic                    book_event
 );
@@ -123,7 +123,7 @@ module nsd_deint_write
 
   // ---------------------------------------------------------------- accept stage
   for (genvar l = 0; l < LANES; l++) begin : g_accept
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge book_clk or negedge rst_n) begin
       if (!rst_n) begin
         accept_valid_q[l] <= 1'b0;
       end else begin
@@ -131,7 +131,7 @@ module nsd_deint_write
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge book_clk) begin
       if (byte_valid[l] && byte_ready[l]) begin
         accept_q[l] <= byte_req[l];
       end
@@ -307,7 +307,7 @@ module nsd_deint_write
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge book_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_write_en[k] <= 1'b0;
       end else begin
@@ -315,7 +315,7 @@ module nsd_deint_write
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge book_clk) begin
       if (select_any) begin
         bank_write_addr[k] <= select_addr;
         bank_write_mask[k] <= select_mask;
@@ -340,7 +340,7 @@ module nsd_deint_write
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_pending
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge book_clk or negedge rst_n) begin
       if (!rst_n) begin
         pending_valid_q[l] <= 1'b0;
       end else begin
@@ -348,7 +348,7 @@ module nsd_deint_write
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge book_clk) begin
       if (lane_close[l] && !pending_valid_q[l]) begin
         pending_channel_q[l] <= accept_q[l].channel;
         pending_buffer_q[l]  <= lane_buffer[l];
@@ -356,7 +356,7 @@ module nsd_deint_write
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge book_clk or negedge rst_n) begin
     if (!rst_n) begin
       done_valid    <= 1'b0;
       done_channel  <= '0;
@@ -380,7 +380,7 @@ module nsd_deint_write
 
   // First bytes all land in bank 0, so at most one lane can refuse a page in
   // a cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge book_clk or negedge rst_n) begin
     if (!rst_n) begin
       overrun_channel <= '0;
     end else begin

@@ -13,11 +13,13 @@ module nsd_lane
   input  logic                    test_mode,
 
   // queue
+  input  logic                    push,
   input  logic                    head_valid,
   input  dump_t                   head_data,
   output logic                    pop,
 
   // enables
+  input  logic                    enable_write,
   input  logic [CHANNELS-1:0]     chan_enable,
   input  logic [CHANNELS-1:0]     chan_enable_rise,
 
@@ -67,7 +69,29 @@ module nsd_lane
   assign verdict_channel = head_data.channel;
   assign verdict_take    = slot_start;
 
+  // ================================================================ root clock gate
+
+  // All lane registers but this enable flop run on the gated clock. A slot
+  // can start at the edge after a push into an empty queue, and an enable
+  // rise clears the flags one cycle after its register write, so the enable
+  // flop also takes the push and the enable write.
+  logic gate_enable;
+  logic gated_clk;
+
   always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)
+      gate_enable <= 1'b0;
+    else
+      gate_enable <= push || head_valid || enable_write || (|step[STEPS-1:1]) || byte_valid;
+
+  nsd_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (test_mode),
+    .gated_clk   (gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n)
     if (!rst_n)
       step <= '0;
     else
@@ -88,7 +112,7 @@ module nsd_lane
       assign enable_rise_local[l] = 1'b0;
     end
 
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge gated_clk or negedge rst_n)
       if (!rst_n)
         context_valid[l] <= 1'b0;
       else if (slot_start && head_local == LOCAL_W'(l))
@@ -101,9 +125,6 @@ module nsd_lane
 
   // ================================================================ slot registers
 
-  // These load at the slot start on the free clock. The head of an empty
-  // queue shows only in the cycle before that edge, too late for the
-  // registered gate enable to open the lane clock.
   dump_t                slot_dump;
   lane_cfg_t            slot_cfg;
   logic [LOCAL_W-1:0]   slot_local;
@@ -111,7 +132,7 @@ module nsd_lane
   logic                 slot_confirm;
   logic                 slot_reject;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge gated_clk)
     if (slot_start) begin
       slot_dump    <= head_data;
       slot_cfg     <= cfg;
@@ -120,24 +141,6 @@ module nsd_lane
       slot_confirm <= verdict_confirm;
       slot_reject  <= verdict_reject;
     end
-
-  // ================================================================ root clock gate
-
-  logic gate_enable;
-  logic gated_clk;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      gate_enable <= 1'b0;
-    else
-      gate_enable <= head_valid || (|step[STEPS-1:1]) || byte_valid;
-
-  nsd_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (gate_enable),
-    .test_enable (test_mode),
-    .gated_clk   (gated_clk)
-  );
 
   // ================================================================ context read
 
@@ -149,7 +152,7 @@ module nsd_lane
   logic [WORD_W-1:0]        read_word;
   logic [WORD_W-1:0]        context_word;
 
-  always_ff @(posedge clk or negedge rst_n)
+  always_ff @(posedge gated_clk or negedge rst_n)
     if (!rst_n) begin
       read_enable <= 1'b0;
       read_beat   <= '0;
@@ -444,7 +447,7 @@ module nsd_lane
   assign frame_written = frame_fields_t'(write_word[FRAME_W-1:0]);
 
   for (genvar l = 0; l < LANE_CHANNELS; l++) begin : g_status
-    always_ff @(posedge clk or negedge rst_n)
+    always_ff @(posedge gated_clk or negedge rst_n)
       if (!rst_n) begin
         lock_status[l]  <= 1'b0;
         frame_status[l] <= FRAME_SEARCH;
