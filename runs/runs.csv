@@ -69,3 +69,5 @@ fix_17,b68fab9-dirty,5_fix,0.03,0.00,0.03,,0,,,
 signoff_11,b68fab9-dirty,signoff,0.042,0.00,0.031,,0,,,
 signoff_12,1e0f448,signoff,0.042,0.00,0.031,,0,,,
 release_05,95e24b5,signoff,0.042,0.00,0.031,,0,,,
+fix_18,993b90e,5_fix,0.05,0.00,0.03,,0,,,
+power_03,a9259ea,4_cts,0.02,0.00,0.00,,,,,

@@ -52,8 +52,16 @@ in `signoff/pending`:
 
 RTL freeze is at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
 (5,705,154 um2) is fixed. After freeze, an RTL change needs a reason from a
-report, a review or a failing test (one such change, 9033568, is named in
-its commit).
+report, a review or a failing test (such changes, 9033568 and 772d6ae, are
+named in their commits).
+
+The RTL of this checkout is ahead of release 1.0. Commit 772d6ae moves the
+registers of 83 of the 89 enable gates on the free clock behind root gates
+(the cause found in `runs/power_02.rst`). Built to the clock tree stage it
+gives an idle ratio of 8.76% against 17.95% for the release design at the
+same stage, both with estimated wires (`runs/power_03.rst`). It has not yet
+been routed or signed off, so every routed figure below is release 1.0's,
+and `make signoff` in this checkout builds the changed design.
 
 ## Targets and measured results
 
