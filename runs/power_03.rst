@@ -8,9 +8,11 @@ power_03: enable gates behind root gates, judged at the tree stage
 
 power_02 found most of the idle power in the free-running clock network,
 whose trunk reaches the enable gates of registers clocked outside every
-root gate. The RTL change of commit a9259ea moves those registers behind
+root gate. The RTL change of commit 772d6ae moves those registers behind
 root gates, and this run judges it at the clock tree stage against the
-release design at the same stage.
+release design at the same stage. The runs below used a checkout of
+a9259ea, which holds the same RTL and specification on the tree of
+69954b6.
 
 1. Change
 =========
@@ -47,7 +49,9 @@ flags stay on the free clock.
 =======================
 
 The bench on the changed RTL passed all 12 runs (``signoff run --only
-lock,design,bench``). Each changed module was compared with its previous
+lock,design,bench``), and ``.ci/run`` on a clean checkout of a9259ea with
+an empty HOME passed (bench 16 of 16, coverage, mutants, the bound check
+and the layout branch) in about 29 minutes, beside a flow run. Each changed module was compared with its previous
 version in a miter with shared inputs (yosys and SymbiYosys, every root
 gate modelled as a clock enable, registers starting at zero and reset in
 the first cycle). The scripts were kept outside the repository. The
