@@ -87,7 +87,10 @@ ratio is 20.69% against 15% with 98.40% of the flops gated. The
 free-running part of the clock tree above the gates burns most of the idle
 power (7.07 of 8.66 mW), and the enable gates that it reaches outside
 every root gate can move behind root gates only by an RTL change (run
-power_02).
+power_02). That change (commit 772d6ae, section 9 below) leaves 6 of 89
+enable gates on the free clock and gives 8.76% at the clock tree stage
+with estimated wires, against 17.95% for the release design at the same
+stage (power_03). It has not been routed, so R15 stays open.
 
 3. Findings of the floorplan and clock tree review
 ==================================================
@@ -443,3 +446,47 @@ F42    high      Trunk nets routed ahead of the signals had no   The trunk nets 
                  guides in the antenna rounds, and seven of      whole route, and the stage stops on any net      database with 7 nets); fix_19
                  them were left without wires in fix_18          with two or more terminals and no wire
 =====  ========  ==============================================  ===============================================  ==============================  ========
+
+9. Findings of the clock-gating change review
+=============================================
+
+The change of commit 772d6ae, which moves the registers of 83 of the 89
+free-clock enable gates behind root gates, was read against the
+requirements and section 9 of the specification by a reviewer who had no
+part in it. The reviewer worked the gates' conditions through the RTL cycle
+by cycle and ran a side-by-side simulation against the previous RTL
+(Verilator, random dumps, decoded bits and register traffic, resets of
+each domain alone and together in mid-traffic, and test_mode): 3 x 1.5
+million cycles in functional mode and 0.6 million with test_mode set gave
+no output difference, and the same harness found 73,911 and 26,014
+differences with the lane gate's push and enable-write terms removed. The
+findings are listed in this table.
+
+=====  ========  ==============================================  ===============================================  ==============================  ========
+Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
+=====  ========  ==============================================  ===============================================  ==============================  ========
+G1     medium    With the lane gate's enable-write term          A bench case is needed: lock a channel, disable  none in the bench yet           open
+                 removed the bench still passes 16 of 16, while  it, let its lane idle two cycles, enable it
+                 a channel disabled and enabled again on an      again, and read no lock and a clean context
+                 idle lane keeps its old context and status
+G2     low       With the pages gate's page-completion term      The reviewer's directed case (two lanes ending   none in the bench yet           open
+                 removed the bench still passes; the case, two   pages in the same cycle) is to join the bench;
+                 lanes ending pages in one cycle, came up in no  the RTL's book_gate_open assertion fires on it
+                 bench run                                       without the term
+G3     low       The specification's rule for when a gate is     Reworded: a registered condition opens the edge  this section of the review      pass
+                 open was one cycle off for a condition through  after the next, a direct term the edge that
+                 the enable flop                                 ends its own cycle
+G4     low       The direct terms were described as ORs of at    Reworded, and the deinterleaver comment now      this section of the review      pass
+                 most four flops of neighbouring units; the      names the higher lane as the one whose
+                 handshake's term is an AND-OR of its own flags  completion waits
+=====  ========  ==============================================  ===============================================  ==============================  ========
+
+The reviewer also found sound: every moved register's loads against its
+gate's terms, the queue pop and read-side cover of the pages gate, the CRC
+and register block terms, test_mode on the SCE pin of all ten root gates,
+and the direct terms' budget (about 7 ns left for logic and wire after
+clock-to-output and the gate's setup at ss). Not checked there: synthesis,
+netlist simulation, the port path into the lane gate's enable flop (the
+tree stage's worst setup slack fell from +0.10 to +0.02 ns without the
+path being named), routed idle power, and the specification's figure of 34
+trunks now that the block has ten root gates.

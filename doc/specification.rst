@@ -694,9 +694,10 @@ settled value, except for the terms given below the table. Register groups
 with an enable get their own gates behind the root gates, inserted at
 synthesis.
 
-The conditions of the root gates are listed in this table. A gate is open at
-a clock edge when its condition held in the cycle before that edge, or, for
-a direct term, in the same cycle.
+The conditions of the root gates are listed in this table. A condition that
+goes through the gate's enable flop opens the edge that ends the cycle after
+the one in which it holds. A direct term opens the edge that ends its own
+cycle.
 
 =======================  ==================================================
 Root gate                Enabled while
@@ -727,9 +728,10 @@ cycle later. All lane registers but the enable flop then run on the lane
 gate.
 
 Three gates take a direct term, because their loads are known only in the
-cycle before the edge and no earlier signal reaches the unit. The term is an
-OR of at most four flops of neighbouring units and reaches the gate's latch
-in the same cycle. The deinterleaver's accept stage takes a
+cycle before the edge and no earlier signal reaches the unit. Each term is a
+shallow function of a few flops (an OR of flops of neighbouring units, and
+for the handshake an AND-OR of its own flags with the register block's
+response flop) and reaches the gate's latch in the same cycle. The deinterleaver's accept stage takes a
 byte at the edge after the lane raises ``byte_valid``, so the lanes'
 ``byte_valid`` flops open the pages gate directly. The core register block
 loads its response on the handshake's request flop and its interrupt status

@@ -113,7 +113,7 @@ module nsd_deint
   // The write side and the page queue run on this clock. Their registers
   // change one cycle after a byte is accepted or a page completes, or when
   // the read side takes or releases a page, which needs the read gate open
-  // too. A completion held for a lower lane is covered by the completion of
+  // too. A completion held for a higher lane is covered by the completion of
   // the cycle before.
   always_comb begin
     byte_offered = 1'b0;
