@@ -71,3 +71,5 @@ signoff_12,1e0f448,signoff,0.042,0.00,0.031,,0,,,
 release_05,95e24b5,signoff,0.042,0.00,0.031,,0,,,
 fix_18,993b90e,5_fix,0.05,0.00,0.03,,0,,,
 power_03,a9259ea,4_cts,0.02,0.00,0.00,,,,,
+fix_19,50a109b,5_fix,0.05,0.00,0.03,,0,,,
+signoff_13,50a109b,signoff,0.063,0.00,0.031,,0,,,

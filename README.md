@@ -33,22 +33,32 @@ budgets again on the routed wires, makes the drivers of slow or overloaded
 nets stronger, puts hold cells in, routes the block again, and repairs a
 second time on the new wires before more antenna rounds.
 
+The fix stage of this checkout routes the clock trunks first, alone, and
+the signals around them (`flow/scripts/trunk_route.tcl`,
+`runs/trunk_01.rst`, `runs/fix_19.rst`). On release 1.0's placement its
+result also gave `SIGNOFF PASS guarana_nsd: 29 passed` (signoff_13,
+`runs/signoff_13.rst`, checkout of 50a109b), with fewer trunk wires off
+met4 and met5 but a clock about 2.5% later.
+
 Three own checks stay open, each with its cause in its record and its row
 in `signoff/pending`:
 
 - Clock skew and insertion delay of `clk`: 1.105 / 4.171 ns at
   ss_100C_1v60 and 0.611 ns of skew at tt_025C_1v80, against 0.6 / 3.5 ns
-  (both modes; ff meets). Parts of the trunk nets run on met1 to met3, and
-  the registers that the repair stage clocks later for setup are the latest
-  sinks.
+  (both modes; ff meets), and 1.147 / 4.277 ns and 0.631 ns with the trunks
+  routed first. Half of the registers are clocked later than 3.48 ns at ss,
+  so the tree itself is too deep and slow for the limit, and the registers
+  that the repair stage clocks later for setup are the latest sinks.
 - Trunk layers: 4,479 trunk wires lie below met4 more than 2 um from a pin
-  (worst 517.57 um). The detailed router takes the trunk guides' layers as
-  a preference.
+  (worst 517.57 um), 2,569 (worst 292.93 um) with the trunks routed first.
+  The detailed router needs met3 for the via stacks at the trunk cells'
+  pins and for jogs at turns, and leaves the trunks unroutable on met4 and
+  met5 alone (`runs/trunk_01.rst`).
 - Idle power: 20.69% of full load against 15% (R15) on the final netlist
   (idle 8.655 mW, of which 7.073 mW is clock, full 41.836 mW, at tt). Most
   of it is the free-running clock network, whose trunk reaches the enable
-  gates outside every root gate; moving them behind root gates is an RTL
-  change (`runs/power_02.rst`).
+  gates outside every root gate (`runs/power_02.rst`). The RTL change that
+  moves them behind root gates is made (see below) but not yet routed.
 
 RTL freeze is at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
 (5,705,154 um2) is fixed. After freeze, an RTL change needs a reason from a
@@ -77,8 +87,8 @@ row names another run.
 | Setup, shift, ss / tt / ff | WNS >= 0 | 5.622 / 8.656 / 9.938 ns | 1e0f448, signoff_12 |
 | Hold, func, ss / tt / ff | WHS >= 0 | 0.123 / 0.092 / 0.031 ns | 1e0f448, signoff_12 |
 | Hold, shift, ss / tt / ff | WHS >= 0 | 0.243 / 0.092 / 0.031 ns | 1e0f448, signoff_12 |
-| Clock skew, clk, ss / tt / ff | 0.6 ns | 1.105 / 0.611 / 0.395 ns, both modes | 1e0f448, own clock check on signoff_12's parasitics |
-| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.171 / 2.272 / 1.492 ns, both modes | 1e0f448, own clock check on signoff_12's parasitics |
+| Clock skew, clk, ss / tt / ff | 0.6 ns | 1.105 / 0.611 / 0.395 ns, both modes; 1.147 / 0.631 / 0.408 ns with the trunks routed first | 1e0f448, own clock check on signoff_12's parasitics; 50a109b, signoff_13 |
+| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.171 / 2.272 / 1.492 ns, both modes; 4.277 / 2.326 / 1.522 ns with the trunks routed first | 1e0f448, own clock check on signoff_12's parasitics; 50a109b, signoff_13 |
 | Clock group (clock-pin slew at tt among its items) | 150 ps | pass (16 of 16) | 1e0f448, signoff_12 |
 | Global routing overflow | none, none allowed | 0 | grt_23 |
 | LVS | clean | pass (11 of 11) | 1e0f448, signoff_12 |
@@ -88,7 +98,7 @@ row names another run.
 | Static IR drop | 3% per rail | 0.66% VDD, 0.60% VSS, fed at the boundary | 1e0f448, signoff_12 |
 | Slew / capacitance | library and SDC limits | 0 / 0 pins over (electrical 19 of 19); largest SRAM output load 27.19 fF against 27.56 fF | 1e0f448, signoff_12 |
 | Reserved tracks | none used | 0 wires or vias on reserved tracks | 1e0f448, own tracks check |
-| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,479 trunk wires below met4 over 2 um from a pin (worst 517.57 um) | 1e0f448, own layers check |
+| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,479 trunk wires below met4 over 2 um from a pin (worst 517.57 um); 2,569 (worst 292.93 um) with the trunks routed first | 1e0f448, own layers check; 50a109b, fix_19 |
 | Padding | every qualifying cell | pass | 1e0f448, own padding check |
 | Gate-level simulation, RTL next state | pass | 24 of 24, 7 of 7 | 1e0f448, signoff_12 |
 | Scan flush, four-state reset simulation | pass | pass (8 chains, 2,090 to 2,091 flops and 109), pass | 1e0f448, own scan and xprop checks |
@@ -97,7 +107,7 @@ row names another run.
 | Cells | synthesized at most 1.5 x 74,000 | 63,346 synthesized; 80,695 placed without taps and fill (59,369 logic, 3,449 clock tree, 202 port buffers, 6,687 repair buffers, 10,988 diodes) | 1e0f448, `make cell-counts` |
 | Outline | 5,705,154 um2, 1.5:1 | 2,925.36 x 1,950.24 um | frozen at c26785d |
 | Utilization | 46% at the floorplan | pass (46.31%; 51.78% at the end) | 1e0f448, own utilization check |
-| Idle power, standard cells | at most 15% of full load | 20.69% on the final netlist (idle 8.655 mW, full 41.836 mW) | 1e0f448, own power check |
+| Idle power, standard cells | at most 15% of full load | 20.69% on the final netlist (idle 8.655 mW, full 41.836 mW); with the clock-gating change 8.76% at the tree stage, estimated wires (17.95% for the release design there) | 1e0f448, own power check; a9259ea, power_03 |
 | Flops behind clock gates | at least 85% | 98.40% | 1e0f448, own power check |
 
 The specification (doc/specification.rst) derives the widths, the schedule,
