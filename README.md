@@ -70,8 +70,9 @@ registers of 83 of the 89 enable gates on the free clock behind root gates
 (the cause found in `runs/power_02.rst`). Built to the clock tree stage it
 gives an idle ratio of 8.76% against 17.95% for the release design at the
 same stage, both with estimated wires (`runs/power_03.rst`). It has not yet
-been routed or signed off, so every routed figure below is release 1.0's,
-and `make signoff` in this checkout builds the changed design.
+been routed or signed off, so the routed figures below are release 1.0's
+and, where a row names it, signoff_13's on the same placement. `make
+signoff` in this checkout builds the changed design.
 
 ## Targets and measured results
 
