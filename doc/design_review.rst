@@ -465,14 +465,14 @@ findings are listed in this table.
 =====  ========  ==============================================  ===============================================  ==============================  ========
 Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
 =====  ========  ==============================================  ===============================================  ==============================  ========
-G1     medium    With the lane gate's enable-write term          A bench case is needed: lock a channel, disable  none in the bench yet           open
-                 removed the bench still passes 16 of 16, while  it, let its lane idle two cycles, enable it
-                 a channel disabled and enabled again on an      again, and read no lock and a clean context
-                 idle lane keeps its old context and status
-G2     low       With the pages gate's page-completion term      The reviewer's directed case (two lanes ending   none in the bench yet           open
-                 removed the bench still passes; the case, two   pages in the same cycle) is to join the bench;
-                 lanes ending pages in one cycle, came up in no  the RTL's book_gate_open assertion fires on it
-                 bench run                                       without the term
+G1     medium    With the lane gate's enable-write term          A case in the mixed run locks the channels of    mixed run, reenable_idle_lane   pass
+                 removed the bench still passed 16 of 16, while  odd_first, disables them, idles both lanes for   fails on the RTL copy without
+                 a channel disabled and enabled again on an      16 cycles, enables them again and reads STATUS   the term (STATUS 0x0000000b)
+                 idle lane keeps its old context and status      0x00000001, no lock and the case's pages again
+G2     low       With the pages gate's page-completion term      A case in the mixed run feeds channels 2 and 15  mixed run, pages_in_one_cycle   pass
+                 removed the bench still passed; the case, two   of the channels case in lock-step so that both   book_gate_open fires on the
+                 lanes ending pages in one cycle, came up in no  end a page in one cycle, and compares both       RTL copy without the term
+                 bench run                                       pages and registers
 G3     low       The specification's rule for when a gate is     Reworded: a registered condition opens the edge  this section of the review      pass
                  open was one cycle off for a condition through  after the next, a direct term the edge that
                  the enable flop                                 ends its own cycle

@@ -47,8 +47,11 @@ Run                                    Checks                                   
                                        candidate ending in a reject
 ``+test=cases +case=odd_first``        first page found is odd                     S1
 ``+test=cases +case=crc_reject``       one flipped decoded bit, reject and relock  R2
-``+test=mixed +seed=9``                four cases interleaved on both lanes, and   R5, R11
-                                       disabled dumps between slots
+``+test=mixed +seed=9``                four cases interleaved on both lanes,       R5, R11,
+                                       disabled dumps between slots, a locked      G1, G2
+                                       channel disabled and enabled again on an
+                                       idle lane (no lock, clean context after),
+                                       and two lanes ending pages in one cycle
 ``+test=resets +seed=10``              each reset alone in mid-traffic, first      R9, R10, R11,
                                        access after each reset, 60 ns resets       R13, S6
                                        alone and together from random states,
@@ -104,6 +107,27 @@ lane was corrected in c26785d.
 At RTL freeze (f423dfc) the sign-off run of sources passed with 100% of
 lines and 99.03% of branches, and 28 of 30 and 20 of 20 mutants caught.
 Coverage is part of ``make ci`` from then on.
+
+The clock-gating change of 772d6ae added two directed cases to the
+``mixed`` run, since the sign-off design check allows twelve runs. In the
+first, the channels of the ``odd_first`` case lock, are disabled, see both
+lanes idle for 16 cycles and are enabled again. Each channel's STATUS must
+then read 0x00000001, no sync or frame lock may remain, and the same dumps
+sent again without a start dump must give the case's pages and registers.
+In the second, channel 2 (lane 0) and channel 15 (lane 1) of the
+``channels`` case are fed in lock-step so that both end a page in the same
+cycle, and both pages and both channels' registers are compared. The
+sign-off bench check on this tree passed 16 of 16 items in 61 s. Each case
+was run against an RTL copy with one gate term removed, and each failed on
+that copy. With the lane gate's ``enable_write`` term removed, the mixed
+run failed with channels 3 and 4 reading STATUS 0x0000000b after the
+enable and SYNC_LOCK 0x00000018. With the pages gate's ``page_done_valid``
+term removed, the ``book_gate_open`` assertion fired at the cycle after the
+two completions. No other run failed on either copy. The second case
+depends on the committed ``channels`` case and the lane latency, because
+the bench cannot see the completions inside the design. The coincidence
+was shown once by a trace in a scratch copy, and with other case data the
+case could pass without the two completions meeting.
 
 4. Own checks
 =============

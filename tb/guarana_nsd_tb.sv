@@ -334,6 +334,7 @@ module guarana_nsd_tb;
 `include "nsd_tb_run_resets.svh"
 `include "nsd_tb_run_sweep.svh"
 `include "nsd_tb_run_ahb.svh"
+`include "nsd_tb_run_gates.svh"
 
   // ==========================================================================
   // Run selection
@@ -363,6 +364,7 @@ module guarana_nsd_tb;
       "mixed": begin
         run_cases(MIXED_CASES);
         disabled_between_slots();
+        gate_cases();
       end
       "flow":     run_flow();
       "resets":   run_resets();
