@@ -73,3 +73,6 @@ fix_18,993b90e,5_fix,0.05,0.00,0.03,,0,,,
 power_03,a9259ea,4_cts,0.02,0.00,0.00,,,,,
 fix_19,50a109b,5_fix,0.05,0.00,0.03,,0,,,
 signoff_13,50a109b,signoff,0.063,0.00,0.031,,0,,,
+cts_03,a9259ea-dirty,4_cts_A0,0.00,0.00,0.02,,,,,
+cts_03,a9259ea-dirty,4_cts_A,0.05,0.00,-0.04,,,,,
+cts_03,a9259ea-dirty,4_cts_A2,0.01,0.00,-0.03,,,,,
