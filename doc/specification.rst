@@ -776,8 +776,9 @@ arm to the centre of its quadrant, so every path from a root to a region
 has the same length and the same cells. The last regions measure one eighth
 of the core in each direction. Each root's trunk stands off the common node
 points by its own step on a 6 x 6 grid of 13.8 um, so that the buffers of
-the 34 trunks spread over about 70 by 70 um at each node. Dense regions take parallel buffers at a
-node, never an extra level.
+the 12 trunks (one for each of the ten root gates and one below each
+balance buffer) spread over about 70 by 70 um at each node. Dense regions
+take parallel buffers at a node, never an extra level.
 
 Every register hangs on a leaf buffer (clkbuf_16, at most 16 clock pins and
 80 fF) below a unit. A unit is an enable gate or a clone of it
