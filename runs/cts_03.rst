@@ -59,6 +59,17 @@ are in the deinterleaver book domain, whose first trunk net has 12 loads
 and 0.233 pF in the final database against 6 loads and 0.327 pF after the
 tree stage. What changed that net was not traced.
 
+The routed spread is there before any repair. On the routed database of
+signoff_14's run (the RTL of 772d6ae, before the repair stage), extracted
+with the flow's own rules (OpenRCX, which on release 1.0 reads a median
+about 0.2 ns earlier than the sign-off extraction at ss), the clk pins
+spread from 2.963 to 3.897 ns (0.934 ns). The tree stage, timed with
+0.23 fF/um, had every root domain's median within 0.1 ns of 3.6 ns. Routed,
+the medians spread over 0.36 ns, from 3.203 ns (``u_deint/u_read``) to
+3.561 ns (lane 1), and the latest pins are u_cfg's (3.897 ns). The routes
+of the trunk nets thus differ by domain, which no estimate at the tree
+stage shows.
+
 2. Tree-stage trials
 ====================
 
@@ -103,12 +114,49 @@ first-level buffers (0.092 pF, 0.76 ns at ss), and a first-level buffer
 at 3.23 ns, so a 3.5 ns insertion limit after routing would need every
 stage of the present tree to be faster, not only the latest branch.
 
-3. Not done
+3. Copies of the root gate, judged at global routing
+=====================================================
+
+A3 takes A2 and lets a root gate drive at most four first-level buffers,
+with copies of the gate (same enable and test enable) beside it for the
+rest, since the u_cfg gate alone drove nine. Only u_cfg took copies (four
+gate clones more than A2). At the tree stage A3 met the insertion limit
+with the corrected wire model: 3.048 / 3.277 / 3.470 ns (min, median, max)
+and 0.423 ns of skew at ss, 0.231 ns at tt and 0.161 ns at ff, with setup
++0.10 and hold -0.05 ns after the stage's repair.
+
+A3 was committed on a branch of its own (accbcab) and taken through global
+routing with ``make grt`` at 8 threads, on the placement of the checkout of
+3e34188 (the same RTL, placement identical to power_03's, byte for byte).
+Its global routing was set against that checkout's own (the base tree,
+signoff_14's run), both read by the own clock check with parasitics from
+the global routes (``CLOCK_PARASITICS=global_routing``, mode func), as this
+table gives.
+
+=================================  ======================  ======================
+At global routing                  Base tree (signoff_14)  A3 (accbcab)
+=================================  ======================  ======================
+Setup / hold after repair (ns)     -0.11 / +0.03           -0.16 / -0.10
+clk at ss: earliest / latest (ns)  3.137 / 3.661           2.864 / 3.709
+Skew at ss / tt / ff (ns)          0.524 / 0.332 / 0.255   0.846 / 0.652 / 0.496
+Worst clock-pin slew ss / tt (ns)  0.181 / 0.117           0.249 / 0.147
+Hold repair of the stage           minutes                 about 50 minutes
+=================================  ======================  ======================
+
+On the global routes A3 is worse on every clock figure. The enable gate
+copies that drive their registers directly are weak drivers (sdlclkp_4),
+so their delay follows the routed wire of each small net, which the
+placement estimate had set at a uniform 0.17 fF/um. Its clock-pin slew at
+tt is at the 150 ps limit already. A3 is therefore not taken further.
+
+4. Not done
 ===========
 
-No trial was routed, and none of the changes is in the flow. The repair
-stage's useful skew (clkdlybuf4s25_2 cells and earlier leaf nets), which
-makes both routed tails, is not bounded by the skew and insertion limits in
-the present flow. The hold misses of A and A2 after the stage's repair
+None of the changes is in the flow, and no trial was routed to the end.
+The routing of A3 was stopped to keep the cores for signoff_14's run. The
+repair stage's useful skew (clkdlybuf4s25_2 cells and earlier leaf nets),
+which made release 1.0's latest pin, is not bounded by the skew and
+insertion limits in the present flow. A repair of the routed tree (delay
+cells set from the routed arrivals of each domain) was not tried. The hold misses of A and A2 after the stage's repair
 (-0.04 and -0.03 ns) were not followed up, and the slew of A2 is an
 estimate from placement.
