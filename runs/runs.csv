@@ -76,3 +76,5 @@ signoff_13,50a109b,signoff,0.063,0.00,0.031,,0,,,
 cts_03,a9259ea-dirty,4_cts_A0,0.00,0.00,0.02,,,,,
 cts_03,a9259ea-dirty,4_cts_A,0.05,0.00,-0.04,,,,,
 cts_03,a9259ea-dirty,4_cts_A2,0.01,0.00,-0.03,,,,,
+cts_03,accbcab,4_cts_A3,0.10,0.00,-0.05,,,,,
+cts_03,accbcab,5_1_grt_A3,-0.16,-0.20,-0.10,0,,,,
