@@ -47,8 +47,8 @@ R12    medium    Configuration changes take effect mid-flight    Writable only w
 R13    medium    Reset lengths unstated                          60 ns minimum for each reset                     ``resets`` run                  pass
 R14    high      Reserved met4 tracks fall on SRAM pins in R0    Macros turned 90 degrees, pin edges midway       floorplan check in CI,          pass
                                                                  between reserved tracks                          routed reserved-track check
-R15    medium    85% gating does not reach 15% idle power        Root gates over lanes, read side and storage,    idle-power script on the        open
-                                                                 95% of flops gated                               synthesized netlist
+R15    medium    85% gating does not reach 15% idle power        Root gates over lanes, read side and storage,    idle-power script on the        pass
+                                                                 95% of flops gated                               final netlist (signoff_14)
 =====  ========  ==============================================  ===============================================  ==============================  ========
 
 2. Findings of the second review
@@ -90,7 +90,11 @@ every root gate can move behind root gates only by an RTL change (run
 power_02). That change (commit 772d6ae, section 9 below) leaves 6 of 89
 enable gates on the free clock and gives 8.76% at the clock tree stage
 with estimated wires, against 17.95% for the release design at the same
-stage (power_03). It has not been routed, so R15 stays open.
+stage (power_03). Built by ``make signoff`` at 3e34188 (signoff_14), its
+final netlist with its SPEF gives 10.50% (idle 4.246 mW, full 40.428 mW at
+tt) with 99.65% of the flops gated, so R15 passes on the design of this
+checkout. That design does not yet pass the sign-off command (signoff_14),
+and release 1.0 keeps its 20.69%.
 
 3. Findings of the floorplan and clock tree review
 ==================================================

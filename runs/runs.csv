@@ -78,3 +78,8 @@ cts_03,a9259ea-dirty,4_cts_A,0.05,0.00,-0.04,,,,,
 cts_03,a9259ea-dirty,4_cts_A2,0.01,0.00,-0.03,,,,,
 cts_03,accbcab,4_cts_A3,0.10,0.00,-0.05,,,,,
 cts_03,accbcab,5_1_grt_A3,-0.16,-0.20,-0.10,0,,,,
+signoff_14,3e34188,4_cts,0.02,0.00,0.02,,,,,
+signoff_14,3e34188,5_1_grt,-0.11,-0.16,0.03,0,,,,
+signoff_14,3e34188,5_eco,-0.39,-0.83,-0.29,,,,,
+signoff_14,3e34188,5_fix,-0.55,-1.08,0.03,,0,,,
+signoff_14,3e34188,signoff,-0.473,-0.92,0.030,,,,80643,11181

@@ -40,76 +40,83 @@ result also gave `SIGNOFF PASS guarana_nsd: 29 passed` (signoff_13,
 `runs/signoff_13.rst`, checkout of 50a109b), with fewer trunk wires off
 met4 and met5 but a clock about 2.5% later.
 
-Three own checks stay open, each with its cause in its record and its row
-in `signoff/pending`:
+On release 1.0 three own checks failed: clock skew and insertion delay,
+trunk layers and idle power (20.69% of full load against 15%).
 
-- Clock skew and insertion delay of `clk`: 1.105 / 4.171 ns at
-  ss_100C_1v60 and 0.611 ns of skew at tt_025C_1v80, against 0.6 / 3.5 ns
-  (both modes; ff meets), and 1.147 / 4.277 ns and 0.631 ns with the trunks
-  routed first. Half of the registers are clocked later than 3.48 ns at ss,
-  so the tree itself is too deep and slow for the limit, and the registers
-  that the repair stage clocks later for setup are the latest sinks.
-- Trunk layers: 4,479 trunk wires lie below met4 more than 2 um from a pin
-  (worst 517.57 um), 2,569 (worst 292.93 um) with the trunks routed first.
-  The detailed router needs met3 for the via stacks at the trunk cells'
-  pins and for jogs at turns, and leaves the trunks unroutable on met4 and
-  met5 alone (`runs/trunk_01.rst`).
-- Idle power: 20.69% of full load against 15% (R15) on the final netlist
-  (idle 8.655 mW, of which 7.073 mW is clock, full 41.836 mW, at tt). Most
-  of it is the free-running clock network, whose trunk reaches the enable
-  gates outside every root gate (`runs/power_02.rst`). The RTL change that
-  moves them behind root gates is made (see below) but not yet routed.
+The RTL of this checkout is ahead of release 1.0. Commit 772d6ae moves the
+registers of 83 of the 89 enable gates on the free clock behind root gates
+(the cause found in `runs/power_02.rst`). Its first build to sign-off,
+signoff_14 (`runs/signoff_14.rst`, `make signoff` from an empty build
+folder in a checkout of 3e34188), meets the idle power target on the final
+netlist (10.50%, idle 4.246 mW against 40.428 mW full load at tt), but the
+sign-off command fails it in two groups, both through the repair stage on
+the routed database. The open items, each with its cause in its record and
+its row in `signoff/pending`, are:
+
+- Setup at ss in mode func: -0.473 and -0.448 ns on two paths from scan
+  inputs into their chains' first flops, through hold cells of 1.2 ns that
+  the repair stage chose without regard to setup. Every other endpoint has
+  +0.145 ns or more.
+- Clock-pin slew at tt: 315.68 ps against 150 ps on two clock pins behind
+  one late-clock cell of the repair stage, which drives pins 197 um apart.
+- Clock skew and insertion delay of `clk`: 1.403 / 4.527 ns at
+  ss_100C_1v60 and 0.754 ns of skew at tt_025C_1v80, against 0.6 / 3.5 ns
+  (both modes; ff meets). Release 1.0 gave 1.105 / 4.171 and 0.611 ns. The
+  routed tree spreads 0.934 ns before any repair, and the routed trunks
+  carry about 1.5 times the capacitance that the tree stage balanced
+  (`runs/cts_03.rst`).
+- Trunk layers: 2,906 trunk wires lie below met4 more than 2 um from a pin
+  (worst 348.43 um), 4,479 (worst 517.57 um) on release 1.0. The detailed
+  router needs met3 for the via stacks at the trunk cells' pins and for
+  jogs at turns, and leaves the trunks unroutable on met4 and met5 alone
+  (`runs/trunk_01.rst`).
 
 RTL freeze is at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
 (5,705,154 um2) is fixed. After freeze, an RTL change needs a reason from a
 report, a review or a failing test (such changes, 9033568 and 772d6ae, are
 named in their commits).
 
-The RTL of this checkout is ahead of release 1.0. Commit 772d6ae moves the
-registers of 83 of the 89 enable gates on the free clock behind root gates
-(the cause found in `runs/power_02.rst`). Built to the clock tree stage it
-gives an idle ratio of 8.76% against 17.95% for the release design at the
-same stage, both with estimated wires (`runs/power_03.rst`). It has not yet
-been routed or signed off, so the routed figures below are release 1.0's
-and, where a row names it, signoff_13's on the same placement. `make
-signoff` in this checkout builds the changed design.
+`make signoff` in this checkout builds the changed design. Release 1.0
+(95e24b5) stays the hand-off, since it passes the sign-off command.
 
 ## Targets and measured results
 
 Routed figures are from the recording run signoff_12 (`runs/signoff_12.rst`)
-on the design built by `make signoff` at commit 1e0f448, and from the own
-checks of the same `make signoff` on the same final database, unless the
-row names another run.
+on release 1.0's design, built by `make signoff` at commit 1e0f448, and from
+the own checks of the same `make signoff` on the same final database. A
+second figure after a semicolon is from signoff_14 (`runs/signoff_14.rst`),
+the build of this checkout's RTL by `make signoff` at 3e34188, with its own
+checks run on the same final database.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | WNS >= 0 | +0.042 ns (scan_in[4] into its chain's first flop) | 1e0f448, signoff_12 |
-| Setup, func, tt / ff | WNS >= 0 | 0.946 / 1.280 ns | 1e0f448, signoff_12 |
-| Setup, shift, ss / tt / ff | WNS >= 0 | 5.622 / 8.656 / 9.938 ns | 1e0f448, signoff_12 |
-| Hold, func, ss / tt / ff | WHS >= 0 | 0.123 / 0.092 / 0.031 ns | 1e0f448, signoff_12 |
-| Hold, shift, ss / tt / ff | WHS >= 0 | 0.243 / 0.092 / 0.031 ns | 1e0f448, signoff_12 |
-| Clock skew, clk, ss / tt / ff | 0.6 ns | 1.105 / 0.611 / 0.395 ns, both modes; 1.147 / 0.631 / 0.408 ns with the trunks routed first | 1e0f448, own clock check on signoff_12's parasitics; 50a109b, signoff_13 |
-| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.171 / 2.272 / 1.492 ns, both modes; 4.277 / 2.326 / 1.522 ns with the trunks routed first | 1e0f448, own clock check on signoff_12's parasitics; 50a109b, signoff_13 |
-| Clock group (clock-pin slew at tt among its items) | 150 ps | pass (16 of 16) | 1e0f448, signoff_12 |
+| Setup, func, ss_100C_1v60 | WNS >= 0 | +0.042 ns (scan_in[4] into its chain's first flop); -0.473 ns (scan_in[5] through a repair-stage hold cell, 2 endpoints miss) | 1e0f448, signoff_12; 3e34188, signoff_14 |
+| Setup, func, tt / ff | WNS >= 0 | 0.946 / 1.280 ns; 0.713 / 1.121 ns | 1e0f448, signoff_12; 3e34188, signoff_14 |
+| Setup, shift, ss / tt / ff | WNS >= 0 | 5.622 / 8.656 / 9.938 ns; 5.528 / 8.569 / 9.868 ns | 1e0f448, signoff_12; 3e34188, signoff_14 |
+| Hold, func, ss / tt / ff | WHS >= 0 | 0.123 / 0.092 / 0.031 ns; 0.198 / 0.058 / 0.030 ns | 1e0f448, signoff_12; 3e34188, signoff_14 |
+| Hold, shift, ss / tt / ff | WHS >= 0 | 0.243 / 0.092 / 0.031 ns; 0.198 / 0.058 / 0.030 ns | 1e0f448, signoff_12; 3e34188, signoff_14 |
+| Clock skew, clk, ss / tt / ff | 0.6 ns | 1.105 / 0.611 / 0.395 ns, both modes; 1.147 / 0.631 / 0.408 ns with the trunks routed first; 1.403 / 0.754 / 0.479 ns | 1e0f448, own clock check on signoff_12's parasitics; 50a109b, signoff_13; 3e34188, signoff_14 |
+| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.171 / 2.272 / 1.492 ns, both modes; 4.277 / 2.326 / 1.522 ns with the trunks routed first; 4.527 / 2.452 / 1.596 ns | 1e0f448, own clock check on signoff_12's parasitics; 50a109b, signoff_13; 3e34188, signoff_14 |
+| Clock group (clock-pin slew at tt among its items) | 150 ps | pass (16 of 16); fail (14 of 16): 315.68 ps at 2 of 14,744 clock pins | 1e0f448, signoff_12; 3e34188, signoff_14 |
 | Global routing overflow | none, none allowed | 0 | grt_23 |
-| LVS | clean | pass (11 of 11) | 1e0f448, signoff_12 |
+| LVS | clean | pass (11 of 11); pass (11 of 11) | 1e0f448, signoff_12; 3e34188, signoff_14 |
 | DRC | clean | pass (3 of 3) | 1e0f448, signoff_12 |
-| Router violations | none | 0; routing group pass (6 of 6) | 1e0f448, signoff_12 |
-| Antenna | none | 0 nets | 1e0f448, signoff_12 |
-| Static IR drop | 3% per rail | 0.66% VDD, 0.60% VSS, fed at the boundary | 1e0f448, signoff_12 |
-| Slew / capacitance | library and SDC limits | 0 / 0 pins over (electrical 19 of 19); largest SRAM output load 27.19 fF against 27.56 fF | 1e0f448, signoff_12 |
-| Reserved tracks | none used | 0 wires or vias on reserved tracks | 1e0f448, own tracks check |
-| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,479 trunk wires below met4 over 2 um from a pin (worst 517.57 um); 2,569 (worst 292.93 um) with the trunks routed first | 1e0f448, own layers check; 50a109b, fix_19 |
-| Padding | every qualifying cell | pass | 1e0f448, own padding check |
-| Gate-level simulation, RTL next state | pass | 24 of 24, 7 of 7 | 1e0f448, signoff_12 |
+| Router violations | none | 0; routing group pass (6 of 6); routing group pass (6 of 6) | 1e0f448, signoff_12; 3e34188, signoff_14 |
+| Antenna | none | 0 nets; antenna group pass (1 of 1) | 1e0f448, signoff_12; 3e34188, signoff_14 |
+| Static IR drop | 3% per rail | 0.66% VDD, 0.60% VSS, fed at the boundary; 0.66% / 0.60% | 1e0f448, signoff_12; 3e34188, signoff_14 |
+| Slew / capacitance | library and SDC limits | 0 / 0 pins over (electrical 19 of 19); largest SRAM output load 27.19 fF against 27.56 fF; electrical 19 of 19 | 1e0f448, signoff_12; 3e34188, signoff_14 |
+| Reserved tracks | none used | 0 wires or vias on reserved tracks; pass | 1e0f448, own tracks check; 3e34188, signoff_14 |
+| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,479 trunk wires below met4 over 2 um from a pin (worst 517.57 um); 2,569 (worst 292.93 um) with the trunks routed first; 2,906 (worst 348.43 um) | 1e0f448, own layers check; 50a109b, fix_19; 3e34188, signoff_14 |
+| Padding | every qualifying cell | pass; pass | 1e0f448, own padding check; 3e34188, signoff_14 |
+| Gate-level simulation, RTL next state | pass | 24 of 24, 7 of 7; 24 of 24, 7 of 7 | 1e0f448, signoff_12; 3e34188, signoff_14 |
 | Scan flush, four-state reset simulation | pass | pass (8 chains, 2,090 to 2,091 flops and 109), pass | 1e0f448, own scan and xprop checks |
 | Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | 1e0f448, own bound check |
 | Throughput per lane | 10 cycles per channel-epoch | 10 (`bench_lane_interval`) | 1e0f448, signoff_12 bench |
-| Cells | synthesized at most 1.5 x 74,000 | 63,346 synthesized; 80,695 placed without taps and fill (59,369 logic, 3,449 clock tree, 202 port buffers, 6,687 repair buffers, 10,988 diodes) | 1e0f448, `make cell-counts` |
+| Cells | synthesized at most 1.5 x 74,000 | 63,346 synthesized; 80,695 placed without taps and fill (59,369 logic, 3,449 clock tree, 202 port buffers, 6,687 repair buffers, 10,988 diodes); 63,166 synthesized, 80,643 placed (59,246 logic, 3,501 clock tree, 202 port buffers, 6,513 repair buffers, 11,181 diodes) | 1e0f448, `make cell-counts`; 3e34188, signoff_14 |
 | Outline | 5,705,154 um2, 1.5:1 | 2,925.36 x 1,950.24 um | frozen at c26785d |
-| Utilization | 46% at the floorplan | pass (46.31%; 51.78% at the end) | 1e0f448, own utilization check |
-| Idle power, standard cells | at most 15% of full load | 20.69% on the final netlist (idle 8.655 mW, full 41.836 mW); with the clock-gating change 8.76% at the tree stage, estimated wires (17.95% for the release design there) | 1e0f448, own power check; a9259ea, power_03 |
-| Flops behind clock gates | at least 85% | 98.40% | 1e0f448, own power check |
+| Utilization | 46% at the floorplan | pass (46.31%; 51.78% at the end); pass (46.26%; 51.73% at the end) | 1e0f448, own utilization check; 3e34188, signoff_14 |
+| Idle power, standard cells | at most 15% of full load | 20.69% on the final netlist (idle 8.655 mW, full 41.836 mW); 10.50% on the final netlist (idle 4.246 mW, full 40.428 mW), pass | 1e0f448, own power check; 3e34188, signoff_14 |
+| Flops behind clock gates | at least 85% | 98.40%; 99.65% | 1e0f448, own power check; 3e34188, signoff_14 |
 
 The specification (doc/specification.rst) derives the widths, the schedule,
 the budgets and the floorplan; doc/interface.rst gives the ports and
