@@ -18,17 +18,21 @@ at 06:40.
 1. Verdict
 ==========
 
-The sign-off run failed two groups, with these lines::
+The sign-off run took 36 minutes (06:40 to 07:16 UTC) and ended::
+
+   SIGNOFF FAIL guarana_nsd (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+The two failed groups gave these lines::
 
    FAIL  slack        47 of 48 items passed
    FAIL  clocks       14 of 16 items passed
            fail slew/func/tt_025C_1v80: 315.68 ps (at most 150), g_lane[1].u_lane/slot_cfg[28]$_DFFE_PP_/CLK; 2 of 14744 pins over
            fail slew/shift/tt_025C_1v80: 315.68 ps (at most 150), g_lane[1].u_lane/slot_cfg[28]$_DFFE_PP_/CLK; 2 of 14744 pins over
 
-Every other group that had reported by 07:04 passed: lock, design, size,
-structure, bench, crossings, equiv, placement, antenna, coverage, grid,
-macros, parasitics, electrical, corners, gatesim, power, mutants,
-exceptions, constrained, sdc, ir, rtl, routing and lvs. The figures are
+Every other group passed: lock, design, size, structure, bench,
+crossings, equiv, placement, antenna, coverage, grid, macros, parasitics,
+electrical, corners, gatesim, power, mutants, exceptions, constrained, sdc,
+ir, rtl, routing, lvs, drc and goals. The figures are
 given in this table beside signoff_13 (release 1.0's RTL and placement
 with the same fix stage).
 
@@ -42,7 +46,7 @@ Hold WHS shift, ss / tt / ff (ns)          0.189 / 0.087 / 0.031   0.198 / 0.058
 Slew / capacitance pins over               0 / 0                   0 / 0
 Clock-pin slew at tt (ps)                  under 150               315.68 (2 pins)
 Static IR drop, VDD / VSS                  0.66% / 0.60%           0.66% / 0.60%
-LVS, routing                               pass                    pass
+DRC, LVS, routing                          pass                    pass
 =========================================  ======================  ======================
 
 2. Causes
@@ -99,6 +103,8 @@ Cells (``make cell-counts``)           63,166 synthesized and 8 macros; 80,643 p
 Idle power (``make power-idle`` on     pass: 10.50% (idle 4.246 mW, of it 3.366 mW clock; full
 the final netlist and its SPEF, tt)    40.428 mW); release 1.0 gave 20.69%
 Gated flops (power check)              99.65% (14,692 of 14,744)
+Idle power on its bad input            fails as it must: 95.71% with the gated clocks' activity
+                                       set to the free clock's (``make power-idle-bad``)
 =====================================  ==========================================================
 
 The idle ratio meets R15 on the final netlist for the first time. The

@@ -49,8 +49,9 @@ registers of 83 of the 89 enable gates on the free clock behind root gates
 signoff_14 (`runs/signoff_14.rst`, `make signoff` from an empty build
 folder in a checkout of 3e34188), meets the idle power target on the final
 netlist (10.50%, idle 4.246 mW against 40.428 mW full load at tt), but the
-sign-off command fails it in two groups, both through the repair stage on
-the routed database. The open items, each with its cause in its record and
+sign-off command fails it in two groups (`SIGNOFF FAIL guarana_nsd (not
+signed off): 27 passed; failed: slack, clocks`), both through the repair
+stage on the routed database. The open items, each with its cause in its record and
 its row in `signoff/pending`, are:
 
 - Setup at ss in mode func: -0.473 and -0.448 ns on two paths from scan
@@ -100,7 +101,7 @@ checks run on the same final database.
 | Clock group (clock-pin slew at tt among its items) | 150 ps | pass (16 of 16); fail (14 of 16): 315.68 ps at 2 of 14,744 clock pins | 1e0f448, signoff_12; 3e34188, signoff_14 |
 | Global routing overflow | none, none allowed | 0 | grt_23 |
 | LVS | clean | pass (11 of 11); pass (11 of 11) | 1e0f448, signoff_12; 3e34188, signoff_14 |
-| DRC | clean | pass (3 of 3) | 1e0f448, signoff_12 |
+| DRC | clean | pass (3 of 3); pass (3 of 3) | 1e0f448, signoff_12; 3e34188, signoff_14 |
 | Router violations | none | 0; routing group pass (6 of 6); routing group pass (6 of 6) | 1e0f448, signoff_12; 3e34188, signoff_14 |
 | Antenna | none | 0 nets; antenna group pass (1 of 1) | 1e0f448, signoff_12; 3e34188, signoff_14 |
 | Static IR drop | 3% per rail | 0.66% VDD, 0.60% VSS, fed at the boundary; 0.66% / 0.60% | 1e0f448, signoff_12; 3e34188, signoff_14 |
