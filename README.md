@@ -150,9 +150,9 @@ layout branch, which builds the product floorplan, places a CI variant of
 its own (neither timing- nor routability-driven) and runs the setup check,
 `signoff run --early` and the floorplan and scan check on it, each with its
 bad inputs. The last CI run on record,
-`.ci/run` on a clean checkout of 1a8cd65 with an empty HOME, passed in
-8 minutes 2 seconds (03:15:37 to 03:23:39 UTC on 2026-12-28), beside a
-flow run.
+`.ci/run` on a clean checkout of e6ab8a7 with an empty HOME, passed in
+7 minutes 37 seconds (07:13:53 to 07:21:30 UTC on 2026-12-28), beside a
+sign-off run.
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
