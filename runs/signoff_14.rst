@@ -52,7 +52,8 @@ DRC, LVS, routing                          pass                    pass
 2. Causes
 =========
 
-Both failures come from the repair stage on the routed database
+Both failures, and the failure of the four-state reset simulation below,
+come from the repair stage on the routed database
 (``flow/scripts/route_eco.tcl``), in steps that release 1.0's design did
 not need in this form.
 
@@ -74,6 +75,14 @@ Path                                                   Hold cell     Slack (ns)
 (SCD)
 =====================================================  ============  ==========
 
+Four-state reset simulation. ``make signoff``'s xprop check failed on
+this netlist: ``CHECK xprop FAIL: control outputs unknown after reset (1 of
+9): scan_out``, with seven of the eight scan outputs unknown. The repair
+stage's step that ends a clk chain on a flop near its scan output moved all
+seven clk chain ends onto flops of lane 1's secondary-code unit
+(``u_seccorr/last_bit``, ``most_index``, ``mismatches_held``), which have
+no reset, where the stitching had ended each chain on a flop with a reset.
+
 Clock-pin slew. The step that gives near-critical registers a later clock
 put one clkdlybuf4s25_2 (``eco_skew_1415240``) in front of two clock pins of
 one leaf net, ``slot_cfg[4]`` and ``slot_cfg[28]`` of lane 1, which stand
@@ -83,9 +92,11 @@ The same pins are the latest clk sinks (below).
 3. Own checks
 =============
 
-The own checks of this section were run beside the sign-off run on the
-same final database, each with an output folder of its own, with the same
-make targets that ``make signoff`` calls.
+The clock, layer, track, padding, utilization, idle power and cell count
+figures come from the same make targets that ``make signoff`` calls, run
+beside the sign-off run on the same final database with output folders of
+their own. The floorplan, scan and xprop results are those of ``make
+signoff`` itself.
 
 =====================================  ==========================================================
 Check                                  Result
@@ -96,7 +107,9 @@ Clock, on the run's parasitics         fail: clk skew / insertion 1.403 / 4.527 
                                        ``u_deint/u_queue/entry_channel_q[0][2]``
 Layers                                 fail: 2,906 trunk wires below met4 over 2 um from a pin,
                                        worst 348.43 um
-Tracks, padding, utilization           pass
+Tracks, padding, utilization,          pass
+floorplan, scan flush
+Four-state reset simulation (xprop)    fail: scan_out unknown after reset (7 of 8 bits)
 Cells (``make cell-counts``)           63,166 synthesized and 8 macros; 80,643 placed without
                                        taps and fill (59,246 logic, 3,501 clock tree, 202 port
                                        buffers, 6,513 repair buffers, 11,181 diodes)
@@ -115,7 +128,8 @@ routed layout of this run is ``runs/layout_signoff_14.png``.
 
 The design is not signed off. The two faults of the repair stage need a
 change of that stage (a hold cell chosen against the setup slack of its
-path as well, and a late-clock cell only for pins close together), and
+path as well, a late-clock cell only for pins close together, and chain
+ends only on flops with a reset), and
 then the repair, fix and final stages again, about three hours, which did
 not fit in this run. The record group was not applicable to this run, and
 the figures that ``--record`` wrote stay in that checkout's

@@ -50,8 +50,9 @@ signoff_14 (`runs/signoff_14.rst`, `make signoff` from an empty build
 folder in a checkout of 3e34188), meets the idle power target on the final
 netlist (10.50%, idle 4.246 mW against 40.428 mW full load at tt), but the
 sign-off command fails it in two groups (`SIGNOFF FAIL guarana_nsd (not
-signed off): 27 passed; failed: slack, clocks`), both through the repair
-stage on the routed database. The open items, each with its cause in its record and
+signed off): 27 passed; failed: slack, clocks`), and the four-state reset
+simulation fails too, all three through the repair stage on the routed
+database. The open items, each with its cause in its record and
 its row in `signoff/pending`, are:
 
 - Setup at ss in mode func: -0.473 and -0.448 ns on two paths from scan
@@ -60,6 +61,9 @@ its row in `signoff/pending`, are:
   +0.145 ns or more.
 - Clock-pin slew at tt: 315.68 ps against 150 ps on two clock pins behind
   one late-clock cell of the repair stage, which drives pins 197 um apart.
+- Four-state reset simulation (own check): seven of the eight scan outputs
+  are unknown after reset, since the repair stage moved the clk chain ends
+  onto flops without a reset.
 - Clock skew and insertion delay of `clk`: 1.403 / 4.527 ns at
   ss_100C_1v60 and 0.754 ns of skew at tt_025C_1v80, against 0.6 / 3.5 ns
   (both modes; ff meets). Release 1.0 gave 1.105 / 4.171 and 0.611 ns. The
@@ -110,7 +114,7 @@ checks run on the same final database.
 | Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 4,479 trunk wires below met4 over 2 um from a pin (worst 517.57 um); 2,569 (worst 292.93 um) with the trunks routed first; 2,906 (worst 348.43 um) | 1e0f448, own layers check; 50a109b, fix_19; 3e34188, signoff_14 |
 | Padding | every qualifying cell | pass; pass | 1e0f448, own padding check; 3e34188, signoff_14 |
 | Gate-level simulation, RTL next state | pass | 24 of 24, 7 of 7; 24 of 24, 7 of 7 | 1e0f448, signoff_12; 3e34188, signoff_14 |
-| Scan flush, four-state reset simulation | pass | pass (8 chains, 2,090 to 2,091 flops and 109), pass | 1e0f448, own scan and xprop checks |
+| Scan flush, four-state reset simulation | pass | pass (8 chains, 2,090 to 2,091 flops and 109), pass; pass, fail (scan_out unknown after reset, 7 of 8 bits) | 1e0f448, own scan and xprop checks; 3e34188, signoff_14 |
 | Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | 1e0f448, own bound check |
 | Throughput per lane | 10 cycles per channel-epoch | 10 (`bench_lane_interval`) | 1e0f448, signoff_12 bench |
 | Cells | synthesized at most 1.5 x 74,000 | 63,346 synthesized; 80,695 placed without taps and fill (59,369 logic, 3,449 clock tree, 202 port buffers, 6,687 repair buffers, 10,988 diodes); 63,166 synthesized, 80,643 placed (59,246 logic, 3,501 clock tree, 202 port buffers, 6,513 repair buffers, 11,181 diodes) | 1e0f448, `make cell-counts`; 3e34188, signoff_14 |
