@@ -115,7 +115,7 @@ checks run on the same final database.
 | Padding | every qualifying cell | pass; pass | 1e0f448, own padding check; 3e34188, signoff_14 |
 | Gate-level simulation, RTL next state | pass | 24 of 24, 7 of 7; 24 of 24, 7 of 7 | 1e0f448, signoff_12; 3e34188, signoff_14 |
 | Scan flush, four-state reset simulation | pass | pass (8 chains, 2,090 to 2,091 flops and 109), pass; pass, fail (scan_out unknown after reset, 7 of 8 bits) | 1e0f448, own scan and xprop checks; 3e34188, signoff_14 |
-| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | 1e0f448, own bound check |
+| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port; 13 and 14 on this checkout's RTL | 1e0f448, own bound check; e6ab8a7, bound check of `.ci/run` |
 | Throughput per lane | 10 cycles per channel-epoch | 10 (`bench_lane_interval`) | 1e0f448, signoff_12 bench |
 | Cells | synthesized at most 1.5 x 74,000 | 63,346 synthesized; 80,695 placed without taps and fill (59,369 logic, 3,449 clock tree, 202 port buffers, 6,687 repair buffers, 10,988 diodes); 63,166 synthesized, 80,643 placed (59,246 logic, 3,501 clock tree, 202 port buffers, 6,513 repair buffers, 11,181 diodes) | 1e0f448, `make cell-counts`; 3e34188, signoff_14 |
 | Outline | 5,705,154 um2, 1.5:1 | 2,925.36 x 1,950.24 um | frozen at c26785d |
