@@ -25,6 +25,7 @@ The sign-off run took 36 minutes (06:40 to 07:16 UTC) and ended::
 The two failed groups gave these lines::
 
    FAIL  slack        47 of 48 items passed
+           fail setup/func/ss_100C_1v60: -0.47303 ns (at least 0), scan_in[5] to g_lane[1].u_lane/u_seccorr/most_index[1]$_DFF_P_/SCD; 2 of 31142 endpoints miss, by 0.9214 ns in all
    FAIL  clocks       14 of 16 items passed
            fail slew/func/tt_025C_1v80: 315.68 ps (at most 150), g_lane[1].u_lane/slot_cfg[28]$_DFFE_PP_/CLK; 2 of 14744 pins over
            fail slew/shift/tt_025C_1v80: 315.68 ps (at most 150), g_lane[1].u_lane/slot_cfg[28]$_DFFE_PP_/CLK; 2 of 14744 pins over
