@@ -125,9 +125,11 @@ with the corrected wire model: 3.048 / 3.277 / 3.470 ns (min, median, max)
 and 0.423 ns of skew at ss, 0.231 ns at tt and 0.161 ns at ff, with setup
 +0.10 and hold -0.05 ns after the stage's repair.
 
-A3 was committed on a branch of its own (accbcab) and taken through global
-routing with ``make grt`` at 8 threads, on the placement of the checkout of
-3e34188 (the same RTL, placement identical to power_03's, byte for byte).
+A3 was committed on a separate branch (accbcab, not merged) and taken
+through global routing with ``make grt`` at 8 threads. Its synthesis,
+floorplan and placement results were copied from signoff_14's build (the
+same RTL and scripts, so their content keys matched and make ran only the
+tree stage and global routing).
 Its global routing was set against that checkout's own (the base tree,
 signoff_14's run), both read by the own clock check with parasitics from
 the global routes (``CLOCK_PARASITICS=global_routing``, mode func), as this
