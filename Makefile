@@ -46,9 +46,9 @@ CTS_HOOKS        := $(addprefix $(HOOKS)/,clock_tree.tcl scan_stitch.tcl clock_l
 GRT_HOOKS        := $(addprefix $(HOOKS)/,global_route.tcl route_layers.tcl route_repair.tcl padding.tcl \
                     global_connect.tcl clock_guides.tcl clock_guides.py signal_guides.tcl) $(ROOT)/flow/backend.mk
 ROUTE_HOOKS      := $(addprefix $(HOOKS)/,route_detail.tcl route_antennas.tcl padding.tcl signal_guides.tcl) $(ROOT)/flow/backend.mk
-ECO_HOOKS        := $(addprefix $(HOOKS)/,route_eco.tcl route_detail.tcl route_antennas.tcl padding.tcl \
+ECO_HOOKS        := $(addprefix $(HOOKS)/,route_eco.tcl hold_cells.tcl route_detail.tcl route_antennas.tcl padding.tcl \
                     signal_guides.tcl) $(ROOT)/flow/backend.mk
-FIX_HOOKS        := $(addprefix $(HOOKS)/,route_fix.tcl route_detail.tcl route_antennas.tcl padding.tcl \
+FIX_HOOKS        := $(addprefix $(HOOKS)/,route_fix.tcl hold_cells.tcl route_detail.tcl route_antennas.tcl padding.tcl \
                     signal_guides.tcl clock_guides.tcl clock_guides.py trunk_route.tcl trunk_route_alone.tcl) \
                     $(ROOT)/flow/backend.mk $(ROOT)/constraints/func.sdc
 

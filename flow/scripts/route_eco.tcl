@@ -79,9 +79,9 @@ global_route -start_incremental
 # scan_out[1], whose last flop lay 1,474 um from its port buffer and drove
 # 0.117 pF with 1.27 ns from clock to output). Chains whose output path is
 # within 0.3 ns of missing are taken worst first. Each takes as its new last
-# flop a scan flop within 450 um of its port buffer, not the first of its
-# chain, whose clock arrives
-# within 0.3 ns of the mean at both corners, since sign-off holds port
+# flop a scan flop with a reset within 450 um of its port buffer, not the
+# first of its chain, whose clock arrives within 0.3 ns of the mean at both
+# corners, since sign-off holds port
 # registers near the mean: the flop leaves its place in its chain, whose
 # neighbours are joined, and its scan input takes the port buffer's place
 # at the end of the old chain. The chain lengths change by a flop or two.
@@ -298,11 +298,17 @@ proc scan_outputs {} {
     # A first flop stays, since its successor would take the scan input's
     # longer path (in eco_10 that path missed setup by 0.06 ns).
     if {$::eco_prev($flop) eq ""} continue
+    # A chain ends on a flop with a reset, so that its scan output is known
+    # after reset. In signoff_14 every chain ended on a flop of lane 1's
+    # secondary-code unit without one (last_bit, most_index,
+    # mismatches_held), and the four-state reset simulation read scan_out
+    # unknown on seven of eight bits.
+    if {[$flop findITerm RESET_B] eq "NULL" && [$flop findITerm SET_B] eq "NULL"} continue
     set off [eco_mean_offsets $flop $means]
     if {$off eq ""} continue
     lappend near [list $flop $off]
   }
-  utl::report "eco: [llength $near] scan flops within $::eco_reach_um um of the scan port buffers with their clocks near the mean"
+  utl::report "eco: [llength $near] scan flops with a reset within $::eco_reach_um um of the scan port buffers with their clocks near the mean"
 
   foreach entry [lsort -real -index 1 $failing] {
     lassign $entry chain slack
@@ -622,28 +628,62 @@ foreach {end slack} $late_ends {
 }
 set skewed 0
 # A cell drives two clock pins at most: one that drove four in eco_10 gave
-# them 184 ps of slew at tt, against the clock group's 150 ps.
+# them 184 ps of slew at tt, against the clock group's 150 ps. Two pins
+# share a cell only when their registers stand within 20 um of each other,
+# and the cell is placed between them: in signoff_14 one cell drove lane
+# 1's slot_cfg[4] and slot_cfg[28], 197 um apart, and gave the far pin
+# 315.68 ps of slew at tt.
+set ::eco_skew_pair_um 20
+proc eco_pin_inst {name} {
+  sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]
+}
 dict for {net pins} $skew_pins {
-  for {set first 0} {$first < [llength $pins]} {incr first 2} {
-    set group [lrange $pins $first [expr {$first + 1}]]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_2 -load_pins $group \
+  set left $pins
+  while {[llength $left] > 0} {
+    set left [lassign $left first]
+    set group [list $first]
+    set near ""
+    set near_um $::eco_skew_pair_um
+    foreach other $left {
+      set far [eco_distance [eco_pin_inst $first] [eco_pin_inst $other]]
+      if {$far <= $near_um} {
+        set near $other
+        set near_um $far
+      }
+    }
+    if {$near ne ""} {
+      lappend group $near
+      set left [lsearch -all -inline -exact -not $left $near]
+    }
+    set xs {}
+    set ys {}
+    foreach pin $group {
+      lassign [eco_centre [eco_pin_inst $pin]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s25_2 -load_pins $group -location [list $x $y] \
       -buffer_name eco_skew_$skewed -net_name eco_skew_net_$skewed
-    utl::report "eco: clkdlybuf4s25_2 on $net before [llength $group] clock pins"
+    utl::report [format "eco: clkdlybuf4s25_2 on %s before %d clock pins (%s) at (%.1f, %.1f) um" \
+      $net [llength $group] [join $group " "] $x $y]
     incr skewed
   }
 }
 
 # Hold endpoints that repair_timing leaves (RSZ-0064) get one cell in front
-# of the endpoint pin, the smallest whose hold gain at ff covers the miss.
-# The gains were measured in front of one scan data pin of release_03. In
-# eco_06 a dlygate4sd3_1 put in for 0.001 ns of hold took 0.73 ns of setup
-# from a scan input.
-set hold_gains {
-  sky130_fd_sc_hd__buf_1          0.045
-  sky130_fd_sc_hd__dlygate4sd1_1  0.113
-  sky130_fd_sc_hd__clkdlybuf4s25_1 0.152
-  sky130_fd_sc_hd__dlygate4sd3_1  0.351
-}
+# of the endpoint pin (hold_cells.tcl): the cheapest whose hold gain at ff
+# covers the miss with 0.04 ns to spare, among the cells whose setup cost
+# at ss leaves the endpoint the setup margin; where none covers the miss,
+# the one with the largest gain within that cost, and the fix stage takes
+# what is left with sign-off's port budgets. In signoff_14 this step chose
+# by gain alone and put dlygate4sd3_1 cells (1.20 to 1.27 ns at ss) on the
+# scan inputs of chains 2 and 5 for misses of 0.104 and 0.159 ns, and
+# those paths missed setup by 0.448 and 0.473 ns at ss; sign-off's
+# budgets read those misses as about 0.10 ns. In eco_06 a dlygate4sd3_1 put
+# in for 0.001 ns of hold took 0.73 ns of setup from a scan input.
+source $hooks/hold_cells.tcl
 set hold_goal 0.01
 set hold_ends {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_path_count 50 -endpoint_path_count 1] {
@@ -657,17 +697,22 @@ foreach {pin slack} $hold_ends {
   # miss with 0.04 ns to spare, since in eco_10 a buf_1 put in for a miss of
   # 0.014 ns left 0.02 ns after routing.
   set setup [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1]
-  if {$slack >= 0 && [llength $setup] > 0 && [get_property [lindex $setup 0] slack] < 1.0} {
-    utl::report [format "eco: %s left at %.3f ns of hold, %.3f ns of setup" $pin $slack [get_property [lindex $setup 0] slack]]
+  set setup_slack [expr {[llength $setup] > 0 ? [get_property [lindex $setup 0] slack] : 1e3}]
+  if {$slack >= 0 && $setup_slack < 1.0} {
+    utl::report [format "eco: %s left at %.3f ns of hold, %.3f ns of setup" $pin $slack $setup_slack]
     continue
   }
-  set miss [expr {$hold_goal - $slack + 0.04}]
-  foreach {cell gain} $hold_gains {
-    if {$gain >= $miss} break
+  set need [expr {$hold_goal - $slack + 0.04}]
+  set choice [hold_cell_choice $need [expr {$setup_slack - $setup_margin}]]
+  if {[llength $choice] == 0} {
+    utl::report [format "eco: %s left at %.3f ns of hold: %.3f ns of setup leave no cell" $pin $slack $setup_slack]
+    continue
   }
+  lassign $choice cell gain cost whole
   insert_buffer -buffer_cell $cell -load_pins [list $pin] \
     -buffer_name eco_hold_$mended -net_name eco_hold_net_$mended
-  utl::report [format "eco: %s before %s (hold slack %.3f ns)" $cell $pin $slack]
+  utl::report [format "eco: %s before %s (hold slack %.3f ns, setup slack %.3f ns, gain %.3f ns, cost %.3f ns%s)" \
+    $cell $pin $slack $setup_slack $gain $cost [expr {$whole ? "" : ", part of the miss"}]]
   incr mended
 }
 

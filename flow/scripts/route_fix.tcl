@@ -181,19 +181,11 @@ proc fix_repairs {pass} {
   }
 
   # Hold endpoints within 0.03 ns of missing at any corner get one cell in
-  # front of the endpoint pin, the smallest whose hold gain at ff covers the
-  # miss with 0.04 ns to spare (the gains of the repair stage, measured in
-  # front of a scan data pin of release_03). The cell's delay at ss is taken
-  # as 2.5 times its gain at ff (in eco_06 a dlygate4sd3_1, 0.351 ns at ff,
-  # took 0.73 ns of setup from a scan input), and an endpoint whose setup
-  # slack does not cover that with 0.1 ns to spare takes none. The scan inputs
-  # that missed hold in signoff_10 had 0.57 to 0.66 ns of setup at ss.
-  set hold_gains {
-    sky130_fd_sc_hd__buf_1          0.045
-    sky130_fd_sc_hd__dlygate4sd1_1  0.113
-    sky130_fd_sc_hd__clkdlybuf4s25_1 0.152
-    sky130_fd_sc_hd__dlygate4sd3_1  0.351
-  }
+  # front of the endpoint pin (hold_cells.tcl): the cheapest whose hold gain
+  # at ff covers the miss with 0.04 ns to spare, among the cells whose setup
+  # cost at ss leaves the endpoint 0.1 ns of setup, or else the one with the
+  # largest gain within that cost. The scan inputs that missed hold in
+  # signoff_10 had 0.57 to 0.66 ns of setup at ss.
   set hold_goal 0.03
   set hold_ends {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_path_count 100 -endpoint_path_count 1] {
@@ -205,18 +197,19 @@ proc fix_repairs {pass} {
       utl::report [format "fix: output %s left at %.3f ns of hold" $pin $slack]
       continue
     }
-    set miss [expr {$hold_goal - $slack + 0.04}]
-    foreach {cell gain} $hold_gains {
-      if {$gain >= $miss} break
-    }
+    set need [expr {$hold_goal - $slack + 0.04}]
     set setup [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1]
-    if {[llength $setup] > 0 && [get_property [lindex $setup 0] slack] < 2.5 * $gain + 0.1} {
-      utl::report [format "fix: %s left at %.3f ns of hold, %.3f ns of setup" $pin $slack [get_property [lindex $setup 0] slack]]
+    set setup_slack [expr {[llength $setup] > 0 ? [get_property [lindex $setup 0] slack] : 1e3}]
+    set choice [hold_cell_choice $need [expr {$setup_slack - 0.1}]]
+    if {[llength $choice] == 0} {
+      utl::report [format "fix: %s left at %.3f ns of hold, %.3f ns of setup" $pin $slack $setup_slack]
       continue
     }
+    lassign $choice cell gain cost whole
     insert_buffer -buffer_cell $cell -load_pins [list $pin] \
       -buffer_name fix_hold_${pass}_$mended -net_name fix_hold_net_${pass}_$mended
-    utl::report [format "fix: %s before %s (hold slack %.3f ns)" $cell $pin $slack]
+    utl::report [format "fix: %s before %s (hold slack %.3f ns, setup slack %.3f ns, gain %.3f ns, cost %.3f ns%s)" \
+      $cell $pin $slack $setup_slack $gain $cost [expr {$whole ? "" : ", part of the miss"}]]
     incr mended
   }
   utl::report "fix: $mended hold cells"
@@ -259,6 +252,7 @@ proc fix_masters {} {
 }
 
 set ::fix_hooks $hooks
+source $hooks/hold_cells.tcl
 
 # ---------------------------------------------------------------- first pass
 
