@@ -180,6 +180,55 @@ proc fix_repairs {pass} {
     incr buffered
   }
 
+  # An output port within 0.1 ns of missing setup keeps, on its worst path,
+  # the first buffer of drive 8 or more after the launching register and
+  # the buffer that drives the port, and loses the plain buffers between
+  # them, so that the strong buffer drives the wire to the port buffer
+  # alone. In signoff_15's repair stage the chain of scan_out[4] ran from
+  # its last flop (0.27 ns after the mean clock arrival at ss) through the
+  # stage's buf_8 (0.27 ns, 0.04 pF), a repeater buf_12 that routing repair
+  # had put on the wire (0.30 ns, 0.10 pF) and the port buffer (0.26 ns),
+  # and missed by 0.06 ns with sign-off's budgets on the stage's wires.
+  set removed {}
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -slack_max 0.1 -group_path_count 20 -endpoint_path_count 1] {
+    set buffers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] == 0} continue
+      set master [get_property $cell ref_name]
+      if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
+        lappend buffers [list [get_full_name $cell] $master]
+      } else {
+        # A logic cell or a register: only buffers after the last one count.
+        set buffers {}
+      }
+    }
+    set strong -1
+    for {set i 0} {$i < [llength $buffers] - 1} {incr i} {
+      if {[regexp {_(8|12|16)$} [lindex $buffers $i 1]]} {
+        set strong $i
+        break
+      }
+    }
+    set port [get_full_name [get_property $path endpoint]]
+    if {$strong < 0} {
+      utl::report [format "fix: %s at %.3f ns of setup has no buffer of drive 8 or more before its port buffer" $port [get_property $path slack]]
+      continue
+    }
+    foreach entry [lrange $buffers [expr {$strong + 1}] end-1] {
+      lappend removed [lindex $entry 0]
+      utl::report [format "fix: %s (%s) removed from the path of %s at %.3f ns of setup" \
+        [lindex $entry 0] [lindex $entry 1] $port [get_property $path slack]]
+    }
+  }
+  set removed [lsort -unique $removed]
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+  }
+  utl::report "fix: [llength $removed] buffers removed from output paths"
+
   # Hold endpoints within 0.03 ns of missing at any corner get one cell in
   # front of the endpoint pin (hold_cells.tcl): the cheapest whose hold gain
   # at ff covers the miss with 0.04 ns to spare, among the cells whose setup
@@ -213,7 +262,7 @@ proc fix_repairs {pass} {
     incr mended
   }
   utl::report "fix: $mended hold cells"
-  return [expr {[dict size $stronger] + $buffered + $mended}]
+  return [expr {[dict size $stronger] + $buffered + [llength $removed] + $mended}]
 }
 
 # ---------------------------------------------------------------- legalization
