@@ -194,9 +194,11 @@ proc fix_repairs {pass} {
     set buffers {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      # Ports have no cell.
+      if {[string first / $name] < 0} continue
       if {[get_property $pin direction] ne "output"} continue
-      set cell [get_cells -quiet -of_objects $pin]
-      if {[llength $cell] == 0} continue
+      set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
       if {[regexp {__(buf|clkbuf)_[0-9]+$} $master]} {
         lappend buffers [list [get_full_name $cell] $master]
@@ -224,6 +226,16 @@ proc fix_repairs {pass} {
     }
   }
   set removed [lsort -unique $removed]
+  # The nets on each side of a removed buffer; the one that stays has new
+  # pins, and its wire is destroyed before the incremental global route.
+  foreach name $removed {
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend ::fix_merged [[$iterm getNet] getName]
+      }
+    }
+  }
   if {[llength $removed] > 0} {
     remove_buffers {*}$removed
   }
@@ -263,6 +275,46 @@ proc fix_repairs {pass} {
   }
   utl::report "fix: $mended hold cells"
   return [expr {[dict size $stronger] + $buffered + [llength $removed] + $mended}]
+}
+
+# ---------------------------------------------------------------- changed nets
+
+# The nets on the pins of new and resized cells, and those that a removed
+# buffer joined, lose their wires before the incremental global route ends.
+# In signoff_15's fix stage the second pass's end_incremental aborted in
+# removeWireUsage (a vector index out of range) on the drawn wires of the
+# nets that its 32 new and resized cells touched; the ECO sequence destroys
+# the wires of every net whose pins changed or moved before that step, and
+# the detailed router of the pass draws them again.
+set ::fix_merged {}
+proc fix_unwire {before} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach name $::fix_merged {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  set ::fix_merged {}
+  set unwired 0
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
+  }
+  utl::report "fix: $unwired changed nets lose their wires before the incremental global route ends"
 }
 
 # ---------------------------------------------------------------- legalization
@@ -321,6 +373,7 @@ routing_layers_global
 global_route -start_incremental
 fix_repairs 1
 fix_legalize $before
+fix_unwire $before
 global_route -end_incremental
 
 # Incremental global routes take a trunk net that ends on a gate as a
@@ -376,6 +429,7 @@ routing_layers_global
 global_route -start_incremental
 set changes [fix_repairs 2]
 fix_legalize $before
+fix_unwire $before
 global_route -end_incremental
 source $hooks/signal_guides.tcl
 routing_layers_detailed
