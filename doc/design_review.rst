@@ -494,3 +494,33 @@ netlist simulation, the port path into the lane gate's enable flop (the
 tree stage's worst setup slack fell from +0.10 to +0.02 ns without the
 path being named), routed idle power, and the specification's figure of 34
 trunks now that the block has ten root gates.
+
+10. Findings of signoff_14 and signoff_15
+=========================================
+
+The recording run signoff_14 and the unfinished run signoff_15 (their
+records in runs/) found the cases in this table, each from a report or a
+log of the run named. No separate review was held on them.
+
+=====  ========  ==============================================  ===============================================  ==============================  ========
+Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
+=====  ========  ==============================================  ===============================================  ==============================  ========
+F43    high      The repair stage's hold step chose a cell by    Both stages take the cheapest cell that covers   signoff_15's repair stage       open
+                 its hold gain alone: dlygate4sd3_1 cells on     the miss within the endpoint's setup slack, or   (clkdlybuf4s25_1 on both
+                 two scan inputs missed setup by 0.473 and       the largest that fits (hold_cells.tcl); F35's    paths); no sign-off run
+                 0.448 ns at ss in signoff_14                    2.5-times rule is replaced
+F44    high      One late-clock cell drove two clock pins 197    Two pins share a cell only within 20 um, and     signoff_15's repair stage log   open
+                 um apart: 315.68 ps of clock-pin slew at tt     the cell stands between them                     (40 cells, 8 pairs); no
+                 in signoff_14                                                                                    sign-off run
+F45    high      The chain-end step moved every clk chain end    Only flops with RESET_B or SET_B are taken       signoff_15's repair stage (no   open
+                 onto flops without a reset: scan_out unknown                                                     chain end moved); no xprop run
+                 after reset in signoff_14
+F46    high      With the chain ends kept, scan_out[4]'s last    The plain buffers between the path's strong      scratch OpenSTA session on the  open
+                 flop (clock 0.27 ns after the mean) missed by   buffer and the port buffer are removed in the    repair stage's database
+                 0.06 ns with sign-off's budgets on the repair   fix stage                                        (wire14424 removed); no flow
+                 stage's wires, and 0.15 ns after the fix                                                         run
+                 stage's first route
+F47    high      The fix stage's second incremental global       The nets of new, resized and removed cells lose  none: the fix stage of b0a1247  open
+                 route aborted in removeWireUsage in             their wires before each incremental global       was stopped at the session's
+                 signoff_15                                      route ends                                       time limit
+=====  ========  ==============================================  ===============================================  ==============================  ========

@@ -804,16 +804,24 @@ every later repair.
 
 The repair stage on the routed database changes three things. A ``clk``
 chain whose output misses by less than 0.3 ns of margin ends on a scan flop
-within 450 um of the port buffers, if one is left that is not the first of
-its chain and whose clock lies within 0.3 ns of the mean arrival at both
-corners. That flop leaves its place in its own chain, so chain lengths
-differ by a few flops. The last flop of every such chain then gets a buf_8
-beside it for the wire to the pin, so that it drives only its own loads. A
-register that starts a path within 0.3 ns of missing, with 1.5 ns to spare
-at its inputs, can move to an earlier leaf net below a clone of its own
-gate, and a register within 0.5 ns of missing at its input, with 0.6 ns to
-spare at its output, takes a clkdlybuf4s25_2 ahead of its clock pin (one
-cell for at most two pins). Neither move puts a register on a trunk net.
+with a reset within 450 um of the port buffers, if one is left that is not
+the first of its chain and whose clock lies within 0.3 ns of the mean
+arrival at both corners; a chain never ends on a flop without a reset, so
+that every scan output is known after reset. That flop leaves its place in
+its own chain, so chain lengths differ by a few flops. The last flop of
+every such chain then gets a buf_8 beside it for the wire to the pin, so
+that it drives only its own loads. A register that starts a path within
+0.3 ns of missing, with 1.5 ns to spare at its inputs, can move to an
+earlier leaf net below a clone of its own gate, and a register within
+0.5 ns of missing at its input, with 0.6 ns to spare at its output, takes a
+clkdlybuf4s25_2 ahead of its clock pin. One cell serves at most two pins,
+and two only where their registers stand within 20 um of each other; the
+cell stands between them. Neither move puts a register on a trunk net.
+A hold endpoint that timing repair leaves takes one delay cell before its
+pin: the cheapest that covers the miss with 0.04 ns to spare among the
+cells whose setup cost at ss leaves the endpoint 0.2 ns of setup, or else
+the one with the largest hold gain within that cost. The cells' gains at
+ff and costs at ss are listed in ``flow/scripts/hold_cells.tcl``.
 The nets into the SRAM inputs are left out of repair, and their buffer
 drivers become a buf_8 where they read over 0.9 ns of slew at ss (a logic
 driver takes the next size of its function of at least drive 4). Timing
@@ -828,9 +836,14 @@ them. The driver of every net with over 1.2 ns of slew at ss, or over its
 capacitance limit, becomes stronger (a buffer a buf_8, or a buf_16 if it is
 one already; a logic cell the next size of its function of at least drive
 4). Every endpoint within 0.03 ns of missing hold at any corner takes one
-delay cell before its pin, the smallest that covers the miss with 0.04 ns
-to spare, unless the endpoint's setup slack does not cover 2.5 times that
-cell's hold gain at ff with 0.1 ns to spare. An SRAM output over its
+delay cell before its pin, chosen as in the repair stage but with 0.1 ns of
+setup left: the cheapest that covers the miss with 0.04 ns to spare within
+the endpoint's setup slack, or else the largest within it. An output port
+within 0.1 ns of missing setup loses the plain buffers between the first
+buffer of drive 8 or more on its worst path and its port buffer. The nets
+of new and resized cells, and of removed buffers, lose their drawn wires
+before each incremental global route ends, and the pass's detailed route
+draws them again. An SRAM output over its
 capacitance limit drives its net through a buf_4 at the pin. Only the new
 and resized cells move in legalization. After the first pass every trunk
 net gets its met4 and met5 guides again, because the incremental global

@@ -83,3 +83,5 @@ signoff_14,3e34188,5_1_grt,-0.11,-0.16,0.03,0,,,,
 signoff_14,3e34188,5_eco,-0.39,-0.83,-0.29,,,,,
 signoff_14,3e34188,5_fix,-0.55,-1.08,0.03,,0,,,
 signoff_14,3e34188,signoff,-0.473,-0.92,0.030,,,,80643,11181
+signoff_15,145ac2e,5_eco,-0.19,-0.23,-0.03,,,,,
+signoff_15,145ac2e,5_fix_pass1,-0.15,,0.00,,,,,

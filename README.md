@@ -76,6 +76,18 @@ its row in `signoff/pending`, are:
   jogs at turns, and leaves the trunks unroutable on met4 and met5 alone
   (`runs/trunk_01.rst`).
 
+The repair and fix stages have since been changed at those causes (hold
+cells chosen by their setup cost, late-clock cells only for pins within
+20 um, chain ends only on flops with a reset: 145ac2e; output ports within
+0.1 ns of missing setup lose plain buffers between their path's strong
+buffer and the port buffer, and changed nets lose their wires before each
+incremental global route ends: ccc5f20, b0a1247). Their first build,
+signoff_15 (`runs/signoff_15.rst`), did not reach sign-off: the repair
+stage's wires read -0.06 ns of setup at `scan_out[4]` with sign-off's
+budgets, and the fix stage of 145ac2e aborted in its second pass's
+incremental global route. The stages of b0a1247 after routing have not
+run to an end, so the figures below are still signoff_14's.
+
 RTL freeze is at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
 (5,705,154 um2) is fixed. After freeze, an RTL change needs a reason from a
 report, a review or a failing test (such changes, 9033568 and 772d6ae, are
