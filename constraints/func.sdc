@@ -85,8 +85,9 @@ set_output_delay {*}$outside -min 0.0  $scan_outputs
 
 # ---------------------------------------------------------------- core reset
 
-# rst_n is asynchronous and released through the reset synchronizer. Its
-# paths to the synchronizer and through it are bounded by one clk period.
+# rst_n is asynchronous. It is released through the core's reset synchronizer
+# and sampled as a level by the AHB side's synchronizer on hclk. Its paths to
+# both and through the first are bounded by one clk period.
 set_max_delay 12.219 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on the unclocked reset
 set_false_path -hold -from [get_ports rst_n]
@@ -123,8 +124,7 @@ set_output_delay {*}$outside -min 0.0  [get_ports {scan_out[7]}]
 # Every crossing goes through a synchronizer or is held data of the register
 # handshake, which is stable for two destination edges. Each is bounded by one
 # clk period, without clock latency, and has no hold check, in place of the
-# unrelated clock pair. hresetn into its core synchronizer is bounded the same
-# way.
+# unrelated clock pair.
 # Crossings from clk to hclk, bounded by one clk period
 set_max_delay 12.219 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 # No hold check between the unrelated clocks, clk to hclk

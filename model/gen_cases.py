@@ -733,9 +733,9 @@ def case_channels(trailing):
 # narrow
 # ----------------------------------------------------------------------------
 
-# Pages of one or three transfers, read while the lanes are quiet. The mark
-# lies beyond the page, so no page gives a verdict and the channels stay
-# candidates, sending a page every period.
+# Pages of one or three transfers, read while the lanes are quiet. Each page
+# is a word of one covered bit, its mark, so every page confirms and the
+# channels stay locked, sending a page every period.
 NARROW_PAGES = 24
 
 
@@ -747,8 +747,8 @@ def case_narrow(trailing):
     )
     plans = []
     for channel, columns, code, carrier in layout:
-        nav = NavFormat(rows=2, columns=columns, two_pages=0, first_bits=26, second_bits=0,
-                        mark_pos=8, mark_value=0, mark_check=1)
+        nav = NavFormat(rows=2, columns=columns, two_pages=0, first_bits=1, second_bits=0,
+                        mark_pos=0, mark_value=0, mark_check=1)
         rng = random.Random(3000 + channel)
         pages = [random_bits(rng, nav.bits) for _ in range(NARROW_PAGES + 40)]
         stream = frame_stream(pages, nav)
@@ -763,8 +763,9 @@ def case_narrow(trailing):
     def expect(block):
         for channel, *_ in layout:
             assert len(block.channel_events(channel, "page")) >= NARROW_PAGES, channel
-            assert set(verdicts(block, channel)) == {"unmarked"}, channel
+            assert set(verdicts(block, channel)) == {"confirm"}, channel
         assert block.read_register(REG_OVERRUN) == 0
+        assert block.read_register(REG_FRAME_LOCK) == (1 << 2 | 1 << 9)
 
     return Case("narrow", plans, expect)
 

@@ -40,7 +40,7 @@ WORDS_PER_CHANNEL  = 16
 WORDS_PER_BUFFER   = 8
 SYMBOLS_PER_WORD   = 8
 
-OUTSTANDING_MAX    = 7
+OUTSTANDING_MAX    = 8
 
 CRC24Q_POLY        = 0x1864CFB
 
@@ -388,6 +388,7 @@ class CrcChannel:
     def __init__(self):
         self.crc           = 0
         self.second        = False
+        self.unmarked      = False
         self.waiting_flush = False
         self.outstanding   = 0
         self.stale         = 0
@@ -404,6 +405,7 @@ class CrcChannel:
         self.outstanding   = 0
         self.crc           = 0
         self.second        = False
+        self.unmarked      = False
         self.waiting_flush = False
         self.confirm       = False
         self.reject        = False
@@ -421,7 +423,15 @@ class CrcChannel:
         if not self.second:
             if config.mark_check:
                 if len(bits) <= config.mark_pos or bits[config.mark_pos] != config.mark_value:
-                    return "unmarked"
+                    # a second unmarked page in a row is rejected
+                    if not self.unmarked:
+                        self.unmarked = True
+                        return "unmarked"
+                    self.unmarked      = False
+                    self.reject        = True
+                    self.waiting_flush = True
+                    return "reject"
+            self.unmarked = False
             self.crc = 0
             covered = config.first_bits
         else:

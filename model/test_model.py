@@ -80,6 +80,29 @@ class CrcTest(unittest.TestCase):
         self.assertEqual(crc.take_page(odd, config), "stale")
         self.assertEqual(crc.take_page(even, config), "first")
 
+    def test_second_unmarked_page_rejects(self):
+        config = model.reference_config()
+        even, odd = model.inav_pair(random.Random(3))
+        crc = model.CrcChannel()
+        self.assertEqual(crc.take_page(odd, config), "unmarked")
+        self.assertEqual(crc.take_page(odd, config), "reject")
+        self.assertEqual(crc.take_page(even, config), "ignored")
+
+        crc.flush()
+        self.assertEqual(crc.take_page(odd, config), "unmarked")
+        crc.flush()
+        self.assertEqual(crc.take_page(odd, config), "unmarked")
+        self.assertEqual(crc.take_page(even, config), "first")
+        self.assertEqual(crc.take_page(odd, config), "confirm")
+        self.assertEqual(crc.take_page(odd, config), "unmarked")
+
+    def test_eight_pages_outstanding(self):
+        crc = model.CrcChannel()
+        for _ in range(model.OUTSTANDING_MAX):
+            crc.page_completed()
+        with self.assertRaises(AssertionError):
+            crc.page_completed()
+
 
 class ArithmeticTest(unittest.TestCase):
     # seen failing with the chips packed most significant first

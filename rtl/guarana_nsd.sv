@@ -382,7 +382,6 @@ module guarana_nsd
   nsd_ahb_regs u_ahb (
     .hclk            (hclk),
     .hresetn         (hresetn),
-    .test_mode       (test_mode),
     .ahb_hsel        (ahb_hsel),
     .ahb_haddr       (ahb_haddr),
     .ahb_htrans      (ahb_htrans),

@@ -5,7 +5,6 @@
 module nsd_ahb_regs (
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        test_mode,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -63,11 +62,16 @@ module nsd_ahb_regs (
   logic [3:0]  strobe_next;
 
   // ---------------------------------------------------------------- core reset view
-  nsd_reset_sync u_core_reset_sync (
-    .clk        (hclk),
-    .rst_n      (core_reset_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_ready)
+  // The core reset is sampled as a level, so that every flop of the slave and
+  // the handshake sees it change at the same hclk edge. The synchronizer has
+  // no reset, so that an AHB reset keeps the view of the core.
+  nsd_sync #(
+    .WIDTH (1)
+  ) u_core_ready_sync (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (core_reset_n),
+    .q     (core_ready)
   );
 
   // ---------------------------------------------------------------- address phase

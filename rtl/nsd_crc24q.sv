@@ -67,6 +67,7 @@ module nsd_crc24q
   logic [7:0]  bit_count_q  [CHANNELS];
   logic        second_q     [CHANNELS];
   logic        mark_hit_q   [CHANNELS];
+  logic        unmarked_q   [CHANNELS];
   logic        halted_q     [CHANNELS];
   logic        cleared_q    [CHANNELS];
   logic        stale        [CHANNELS];
@@ -76,6 +77,7 @@ module nsd_crc24q
   logic [7:0]  read_count;
   logic        read_second;
   logic        read_mark;
+  logic        read_unmarked;
   logic        read_halted;
   logic        read_stale;
   logic        read_flush;
@@ -83,6 +85,7 @@ module nsd_crc24q
   logic [7:0]  count_now;
   logic        second_now;
   logic        mark_now;
+  logic        unmarked_now;
   logic        ignore;
   logic        first_covered;
   logic        second_covered;
@@ -95,6 +98,7 @@ module nsd_crc24q
   logic        mark_next;
   logic        word_started;
   logic        word_complete;
+  logic        unmarked_again;
   logic        update;
   logic        verdict;
   logic        pending_reject;
@@ -109,6 +113,7 @@ module nsd_crc24q
   logic [7:0]  new_count;
   logic        new_second;
   logic        new_mark;
+  logic        new_unmarked;
 
   logic        confirm_q    [CHANNELS];
   logic        reject_q     [CHANNELS];
@@ -212,24 +217,26 @@ module nsd_crc24q
   // The channel is selected by a one-hot register, so each read is an AND-OR
   // and the state loop fits one cycle.
   always_comb begin
-    read_cleared = 1'b0;
-    read_crc     = '0;
-    read_count   = '0;
-    read_second  = 1'b0;
-    read_mark    = 1'b0;
-    read_halted  = 1'b0;
-    read_stale   = 1'b0;
-    read_flush   = 1'b0;
+    read_cleared  = 1'b0;
+    read_crc      = '0;
+    read_count    = '0;
+    read_second   = 1'b0;
+    read_mark     = 1'b0;
+    read_unmarked = 1'b0;
+    read_halted   = 1'b0;
+    read_stale    = 1'b0;
+    read_flush    = 1'b0;
     for (int c = 0; c < CHANNELS; c++) begin
       if (check_select_q[c]) begin
-        read_cleared = read_cleared | cleared_q[c];
-        read_crc     = read_crc | crc_q[c];
-        read_count   = read_count | bit_count_q[c];
-        read_second  = read_second | second_q[c];
-        read_mark    = read_mark | mark_hit_q[c];
-        read_halted  = read_halted | halted_q[c];
-        read_stale   = read_stale | stale[c];
-        read_flush   = read_flush | flush_q[c];
+        read_cleared  = read_cleared | cleared_q[c];
+        read_crc      = read_crc | crc_q[c];
+        read_count    = read_count | bit_count_q[c];
+        read_second   = read_second | second_q[c];
+        read_mark     = read_mark | mark_hit_q[c];
+        read_unmarked = read_unmarked | unmarked_q[c];
+        read_halted   = read_halted | halted_q[c];
+        read_stale    = read_stale | stale[c];
+        read_flush    = read_flush | flush_q[c];
       end
     end
   end
@@ -237,11 +244,12 @@ module nsd_crc24q
   // A reset or flush marks the channel cleared rather than zeroing its state
   // bits, and a cleared channel reads as zero. One flop per channel then
   // replaces a clear term on every state bit.
-  assign crc_now    = read_cleared ? '0 : read_crc;
-  assign count_now  = read_cleared ? '0 : read_count;
-  assign second_now = !read_cleared & read_second;
-  assign mark_now   = !read_cleared & read_mark;
-  assign ignore     = read_stale | (!read_cleared & read_halted) | pending_reject;
+  assign crc_now      = read_cleared ? '0 : read_crc;
+  assign count_now    = read_cleared ? '0 : read_count;
+  assign second_now   = !read_cleared & read_second;
+  assign mark_now     = !read_cleared & read_mark;
+  assign unmarked_now = !read_cleared & read_unmarked;
+  assign ignore       = read_stale | (!read_cleared & read_halted) | pending_reject;
 
   // ---------------------------------------------------------------- bit update
   assign first_covered  = count_now < {1'b0, check_cfg_q.first_bits};
@@ -261,26 +269,33 @@ module nsd_crc24q
   assign word_started  = second_now | !check_cfg_q.mark_check | mark_next;
   assign word_complete = second_now | !check_cfg_q.two_pages;
 
+  // A second page in a row without the mark is rejected, so that a candidate
+  // or lock whose pages never start a word ends at its second page.
+  assign unmarked_again = !word_started & unmarked_now;
+
   assign update  = check_valid_q & !ignore & !read_flush;
-  assign verdict = update & check_last_q & word_started & word_complete;
+  assign verdict = update & check_last_q & ((word_started & word_complete) | unmarked_again);
 
   // next bit, second page or new word
   always_comb begin
+    new_unmarked = unmarked_now;
     if (!check_last_q) begin
-      new_crc    = crc_next;
-      new_count  = (count_now == 8'hFF) ? count_now : count_now + 8'd1;
-      new_second = second_now;
-      new_mark   = mark_next;
+      new_crc      = crc_next;
+      new_count    = (count_now == 8'hFF) ? count_now : count_now + 8'd1;
+      new_second   = second_now;
+      new_mark     = mark_next;
     end else if (word_started && !word_complete) begin
-      new_crc    = crc_next;
-      new_count  = '0;
-      new_second = 1'b1;
-      new_mark   = 1'b0;
+      new_crc      = crc_next;
+      new_count    = '0;
+      new_second   = 1'b1;
+      new_mark     = 1'b0;
+      new_unmarked = 1'b0;
     end else begin
-      new_crc    = '0;
-      new_count  = '0;
-      new_second = 1'b0;
-      new_mark   = 1'b0;
+      new_crc      = '0;
+      new_count    = '0;
+      new_second   = 1'b0;
+      new_mark     = 1'b0;
+      new_unmarked = !word_started & !unmarked_now;
     end
   end
 
@@ -306,6 +321,7 @@ module nsd_crc24q
         bit_count_q[c] <= new_count;
         second_q[c]    <= new_second;
         mark_hit_q[c]  <= new_mark;
+        unmarked_q[c]  <= new_unmarked;
         halted_q[c]    <= 1'b0;
       end else if (result_reject && result_channel_q == 5'(c)) begin
         halted_q[c] <= 1'b1;
@@ -336,7 +352,7 @@ module nsd_crc24q
 
   always_ff @(posedge gated_clk) begin
     if (verdict) begin
-      result_zero_q    <= remainder_zero;
+      result_zero_q    <= remainder_zero & word_started;
       result_channel_q <= check_channel_q;
     end
   end

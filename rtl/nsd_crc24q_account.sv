@@ -11,18 +11,22 @@ module nsd_crc24q_account (
   output logic stale
 );
 
+  // Eight pages at most can be outstanding (design specification, section
+  // 7.4), so four bits never wrap. An overflow is an assertion failure.
+  localparam int COUNT_W = 4;
+
   // ---------------------------------------------------------------- declarations
-  logic [2:0] outstanding_q;
-  logic [2:0] stale_q;
-  logic [2:0] outstanding_added;
-  logic [2:0] outstanding_next;
-  logic [2:0] stale_next;
+  logic [COUNT_W-1:0] outstanding_q;
+  logic [COUNT_W-1:0] stale_q;
+  logic [COUNT_W-1:0] outstanding_added;
+  logic [COUNT_W-1:0] outstanding_next;
+  logic [COUNT_W-1:0] stale_next;
 
   // ---------------------------------------------------------------- counts
   // completion counted before a flush
-  assign outstanding_added = (page_done && outstanding_q != 3'd7) ? outstanding_q + 3'd1 : outstanding_q;
-  assign outstanding_next  = (page_end && outstanding_added != 3'd0) ? outstanding_added - 3'd1 : outstanding_added;
-  assign stale_next        = (page_end && stale_q != 3'd0) ? stale_q - 3'd1 : stale_q;
+  assign outstanding_added = page_done ? outstanding_q + 1'b1 : outstanding_q;
+  assign outstanding_next  = (page_end && outstanding_added != '0) ? outstanding_added - 1'b1 : outstanding_added;
+  assign stale_next        = (page_end && stale_q != '0) ? stale_q - 1'b1 : stale_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -34,11 +38,14 @@ module nsd_crc24q_account (
     end
   end
 
-  assign stale = stale_q != 3'd0;
+  assign stale = stale_q != '0;
 
   // ---------------------------------------------------------------- checks
   always_ff @(posedge clk) begin
-    stale_within_outstanding : assert (stale_q <= outstanding_q);
+    if (rst_n) begin
+      outstanding_kept         : assert (!(page_done && outstanding_q == '1));
+      stale_within_outstanding : assert (stale_q <= outstanding_q);
+    end
   end
 
 endmodule

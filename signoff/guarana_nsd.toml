@@ -84,11 +84,16 @@ from   = ["u_core_regs.irq_level", "u_handshake.acknowledge_q", "u_handshake.hos
 reason = "the interrupt level and the register handshake's request and acknowledge, each into a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+to     = ["u_ahb.u_core_ready_sync.stage1_q"]
+reason = "the AHB side samples the core reset as a level in a two-stage synchronizer on hclk, so that the slave and the handshake see it change at one edge"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
-to     = ["u_ahb.u_core_reset_sync.stage1_q", "u_ahb.u_core_reset_sync.stage2_q",
-          "u_rst_sync.stage1_q", "u_rst_sync.stage2_q"]
-reason = "the core reset is asserted asynchronously and released through a synchronizer in each domain"
+to     = ["u_rst_sync.stage1_q", "u_rst_sync.stage2_q"]
+reason = "the core reset is asserted asynchronously and released through the core's synchronizer"
 
 [[crossing]]
 scheme = "qualified"
