@@ -30,9 +30,12 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/$(DESIGN)/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/sky130hd/$(DESIGN)/base
 ORFS_LOGS    := $(ORFS_WORK)/logs/sky130hd/$(DESIGN)/base
 
+# Results repeat exactly only at one thread count.
+FLOW_THREADS ?= 12
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
-       NSD_RTL="$(NSD_RTL)" NSD_VIEWS=$(VIEWS) NUM_CORES=8
+       NSD_RTL="$(NSD_RTL)" NSD_VIEWS=$(VIEWS) NUM_CORES=$(FLOW_THREADS)
 
 SDC_FILES    := $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc
 

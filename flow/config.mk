@@ -108,4 +108,4 @@ include $(NSD_ROOT)/flow/backend.mk
 # ---------------------------------------------------------------- run
 
 export OR_SEED   = 1
-export NUM_CORES = 8
+export NUM_CORES ?= 12
