@@ -64,10 +64,13 @@ Ref    Severity  Failing case                                    Fix            
 S1     high      A channel that starts mid even page runs its    A CRC word starts only at a page whose mark     model case ``odd_first``        pass
                  CRC over odd and even pairs and never locks     bit says it is first, and other pages give no
                                                                  verdict
-S2     high      A false candidate waits forever for a verdict   Pages run at every page period while a          model case ``false_preamble``   pass
-                 because no second page is sent                  candidate is pending, so a reject always comes
-S3     high      Pages of a channel's previous signal confirm    Pages outstanding per channel, flush on start,  ``flow`` run, start dump        pass
-                 lock for its new signal                         reject and enable change, stale pages ignored   during a page read
+S2     high      A false candidate waits forever for a verdict   Pages run at every page period while a          model case ``false_preamble``,  pass
+                 because no second page is sent                  candidate is pending, and the second unmarked   ``mark_candidate`` and
+                                                                 page in a row is rejected, so a reject always   ``mark_lock`` runs
+                                                                 comes
+S3     high      Pages of a channel's previous signal confirm    Pages outstanding per channel in four-bit       ``flow`` run, start dump        pass
+                 lock for its new signal                         counts (eight at most), flush on start, reject  during a page read,
+                                                                 and enable change, stale pages ignored          ``stale_pages`` run
 S4     medium    Pairing by page pointer breaks odd-length rows  Pairing restarts at every row, a lone last      model case ``page_8x61``        pass
                                                                  symbol per odd row
 S5     high      Pilotless channels at 180 degrees never lock    Match on the correlation magnitude, polarity    model case ``pilotless``        pass
@@ -81,7 +84,10 @@ place_12, which place_13 keeps, the pin-access check passes (closest used
 met4 pin 1.030 um from a reserved track, all 636 reserved tracks blocked),
 and on the routed layout of release 1.0 (signoff_12 and release_05) the
 reserved-track check found no wire or via on a reserved track and the LEF
-abstract leaves all 636 tracks open. R15 passes on the synthesized netlist
+abstract leaves all 636 tracks open outside the SRAMs. The SRAMs themselves
+cut 352 of the 636 tracks, because the kit's abstracts obstruct met4 over
+each whole macro, so only 284 tracks cross the block free. That part of the
+reserved-track rule is an open item. R15 passes on the synthesized netlist
 (7.86%) but stays open on the final netlist of release 1.0, where the idle
 ratio is 20.69% against 15% with 98.40% of the flops gated. The
 free-running part of the clock tree above the gates burns most of the idle

@@ -144,7 +144,12 @@ the tracks with i mod 5 = 0 belong to the chip. These are the 636 tracks at
 x = 0.46 + 4.6 k um (k = 0 to 635). The flow blocks each of them with a
 met4 blockage of the minimum wire width (0.30 um), centred on the track,
 from the south to the north die edge. Where an SRAM stands the track is not
-reserved, which leaves 1,340 open spans over the 636 tracks.
+reserved, because the kit's SRAM abstracts obstruct met4 over each whole
+macro. The north and south macro rows stand over the same x ranges, so they
+cut 352 of the 636 tracks, each of them twice, and only 284 tracks cross
+the block free. That leaves 1,340 open spans (636 + 2 x 352). The
+requirement that every fifth met4 track is reserved across the block is
+therefore not met, and the block lists it as an open item.
 The block's met4 straps lie midway between reserved tracks, and its met4
 signal wires use the other tracks.
 

@@ -229,7 +229,17 @@ case where two requests can meet on one address or resource.
 | ``dec_last`` of a channel with no page        | The page's bits are checked as usual and    |
 | outstanding                                   | the count stays at zero                     |
 +-----------------------------------------------+---------------------------------------------+
-| AHB access during a core reset                | ERROR response without waiting              |
+| AHB access during a core reset                | ERROR response without waiting, from the    |
+|                                               | second or third ``hclk`` edge after         |
+|                                               | ``rst_n`` falls until the second or third   |
+|                                               | after it rises                              |
++-----------------------------------------------+---------------------------------------------+
+| ``rst_n`` during an access in flight          | OKAY or ERROR. The reset clears whatever    |
+|                                               | the access wrote                            |
++-----------------------------------------------+---------------------------------------------+
+| ``CHAN_ENABLE`` write and a dump of the       | The enable of the cycle in which the dump   |
+| channel at the queue head                     | leaves the queue head decides. The write    |
+|                                               | takes effect before its transfer completes  |
 +-----------------------------------------------+---------------------------------------------+
 | ``hresetn`` during an access in flight        | The access is abandoned. A write either     |
 |                                               | takes effect whole or not at all. The next  |

@@ -76,8 +76,8 @@ Reset                              Effect
                                    are kept. ``dump_ready``, ``dec_ready`` and
                                    ``sym_valid`` are low while it is asserted.
                                    The AHB side sees the core in reset through
-                                   a synchronizer on ``hclk`` and answers every
-                                   access with ERROR meanwhile.
+                                   a level synchronizer on ``hclk`` and
+                                   answers accesses with ERROR meanwhile.
 ``hresetn``                        Clears the AHB slave, the request flag of
                                    the register handshake and the ``irq``
                                    flop. Configuration and status are kept. An
@@ -85,9 +85,17 @@ Reset                              Effect
                                    either takes effect whole or not at all.
 =================================  =========================================
 
-The core domain counts as in reset for AHB accesses from the assertion of
-``rst_n`` until two ``hclk`` rising edges after its release. An access
-during that time gets an ERROR response and never waits for the core.
+The AHB side samples ``rst_n`` as a level in a two-stage synchronizer on
+``hclk`` (``nsd_sync`` without a reset, so that ``hresetn`` keeps its
+view). The AHB slave and the AHB
+side of the register handshake read only its output, which changes at an
+``hclk`` edge. The core domain counts as in reset for AHB accesses from the
+second or third ``hclk`` rising edge after the assertion of ``rst_n`` until
+the second or third after its release. An access taken during that time
+gets an ERROR response and never waits for the core. An access in flight
+when that time begins completes with OKAY if the core has acknowledged it,
+and otherwise with ERROR. The core reset clears whatever such an access
+wrote.
 
 Each reset must be held low for at least 60 ns, which is three periods of
 ``hclk`` and more than three periods of ``clk``. That covers both two-stage
@@ -107,7 +115,7 @@ Mode       ``scan_en``  ``test_mode``  Use
 =========  ===========  =============  =========================================
 
 ``test_mode`` opens the test enable of every clock gate and bypasses the
-reset synchronizer. Seven scan chains run on ``clk`` and one on ``hclk``.
+core's reset synchronizer. Seven scan chains run on ``clk`` and one on ``hclk``.
 
 3. Ports
 ========
@@ -138,7 +146,8 @@ Bits         Field    Meaning
 
 A dump of a disabled channel is taken and dropped. It is queued like any
 other dump, and the lane drops it when it reaches the queue head, without
-starting a slot. A start dump of an
+starting a slot, in the cycle in which it reaches the head, also while a
+slot is in flight. A start dump of an
 enabled channel clears the channel's context, abandons its page in progress
 and flushes its CRC state (section 7.4) before it is processed as the first
 dump of the new signal.
@@ -169,8 +178,11 @@ from a flop, low during the core reset and high otherwise, so the decoder
 can send one bit every cycle.
 
 The decoder must return the pages of one channel in the order in which
-they were sent. A page must come back within six page periods of its
-``sym_last`` transfer (section 7.4 gives the reason).
+they were sent. Bits of pages of different channels may interleave. A page
+must come back within six page periods of the channel's own symbols,
+6 (R C + P) symbols, after its ``sym_last`` transfer (section 7.4 gives the
+reason). The decoder is reset with ``rst_n`` and drops the pages that it
+holds.
 
 4. Data path
 ============
@@ -458,7 +470,10 @@ locked         symbol                          as in candidate
 
 In candidate and locked states pages start at every page period whether or
 not the preamble matches there, and matches elsewhere are ignored. A reject
-verdict returns the channel to a full search. The verdict flags are read and
+verdict returns the channel to a full search. The second of two pages in a
+row that cannot start a CRC word also gives a reject (section 7.2), so a
+candidate or lock that is out of step with the pages is left at the verdict
+of its second page. The verdict flags are read and
 cleared at slot start and applied before the slot's symbol. A reject wins
 over a confirm read in the same slot, and a confirm in the search or locked
 state is ignored. A reject read in the search state changes no state but
@@ -560,11 +575,14 @@ second the odd part, with 82 covered bits and 24 parity bits.
 
 A CRC word starts only at a page whose bit ``MARK_POS`` equals
 ``MARK_VALUE`` when ``MARK_CHECK`` is set. Any other page at that point,
-including one shorter than ``MARK_POS + 1`` bits, gives no verdict and
-leaves the CRC waiting for a first page. For I/NAV the mark is bit 0, the
-even/odd bit, with value 0. A channel that starts in the middle of an even
-page therefore finds the odd page first, gives no verdict for it, and
-confirms at the next even and odd pair.
+including one shorter than ``MARK_POS + 1`` bits, is unmarked. An unmarked
+page gives no verdict and leaves the CRC waiting for a first page, unless
+the channel's previous checked page was unmarked too. That second unmarked
+page in a row gives a reject verdict. A flush clears the record of an
+unmarked page, and stale and ignored pages leave it as it is. For I/NAV the
+mark is bit 0, the even/odd bit, with value 0. A channel that starts in the
+middle of an even page therefore finds the odd page first, gives no verdict
+for it, and confirms at the next even and odd pair.
 
 7.3 Verdicts and frame lock
 ---------------------------
@@ -575,6 +593,8 @@ the lane's clear wins. A confirm sets the channel's ``FRAME_LOCK`` status,
 and a confirm that sets it raises the confirm interrupt event. A reject
 clears ``FRAME_LOCK``, raises the reject interrupt event and leaves the
 channel's CRC waiting for a flush. Returned pages are ignored until then.
+A slot that starts four or more cycles after the word's last ``dec_last``
+transfer reads its verdict, and an earlier slot does not.
 
 7.4 Page accounting and flush
 -----------------------------
@@ -594,11 +614,15 @@ requested:
 - by the register block, when software changes a channel's enable bit.
 
 The lane's flush request comes at the same stage as its byte requests, so a
-page completed by an earlier slot is always counted before the flush. The
-outstanding and stale counts have three bits each, and their sum never
-exceeds seven. A channel holds at most two pages in the
-deinterleaver, so the count covers four pages at the decoder, which is the
-six page periods of section 3.3 with margin for one page in each state.
+page completed by an earlier slot is always counted before the flush. A page
+that a slot in flight completes after the flush of a disable is counted and
+checked as usual.
+
+At most eight pages of a channel are outstanding. Two completed pages can
+wait in the deinterleaver, and six page periods at the decoder (section
+3.3) hold up to six more. The outstanding count includes the stale pages,
+and both counts have four bits, so neither reaches its limit of 15. A page
+completion at a full count fails an assertion in simulation.
 
 8. Configuration and registers
 ==============================
