@@ -48,10 +48,15 @@ Run                                    Checks                                   
 ``+test=cases +case=odd_first``        first page found is odd                     S1
 ``+test=cases +case=crc_reject``       one flipped decoded bit, reject and relock  R2
 ``+test=mixed +seed=9``                four cases interleaved on both lanes,       R5, R11,
-                                       disabled dumps between slots, a locked      G1, G2
+                                       disabled dumps between slots, a locked      G1, G2, S2
                                        channel disabled and enabled again on an
                                        idle lane (no lock, clean context after),
-                                       and two lanes ending pages in one cycle
+                                       two lanes ending pages in one cycle, a
+                                       false candidate nine symbols early whose
+                                       pages all fail the mark (left with a
+                                       reject, then locked with aligned pages),
+                                       and a lock shifted by one extra symbol
+                                       (left, then found again)
 ``+test=resets +seed=10``              each reset alone in mid-traffic, first      R9, R10, R11,
                                        access after each reset, 60 ns resets       R13, S6
                                        alone and together from random states,
@@ -63,8 +68,11 @@ Run                                    Checks                                   
                                        page overrun, then on all 32 channels:
                                        CRC words, flushes, stale pages and
                                        overruns, short codes and pilotless
-                                       channels on both lanes, and pages of one
-                                       and three transfers
+                                       channels on both lanes, pages of one
+                                       and three transfers, and eight pages
+                                       outstanding at a start dump (read 1.1
+                                       page periods after completion, returned
+                                       5.93 after ``sym_last``), all stale
 ``+test=ahb +seed=12``                 reset values, sub-word and W1C writes,      R7, R13
                                        ERROR cases, unmapped space, bus noise in
                                        the data phase, transfers to another
@@ -128,6 +136,29 @@ depends on the committed ``channels`` case and the lane latency, because
 the bench cannot see the completions inside the design. The coincidence
 was shown once by a trace in a scratch copy, and with other case data the
 case could pass without the two completions meeting.
+
+Three more directed parts join the ``mixed`` and ``flow`` runs. Each feeds
+one pilot channel of lane 0 with one dump every 10 cycles, so that the
+bench knows the edge at which each dump is taken, and the decoder returns
+each page's hard decisions. In the first, a false candidate found nine
+symbols before the true page sends pages that all fail the mark. The run
+needs a reject event, then FRAME_LOCK, the locked state and a confirm
+event, and its last four pages must be all zero and offered at the time
+that an aligned page was offered in the same run. In the second, a lock on
+valid CRC words is shifted by one extra symbol. The run needs a reject, a
+fall of FRAME_LOCK and a new lock, and the last four pages must equal the
+words sent. In the third, eight pages are outstanding when a start dump
+flushes the channel (12 pages written and 4 returned, counted by the
+bench), each page read 1.1 page periods after its completion and returned
+1,068 cycles after its ``sym_last``. FRAME_LOCK must stay 0, no confirm or
+reject may follow, and all 12 pages must have been sent and returned. On
+the RTL of 9a8548e the ``mixed`` run failed these parts with 6 failed
+checks (no reject, no lock, pages shifted) and the ``flow`` run with
+``stale_pages_ignored`` (FRAME_LOCK set and IRQ_STATUS.CONFIRM after the
+start dump). On the RTL of b321369 the sign-off bench check passed 16 of
+16 items in 80 s. The third part takes a page's completion as 13 cycles
+after its last dump is taken, because the bench cannot see it inside the
+design, so it depends on the lane's latency.
 
 4. Own checks
 =============

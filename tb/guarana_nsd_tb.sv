@@ -335,6 +335,7 @@ module guarana_nsd_tb;
 `include "nsd_tb_run_sweep.svh"
 `include "nsd_tb_run_ahb.svh"
 `include "nsd_tb_run_gates.svh"
+`include "nsd_tb_run_align.svh"
 
   // ==========================================================================
   // Run selection
@@ -365,8 +366,13 @@ module guarana_nsd_tb;
         run_cases(MIXED_CASES);
         disabled_between_slots();
         gate_cases();
+        run_mark_candidate();
+        run_mark_lock();
       end
-      "flow":     run_flow();
+      "flow": begin
+        run_flow();
+        run_stale_pages();
+      end
       "resets":   run_resets();
       "ahb":      run_ahb();
       default:    fail({"unknown test ", test_name});

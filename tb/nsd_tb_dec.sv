@@ -35,6 +35,12 @@ module nsd_tb_dec
   int          latency_min;
   int          latency_max;
   int          gap_percent;
+
+  // With a fixed latency of zero or more, each page's dec_last is taken that
+  // many cycles after its sym_last. An echo channel returns the hard
+  // decisions of each page it was sent.
+  int          latency_fixed;
+  bit          echo[32];
   longint      cycle;
 
   int          pages_returned;
@@ -53,6 +59,7 @@ module nsd_tb_dec
     latency_min = 4;
     latency_max = 40;
     gap_percent = 0;
+    latency_fixed = -1;
     cycle       = 0;
     pages_returned    = 0;
     bits_returned     = 0;
@@ -64,6 +71,7 @@ module nsd_tb_dec
       filler_bits[c]     = 120;
       mark_pos[c]        = 0;
       mark_value[c]      = 1'b0;
+      echo[c]            = 1'b0;
     end
   end
 
@@ -138,6 +146,10 @@ module nsd_tb_dec
     if (crafted[note.channel].size() > 0) begin
       page = crafted[note.channel].pop_front();
       pages_crafted++;
+    end else if (echo[note.channel]) begin
+      page      = new;
+      page.bits = note.hard;
+      page.tag  = -4;
     end else if (genuine(note)) begin
       page     = expected.decoded(note.channel, note.page);
       page.tag = note.page;
@@ -147,7 +159,13 @@ module nsd_tb_dec
     end
     page.channel = note.channel;
     jobs.push_back(page);
-    job_ready.push_back(cycle + $urandom_range(latency_min, latency_max));
+
+    // The first bit is offered at the ready cycle and the last taken as many
+    // cycles later as the page has bits.
+    if (latency_fixed >= 0)
+      job_ready.push_back(note.cycle + latency_fixed - page.bits.size());
+    else
+      job_ready.push_back(cycle + $urandom_range(latency_min, latency_max));
   endfunction
 
   // A held channel, or one with an older page waiting, blocks its later pages.

@@ -135,11 +135,15 @@ package nsd_tb_pkg;
   endclass
 
   // A page received on sym_*. The page field holds the case page it matched,
-  // or -1.
+  // or -1. The cycles are those of its first and last transfers, and the
+  // hard decisions the sign bits of its symbols in transfer order, the lower
+  // row of each transfer first.
   class page_note;
     int      channel;
     int      page;
     longint  cycle;
+    longint  first_cycle;
+    bit      hard[$];
   endclass
 
   class page_link;

@@ -35,6 +35,14 @@ module nsd_tb_sym
   bit          hold_low;
   longint      cycle;
 
+  // Pages held back: sym_ready stays low until the cycle at the head, and
+  // the sym_last of a page takes it off.
+  longint      release_at[$];
+
+  // channels whose received pages are kept in order
+  bit          keep[32];
+  page_note    kept[32][$];
+
   // result counters
   int          transfers;
   int          compared;
@@ -77,6 +85,7 @@ module nsd_tb_sym
       open[c]           = 1'b0;
       pages_free[c]     = 0;
       pages_tracked[c]  = 0;
+      keep[c]           = 1'b0;
     end
   end
 
@@ -105,6 +114,11 @@ module nsd_tb_sym
   function automatic void set_mode(int channel, int new_mode, int page_transfers = 0);
     mode[channel]           = new_mode;
     free_transfers[channel] = page_transfers;
+  endfunction
+
+  // The next page to be read is held until the given cycle.
+  function automatic void hold_page(longint release_cycle);
+    release_at.push_back(release_cycle);
   endfunction
 
   // Pages cut by a core reset are dropped unchecked.
@@ -206,6 +220,11 @@ module nsd_tb_sym
     note.channel   = channel;
     note.page      = -1;
     note.cycle     = cycle;
+    note.first_cycle = page_start[channel];
+    foreach (words[channel][i]) begin
+      note.hard.push_back(words[channel][i][3]);
+      note.hard.push_back(words[channel][i][7]);
+    end
 
     // page rate of unstalled pages
     if (!page_stalled[channel]) begin
@@ -242,6 +261,8 @@ module nsd_tb_sym
 
     open[channel] = 1'b0;
     words[channel].delete();
+    if (keep[channel])
+      kept[channel].push_back(note);
     if (link != null) begin
       link.notes.push_back(note);
     end
@@ -289,8 +310,11 @@ module nsd_tb_sym
         report($sformatf("channel %0d: transfer outside a page", channel));
       end else begin
         words[channel].push_back(word);
-        if (sym_last)
+        if (sym_last) begin
           close_page(channel);
+          if (release_at.size() > 0)
+            void'(release_at.pop_front());
+        end
       end
     end
 
@@ -302,7 +326,7 @@ module nsd_tb_sym
           page_stalled[c] = 1'b1;
 
     // ready pattern
-    if (hold_low)
+    if (hold_low || (release_at.size() > 0 && cycle < release_at[0]))
       sym_ready <= 1'b0;
     else
       sym_ready <= ($urandom_range(0, 99) < ready_percent);
