@@ -649,5 +649,33 @@
                  $sformatf("STATUS %08h: frame state %0d, lock %0b, expected search", status,
                            status[3:2], status[STATUS_LOCK]));
     align_check("stale_pages_ignored");
+
+    // With every old page back, both counts are at zero, so the first page
+    // of a signal that matches is checked and confirms.
+    dec.latency_fixed = -1;
+    words.delete();
+    page_end.delete();
+    for (int k = 0; k < 2; k++) begin
+      words.push_back(align_dump(STALE_PATTERN[k]));
+      page_end.push_back(1'b0);
+    end
+    foreach (zeros[i]) begin
+      words.push_back(align_dump(zeros[i]));
+      page_end.push_back(i == zeros.size() - 1);
+    end
+    returned = align_returned();
+    feed_paced(words, page_end);
+    for (int i = 0; i < 20000 && align_returned() == returned; i++)
+      @(posedge clk);
+    repeat (400)
+      @(posedge clk);
+    align_registers(lock, events, status);
+    align_expect(align_returned() == returned + 1,
+                 $sformatf("%0d pages of the new signal returned, expected 1",
+                           align_returned() - returned));
+    align_expect(lock[ALIGN_CHANNEL] && events[1],
+                 $sformatf("first page of the new signal gave FRAME_LOCK %08h IRQ_STATUS %08h",
+                           lock, events));
+    align_check("new_signal_first_page");
     check("align_page_length", sym.pages_free[ALIGN_CHANNEL], sym.free_errors);
   endtask

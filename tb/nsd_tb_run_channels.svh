@@ -416,6 +416,27 @@
                            $sformatf("channel %0d STATUS %08h after dumps while locked", c, data));
           end
           check("locked_every_channel", channel_compared, channel_errors);
+
+          // Every page of the case has come back, so both counts of every
+          // channel are at zero, and a word sent after a flush is checked.
+          channel_compared = 0;
+          channel_errors   = 0;
+          wait_decoder_idle(100000);
+          service_write_word(REG_CHAN_ENABLE, '0);
+          for (int c = 0; c < 32; c++)
+            for (int k = 0; k < 5; k++)
+              service_write_word(chan_addr(c, 4 * k), INAV_REGISTERS[k]);
+          service_write_word(REG_CHAN_ENABLE, ALL_CHANNELS);
+          service_write_word(REG_IRQ_STATUS, 32'h7);
+          repeat (100)
+            @(posedge clk);
+          craft_words(-1);
+          for (int half = 0; half < 2; half++) begin
+            send_words(half == 0, half == 1);
+            wait_decoder_idle(100000);
+          end
+          expect_outcome(ALL_CHANNELS, IRQ_CONFIRM, "word after the case's pages");
+          check("counts_back_every_channel", channel_compared, channel_errors);
         end
 
         CHANNELS_WORDS: begin
