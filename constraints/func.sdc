@@ -86,8 +86,11 @@ set_output_delay {*}$outside -min 0.0  $scan_outputs
 # ---------------------------------------------------------------- core reset
 
 # rst_n is asynchronous. It is released through the core's reset synchronizer
-# and sampled as a level by the AHB side's synchronizer on hclk. Its paths to
-# both and through the first are bounded by one clk period.
+# and sampled as a level by the AHB side's synchronizer on hclk. It is given
+# an arrival at hclk so that the first stage's data pin is timed, and its
+# paths to both synchronizers and through the first are bounded by one clk
+# period.
+set_input_delay 0.0 -clock hclk [get_ports rst_n]
 set_max_delay 12.219 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on the unclocked reset
 set_false_path -hold -from [get_ports rst_n]
