@@ -68,7 +68,10 @@ set_output_delay {*}$outside -min 0.0 $clk_outputs
 # ---------------------------------------------------------------- core reset
 
 # rst_n is asynchronous, and test_mode routes it past the synchronizer to the
-# core registers. Those paths are bounded by one functional clk period.
+# core registers. It is also sampled by the AHB side's synchronizer on hclk,
+# whose data pin needs an arrival. Those paths are bounded by one functional
+# clk period.
+set_input_delay 0.0 -clock hclk [get_ports rst_n]
 set_max_delay 12.219 -ignore_clock_latency -from [get_ports rst_n]
 # No hold check on the unclocked reset
 set_false_path -hold -from [get_ports rst_n]
