@@ -180,6 +180,50 @@ proc fix_repairs {pass} {
     incr buffered
   }
 
+
+  # Hold endpoints within 0.03 ns of missing at any corner get one cell in
+  # front of the endpoint pin (hold_cells.tcl): the cheapest whose hold gain
+  # at ff covers the miss with 0.04 ns to spare, among the cells whose setup
+  # cost at ss leaves the endpoint 0.1 ns of setup, or else the one with the
+  # largest gain within that cost. The scan inputs that missed hold in
+  # signoff_10 had 0.57 to 0.66 ns of setup at ss.
+  set hold_goal 0.03
+  set hold_ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_path_count 100 -endpoint_path_count 1] {
+    lappend hold_ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set mended 0
+  foreach {pin slack} $hold_ends {
+    if {[string first / $pin] < 0} {
+      utl::report [format "fix: output %s left at %.3f ns of hold" $pin $slack]
+      continue
+    }
+    set need [expr {$hold_goal - $slack + 0.04}]
+    set setup [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1]
+    set setup_slack [expr {[llength $setup] > 0 ? [get_property [lindex $setup 0] slack] : 1e3}]
+    set choice [hold_cell_choice $need [expr {$setup_slack - 0.1}]]
+    if {[llength $choice] == 0} {
+      utl::report [format "fix: %s left at %.3f ns of hold, %.3f ns of setup" $pin $slack $setup_slack]
+      continue
+    }
+    lassign $choice cell gain cost whole
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+      -buffer_name fix_hold_${pass}_$mended -net_name fix_hold_net_${pass}_$mended
+    utl::report [format "fix: %s before %s (hold slack %.3f ns, setup slack %.3f ns, gain %.3f ns, cost %.3f ns%s)" \
+      $cell $pin $slack $setup_slack $gain $cost [expr {$whole ? "" : ", part of the miss"}]]
+    incr mended
+  }
+  utl::report "fix: $mended hold cells"
+  return [expr {[dict size $stronger] + $buffered + $mended}]
+}
+
+# ---------------------------------------------------------------- output paths
+
+# The buffers are removed before the incremental global route starts. Inside
+# it, in the first run of this step, remove_buffers stopped with GRT-0703 (no
+# segment of the kept net's route reaches the pin position) on the first
+# removal.
+proc fix_port_paths {} {
   # An output port within 0.1 ns of missing setup keeps, on its worst path,
   # the first buffer of drive 8 or more after the launching register and
   # the buffer that drives the port, and loses the plain buffers between
@@ -226,13 +270,21 @@ proc fix_repairs {pass} {
     }
   }
   set removed [lsort -unique $removed]
-  # The nets on each side of a removed buffer; the one that stays has new
-  # pins, and its wire is destroyed before the incremental global route.
+  # The nets on each side of a removed buffer. The one that stays has new
+  # pins, so its wire is destroyed, and one of its earlier pins is noted, so
+  # that a disconnection and connection of that pin inside the incremental
+  # global route makes it route the net again.
+  set block [ord::get_db_block]
+  set kept_pins {}
   foreach name $removed {
-    set inst [[ord::get_db_block] findInst $name]
+    set inst [$block findInst $name]
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend ::fix_merged [[$iterm getNet] getName]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      lappend ::fix_merged [$net getName]
+      foreach other [$net getITerms] {
+        if {[lsearch -exact $removed [[$other getInst] getName]] >= 0} continue
+        dict set kept_pins [$net getName] [list [[$other getInst] getName] [[$other getMTerm] getName]]
       }
     }
   }
@@ -240,41 +292,34 @@ proc fix_repairs {pass} {
     remove_buffers {*}$removed
   }
   utl::report "fix: [llength $removed] buffers removed from output paths"
+  set ::fix_touch {}
+  foreach name [lsort -unique $::fix_merged] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {[dict exists $kept_pins $name]} {
+      lappend ::fix_touch $name {*}[dict get $kept_pins $name]
+    }
+  }
+  return [llength $removed]
+}
 
-  # Hold endpoints within 0.03 ns of missing at any corner get one cell in
-  # front of the endpoint pin (hold_cells.tcl): the cheapest whose hold gain
-  # at ff covers the miss with 0.04 ns to spare, among the cells whose setup
-  # cost at ss leaves the endpoint 0.1 ns of setup, or else the one with the
-  # largest gain within that cost. The scan inputs that missed hold in
-  # signoff_10 had 0.57 to 0.66 ns of setup at ss.
-  set hold_goal 0.03
-  set hold_ends {}
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_goal -group_path_count 100 -endpoint_path_count 1] {
-    lappend hold_ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+# A pin of each joined net is disconnected and connected again inside the
+# incremental global route, which then routes the whole net with its new
+# pins.
+set ::fix_touch {}
+proc fix_touch_nets {} {
+  set block [ord::get_db_block]
+  foreach {name inst_name mterm_name} $::fix_touch {
+    set net [$block findNet $name]
+    set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+    $iterm disconnect
+    $iterm connect $net
   }
-  set mended 0
-  foreach {pin slack} $hold_ends {
-    if {[string first / $pin] < 0} {
-      utl::report [format "fix: output %s left at %.3f ns of hold" $pin $slack]
-      continue
-    }
-    set need [expr {$hold_goal - $slack + 0.04}]
-    set setup [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1]
-    set setup_slack [expr {[llength $setup] > 0 ? [get_property [lindex $setup 0] slack] : 1e3}]
-    set choice [hold_cell_choice $need [expr {$setup_slack - 0.1}]]
-    if {[llength $choice] == 0} {
-      utl::report [format "fix: %s left at %.3f ns of hold, %.3f ns of setup" $pin $slack $setup_slack]
-      continue
-    }
-    lassign $choice cell gain cost whole
-    insert_buffer -buffer_cell $cell -load_pins [list $pin] \
-      -buffer_name fix_hold_${pass}_$mended -net_name fix_hold_net_${pass}_$mended
-    utl::report [format "fix: %s before %s (hold slack %.3f ns, setup slack %.3f ns, gain %.3f ns, cost %.3f ns%s)" \
-      $cell $pin $slack $setup_slack $gain $cost [expr {$whole ? "" : ", part of the miss"}]]
-    incr mended
-  }
-  utl::report "fix: $mended hold cells"
-  return [expr {[dict size $stronger] + $buffered + [llength $removed] + $mended}]
+  utl::report "fix: [expr {[llength $::fix_touch] / 3}] joined nets routed again"
+  set ::fix_touch {}
 }
 
 # ---------------------------------------------------------------- changed nets
@@ -369,8 +414,10 @@ source $hooks/hold_cells.tcl
 # faults against the kept wires.
 remove_fillers
 set before [fix_masters]
+set removed [fix_port_paths]
 routing_layers_global
 global_route -start_incremental
+fix_touch_nets
 fix_repairs 1
 fix_legalize $before
 fix_unwire $before
@@ -425,9 +472,11 @@ source $hooks/route_antennas.tcl
 fix_extract
 fix_report
 set before [fix_masters]
+set removed [fix_port_paths]
 routing_layers_global
 global_route -start_incremental
-set changes [fix_repairs 2]
+fix_touch_nets
+set changes [expr {[fix_repairs 2] + $removed}]
 fix_legalize $before
 fix_unwire $before
 global_route -end_incremental
