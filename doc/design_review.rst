@@ -530,3 +530,27 @@ F47    high      The fix stage's second incremental global       The nets of new
                  route aborted in removeWireUsage in             their wires before each incremental global       was stopped at the session's
                  signoff_15                                      route ends                                       time limit
 =====  ========  ==============================================  ===============================================  ==============================  ========
+
+11. Findings of signoff_16 and of the mended RTL
+================================================
+
+The RTL faults below were shown on inputs that the specification allows,
+and the flow cases were found in the logs of signoff_16 and of CI. They
+are listed in this table. F43 to F47 stay open, since signoff_16 has not
+reached sign-off, although its fix stage removed two output-path buffers
+(F46) and destroyed the wires of 28 changed nets before its first
+incremental route ended without an abort (F47).
+
+=====  ========  ==============================================  ===============================================  ==============================  ========
+Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
+=====  ========  ==============================================  ===============================================  ==============================  ========
+F48    high      The AHB side read the output of a reset         A two-stage level synchronizer of ``rst_n`` on   sign-off crossing entry of      open
+                 synchronizer that ``rst_n`` cleared at any      ``hclk`` without a reset (b321369)               ``u_core_ready_sync``; no
+                 moment as data in about 40 flops, so a split                                                     simulation can show the split
+                 sample could give a one-cycle ERROR                                                              sample; no sign-off run yet
+F49    high      The level synchronizer's data pin was an        ``rst_n`` gets an arrival at ``hclk`` in both    CI setup check on CI's          pass
+                 unconstrained endpoint in CI's setup check      SDCs (e3dd6fb, 28677fa)                          placement, early sign-off
+F50    high      ``remove_buffers`` inside the fix stage's       Removal before the incremental route, the kept   signoff_16's fix stage passed   open
+                 incremental global route stopped with           net's wire destroyed and one of its earlier      its first incremental route;
+                 GRT-0703 in signoff_16                          pins touched inside the route (69c6973)          no sign-off run yet
+=====  ========  ==============================================  ===============================================  ==============================  ========

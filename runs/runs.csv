@@ -85,3 +85,5 @@ signoff_14,3e34188,5_fix,-0.55,-1.08,0.03,,0,,,
 signoff_14,3e34188,signoff,-0.473,-0.92,0.030,,,,80643,11181
 signoff_15,145ac2e,5_eco,-0.19,-0.23,-0.03,,,,,
 signoff_15,145ac2e,5_fix_pass1,-0.15,,0.00,,,,,
+signoff_16,657218b,5_1_grt,0.00,,-0.17,0,,,,
+signoff_16,e3dd6fb,5_eco,-0.14,-0.27,0.00,,,,,
