@@ -139,9 +139,9 @@ layout branch, which builds the product floorplan, places a CI variant of
 its own (neither timing- nor routability-driven) and runs the setup check,
 `signoff run --early` and the floorplan and scan check on it, each with its
 bad inputs. The last CI run on record,
-`.ci/run` on a clean checkout of e6ab8a7 with an empty HOME, passed in
-7 minutes 37 seconds (07:13:53 to 07:21:30 UTC on 2026-12-28), beside a
-sign-off run.
+`.ci/run` on a clean checkout of 5272409 with an empty HOME, passed in
+9 minutes 40 seconds (02:15:12 to 02:24:52 UTC on 2026-12-29), beside the
+fix stage of signoff_16.
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
