@@ -73,13 +73,20 @@ that was on it before is disconnected and connected again inside the
 incremental route, which routes the whole net again. That run started at
 01:53 UTC and passed its first incremental global route (2 buffers
 removed, 2 joined nets routed again, 17 new or resized cells, 5 hold
-cells).
+cells). After the first pass's route the stage read -0.08 ns of setup
+(TNS -0.13 ns) and +0.01 ns of hold on its own extraction with the port
+budgets read again. The second pass removed three more repeaters, from the
+paths of ``scan_out[3]``, ``[6]`` and ``[2]`` (+0.080 to +0.092 ns), made 2
+drivers stronger, put in 8 hold cells, passed its incremental global
+route, and by 02:35 UTC was in its antenna rounds (round 1: 2 nets, 12
+diodes).
 
 4. Open
 =======
 
 The fix stage of 69c6973, the final stage, the sign-off run and the own
-checks had not ended when this record was written. The figures of the
+checks had not ended when this record was written, and the session's time
+did not allow them to end before the checkout was handed in. The figures of the
 README's table for this RTL are therefore not yet measured, and the last
 sign-off figures stay those of signoff_14 (3e34188, the RTL before
 b321369).
