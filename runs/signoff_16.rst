@@ -79,7 +79,9 @@ budgets read again. The second pass removed three more repeaters, from the
 paths of ``scan_out[3]``, ``[6]`` and ``[2]`` (+0.080 to +0.092 ns), made 2
 drivers stronger, put in 8 hold cells, passed its incremental global
 route, and by 02:35 UTC was in its antenna rounds (round 1: 2 nets, 12
-diodes).
+diodes). At 02:51 UTC it was still in them, with one net breaking a rule
+after each round and 11 diodes added each time, which the stage's own
+round limit (nine in the second pass) bounds.
 
 4. Open
 =======
