@@ -551,18 +551,18 @@ F49    high      The level synchronizer's data pin was an        rst_n gets an a
 F50    high      remove_buffers inside the fix stage's           Removal before the incremental route, the kept   signoff_16's fix stage ran to   pass
                  incremental global route stopped with GRT-0703  net's wire destroyed and one of its earlier      its end
                  in signoff_16                                   pins touched inside the route (69c6973)
-F51    high      The chain ends of scan_out[1] and [0], 724 and  After its second pass the fix stage moves such   signoff_17                      open
-                 732 um from their port buffers and clocked      a register's clock pin ahead of its leaf buffer
-                 0.32 ns after their clock gates by leaf         where hold and setup around it keep 0.1 ns
-                 buffers, missed their port budgets at ss by     (skew_moves.tcl)
+F51    high      The chain ends of scan_out[1] and [0], 724 and  After its second pass the fix stage moves such   signoff_17: scan_out[1] +0.192  pass
+                 732 um from their port buffers and clocked      a register's clock pin ahead of its leaf buffer  ns, scan_out[0] +0.222 ns at
+                 0.32 ns after their clock gates by leaf         where hold and setup around it keep 0.1 ns       ss
+                 buffers, missed their port budgets at ss by     (skew_moves.tcl, 78eab5a)
                  0.055 and 0.028 ns in signoff_16
-F52    low       Every detailed route of signoff_16's fix stage  None: the drawn wires keep 0.33 um and more      signoff_16: routing (0          open
-                 ended with one met3 short marker between bank   between the two nets; cause not found            shorts), DRC and LVS passed
-                 3's addr0[3] net and a clock trunk that runs
+F52    low       Every detailed route of signoff_16's fix stage  None: the drawn wires keep 0.33 um and more      signoff_16 and signoff_17:      open
+                 ended with one met3 short marker between bank   between the two nets; cause not found            routing (0 shorts), DRC and
+                 3's addr0[3] net and a clock trunk that runs                                                     LVS passed
                  along the SRAM's pin edge
-F53    medium    Verilator with --trace-saif, as the idle-power  The delayed reset is a task call (29cff29)       the same Verilator command on   open
+F53    medium    Verilator with --trace-saif, as the idle-power  The delayed reset is a task call (29cff29)       the same Verilator command on   pass
                  check builds the bench, stopped with an                                                          the bench; signoff_17's power
-                 internal error on a fork branch of the resets                                                    check
-                 run in signoff_16, so the power check and its
+                 internal error on a fork branch of the resets                                                    check passed (10.20%) and its
+                 run in signoff_16, so the power check and its                                                    bad input failed (95.57%)
                  bad input did not run
 =====  ========  ==============================================  ===============================================  ==============================  ========

@@ -169,7 +169,11 @@ wait cycles. In a scratch build with the RTL of b321369's parent, where
 ``rst_n`` cleared the AHB side's view at once, the check failed all five
 accesses (ERROR after one wait cycle); on the RTL of b321369 it passed. It
 shows the view's delay, not the split sample that the synchronizer removes,
-which no simulation shows. The third part takes a page's completion as 13 cycles
+which no simulation shows. The bench with this check passed 16 of 16 items
+in the sign-off runs of signoff_16 (efe9aa9) and signoff_17 (eca94a9, where
+the part calls a task for the delayed reset, since Verilator 5.046 with
+``--trace-saif`` stopped with an internal error on the earlier fork
+branch). The third part takes a page's completion as 13 cycles
 after its last dump is taken, because the bench cannot see it inside the
 design, so it depends on the lane's latency.
 

@@ -11,11 +11,11 @@ guarana_nsd,die_area_um2,5.70515e+06
 guarana_nsd,die_aspect,1.5
 guarana_nsd,excepted_endpoints,20566
 guarana_nsd,exceptions,16
-guarana_nsd,hold_slack_ns,0.032983
+guarana_nsd,hold_slack_ns,0.032987
 guarana_nsd,max_delays_ns,12.219
 guarana_nsd,period_ns,12.219
 guarana_nsd,power_mw,133.217
-guarana_nsd,setup_slack_ns,-0.055449
+guarana_nsd,setup_slack_ns,0.13754
 guarana_nsd,synth_cells,63846
 guarana_nsd,timed_endpoints,72969
-guarana_nsd,wire_length_um,4.70293e+06
+guarana_nsd,wire_length_um,4.70301e+06

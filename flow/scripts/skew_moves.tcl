@@ -13,7 +13,7 @@
 # The fix stage sources this after its second pass, in the session of its
 # detailed router, since a new session of the router stops on the drawn
 # wires of a routed database of this flow (DRT-1010, non-orthogonal wires,
-# on about 80 nets of the fix stage's result in a separate stage's trial).
+# on 134 nets of the fix stage's result in a separate stage's trial, signoff_17).
 #
 # In signoff_16 the chain ends of scan_out[1] and scan_out[0]
 # (lane_view[1125] and [753] of lane 1's configuration port, 724 and 732 um

@@ -12,8 +12,15 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 
 ## Status
 
-Guarana-NSD is not signed off. The RTL of this checkout mends three faults
-that the earlier designs have (commit b321369):
+Guarana-NSD passes the sign-off command on the RTL of this checkout:
+`SIGNOFF PASS guarana_nsd: 29 passed`, run signoff_17
+(`runs/signoff_17.rst`) on a clean checkout of eca94a9. Two of its own
+checks fail and are listed (clock skew and insertion delay at ss, trunk
+layers), and the reserved-track rule is listed as a miss, so the targets
+are not all met.
+
+The RTL mends three faults that the earlier designs have (commit
+b321369):
 
 - A candidate or lock whose pages never pass the CRC mark was never left.
   The second unmarked page in a row is now a reject (specification 5.7 and
@@ -27,14 +34,13 @@ that the earlier designs have (commit b321369):
   synchronizer of `rst_n` on `hclk`, which changes only at an `hclk` edge
   (specification 2.2).
 
-The first layout of this RTL, signoff_16 (`runs/signoff_16.rst`, flow of
-69c6973, bench of efe9aa9), failed the sign-off command only on the setup
-of two scan output ports at ss in mode func (`scan_out[1]` -0.055 ns,
-`scan_out[0]` -0.028 ns; 27 groups passed, among them DRC, LVS, antenna,
-routing, crossings, electrical and IR). The sign-off command also asked
-that two pending rows whose checks now pass be removed, which is done.
-The fix stage now clocks such a chain end ahead of its leaf buffer
-(skew_moves.tcl); signoff_17 is its run.
+The first layout of this RTL, signoff_16 (`runs/signoff_16.rst`), failed
+the sign-off command only on the setup of two scan output ports at ss
+(`scan_out[1]` -0.055 ns, `scan_out[0]` -0.028 ns): their chain ends were
+clocked 0.32 ns after their clock gates by leaf buffers. The fix stage now
+moves such a register's clock pin ahead of its leaf buffer where hold and
+setup around it allow (78eab5a), which gave +0.192 and +0.222 ns in
+signoff_17.
 
 Release 1.0 (95e24b5) passed the sign-off command (`SIGNOFF PASS
 guarana_nsd: 30 passed`, run release_05 on the result of signoff_12,
@@ -44,11 +50,11 @@ idle power).
 
 The open items stand in `signoff/pending`, a row each with its figure:
 
-- Clock skew and insertion delay of `clk`: 0.996 / 4.124 ns at ss in
-  signoff_16, against 0.6 / 3.5 ns (tt and ff pass), after three attempts
-  (`runs/cts_01.rst` to `runs/cts_03.rst`).
+- Clock skew and insertion delay of `clk`: 0.996 / 4.123 ns at ss in signoff_17, against 0.6 / 3.5 ns
+  (tt and ff pass), after three attempts (`runs/cts_01.rst` to
+  `runs/cts_03.rst`).
 - Trunk layers: 2,564 trunk wires below met4 more than 2 um from a pin
-  (signoff_16), after `runs/trunk_01.rst`.
+  (signoff_17), after `runs/trunk_01.rst`.
 - Reserved tracks: the SRAM rows cut 352 of the 636 reserved met4 tracks,
   and only 284 cross the block free (integration notes, section 3).
 
@@ -59,11 +65,12 @@ b321369, are named in their commits).
 
 ## Targets and measured results
 
-Routed figures are from the recording run signoff_16
-(`runs/signoff_16.rst`), the first layout of the RTL of this checkout:
-`make signoff` with the flow of 69c6973 and the bench of efe9aa9, and the
-own checks of the same `make signoff` on the same final database. Release
-1.0's figures stand in `runs/signoff_12.rst`.
+Routed figures are from the recording run signoff_17
+(`runs/signoff_17.rst`), the layout of the RTL of this checkout: the stages
+of signoff_16 to the repair stage, the fix stage of 78eab5a, and
+`signoff run --record` on a clean checkout of eca94a9, with the own checks
+of the same `make signoff` on the same final database. Release 1.0's
+figures stand in `runs/signoff_12.rst`.
 
 The SRAMs are timed and their power taken from the kit's typical-only
 model (twice the standard derate, 8 mW a macro), so every setup, hold, IR
@@ -72,33 +79,33 @@ an estimate and is marked so.
 
 | Target | Limit | Measured | Commit and run |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 | WNS >= 0 | +0.138 ns inside the block; -0.055 ns at `scan_out[1]` and -0.028 ns at `scan_out[0]` (2 of 61 output endpoints miss, listed as F51) (estimate) | efe9aa9, signoff_16 |
-| Setup, func, tt / ff | WNS >= 0 | 0.979 / 1.300 ns; outputs 0.862 / 1.214 ns (estimate) | efe9aa9, signoff_16 |
-| Setup, shift, ss / tt / ff | WNS >= 0 | 9.207 / 10.631 / 11.242 ns (estimate) | efe9aa9, signoff_16 |
-| Hold, func, ss / tt / ff | WHS >= 0 | 0.189 / 0.069 / 0.033 ns (estimate) | efe9aa9, signoff_16 |
-| Hold, shift, ss / tt / ff | WHS >= 0 | 0.189 / 0.069 / 0.033 ns (estimate) | efe9aa9, signoff_16 |
-| Clock skew, clk, ss / tt / ff | 0.6 ns | 0.996 / 0.535 / 0.349 ns, both modes (miss at ss, listed) | efe9aa9, signoff_16, own clock check |
-| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.124 / 2.230 / 1.459 ns, both modes (miss at ss, listed) | efe9aa9, signoff_16, own clock check |
-| Clock group (clock-pin slew at tt among its items) | 150 ps | 118.02 ps; port-register skew 0.360 ns at ss against 0.5 ns; every item but a pending row's passed | efe9aa9, signoff_16 |
+| Setup, func, ss_100C_1v60 | WNS >= 0 | +0.138 ns inside the block, +0.160 ns at the outputs (estimate) | eca94a9, signoff_17 |
+| Setup, func, tt / ff | WNS >= 0 | 0.979 / 1.300 ns; outputs 0.974 / 1.285 ns (estimate) | eca94a9, signoff_17 |
+| Setup, shift, ss / tt / ff | WNS >= 0 | 9.207 / 10.631 / 11.242 ns (estimate) | eca94a9, signoff_17 |
+| Hold, func, ss / tt / ff | WHS >= 0 | 0.189 / 0.069 / 0.033 ns (estimate) | eca94a9, signoff_17 |
+| Hold, shift, ss / tt / ff | WHS >= 0 | 0.189 / 0.069 / 0.033 ns (estimate) | eca94a9, signoff_17 |
+| Clock skew, clk, ss / tt / ff | 0.6 ns | 0.996 / 0.535 / 0.349 ns, both modes (miss at ss, listed) | eca94a9, signoff_17, own clock check |
+| Insertion delay, clk, ss / tt / ff | 3.5 ns | 4.123 / 2.230 / 1.459 ns, both modes (miss at ss, listed) | eca94a9, signoff_17, own clock check |
+| Clock group (clock-pin slew at tt among its items) | 150 ps | 118.02 ps; port-register skew 0.337 ns at ss against 0.5 ns; pass (16 of 16) | eca94a9, signoff_17 |
 | Global routing overflow | none, none allowed | 0 | 657218b, signoff_16 global route |
-| LVS | clean | pass (11 of 11) | efe9aa9, signoff_16 |
-| DRC | clean | pass (3 of 3, 236 KLayout rules) | efe9aa9, signoff_16 |
-| Router violations | none | routing group pass (6 of 6, 0 shorts); the fix stage's router ends with one short marker that the drawn wires do not show (F52) | efe9aa9, signoff_16 |
-| Antenna | none | 0 nets; antenna group pass (1 of 1) | efe9aa9, signoff_16 |
-| Static IR drop | 3% per rail | 0.66% VDD, 0.60% VSS, fed at the boundary (estimate) | efe9aa9, signoff_16 |
-| Slew / capacitance | library and SDC limits | 0 / 0 pins over (electrical 19 of 19); largest SRAM output load 24.66 fF against 27.56 fF | efe9aa9, signoff_16 |
-| Reserved tracks | every fifth met4 track reserved across the block | 284 of 636 tracks cross the block free, 352 are cut by the SRAM rows (miss, listed); no wire or via on a reserved track within the 1,340 open spans | floorplan of place_13, counted on signoff_16's floorplan database; efe9aa9, signoff_16, own tracks check |
-| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 2,564 trunk wires below met4 over 2 um from a pin, worst 317.625 um (miss, listed) | efe9aa9, signoff_16, own layers check |
-| Padding | every qualifying cell | pass | efe9aa9, signoff_16, own padding check |
-| Gate-level simulation, RTL next state | pass | 24 of 24, 7 of 7 | efe9aa9, signoff_16 |
-| Scan flush, four-state reset simulation | pass | pass (8 chains, 2,104 to 2,105 flops and 109), pass | efe9aa9, signoff_16, own scan and xprop checks |
-| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | efe9aa9, signoff_16, own bound check |
-| Throughput per lane | 10 cycles per channel-epoch | 10 (`bench_lane_interval`) | efe9aa9, signoff_16 |
-| Cells | synthesized at most 1.5 x 74,000 | 63,846 synthesized; 81,863 placed without taps and fill (59,840 logic, 3,370 clock tree, 202 port buffers, 6,304 repair buffers, 12,147 diodes) | efe9aa9, signoff_16, `make cell-counts` |
+| LVS | clean | pass (11 of 11) | eca94a9, signoff_17 |
+| DRC | clean | pass (3 of 3, 236 KLayout rules) | eca94a9, signoff_17 |
+| Router violations | none | routing group pass (6 of 6, 0 shorts); the fix stage's router ends with one short marker that the drawn wires do not show (F52) | eca94a9, signoff_17 |
+| Antenna | none | 0 nets; antenna group pass (1 of 1) | eca94a9, signoff_17 |
+| Static IR drop | 3% per rail | 0.66% VDD, 0.60% VSS, fed at the boundary (estimate) | eca94a9, signoff_17 |
+| Slew / capacitance | library and SDC limits | 0 / 0 pins over (electrical 19 of 19); largest SRAM output load 24.66 fF against 27.56 fF | eca94a9, signoff_17 |
+| Reserved tracks | every fifth met4 track reserved across the block | 284 of 636 tracks cross the block free, 352 are cut by the SRAM rows (miss, listed); no wire or via on a reserved track within the 1,340 open spans | floorplan of place_13, counted on signoff_16's floorplan database; eca94a9, signoff_17, own tracks check |
+| Trunk and signal layers | trunks on met4 and met5, signals on met1 to met4 | 2,564 trunk wires below met4 over 2 um from a pin, worst 317.625 um (miss, listed) | eca94a9, signoff_17, own layers check |
+| Padding | every qualifying cell | pass | eca94a9, signoff_17, own padding check |
+| Gate-level simulation, RTL next state | pass | 24 of 24, 7 of 7 | eca94a9, signoff_17 |
+| Scan flush, four-state reset simulation | pass | pass (8 chains, 2,104 to 2,105 flops and 109), pass | eca94a9, signoff_17, own scan and xprop checks |
+| Latency from acceptance to write-back | 14 cycles | 13 cycles, 14 from the port | eca94a9, signoff_17, own bound check |
+| Throughput per lane | 10 cycles per channel-epoch | 10 (`bench_lane_interval`) | eca94a9, signoff_17 |
+| Cells | synthesized at most 1.5 x 74,000 | 63,846 synthesized; 81,863 placed without taps and fill (59,840 logic, 3,370 clock tree, 202 port buffers, 6,304 repair buffers, 12,147 diodes) | eca94a9, signoff_17, `make cell-counts` |
 | Outline | 5,705,154 um2, 1.5:1 | 2,925.36 x 1,950.24 um | frozen at c26785d |
-| Utilization | 46% at the floorplan | pass (46.40%; 51.84% at the end) | efe9aa9, signoff_16, own utilization check |
-| Idle power, standard cells | at most 15% of full load | 10.20% on the final netlist (idle 4.053 mW, full 39.723 mW), pass (estimate) | 29cff29, `make power-idle` on signoff_16's final netlist |
-| Flops behind clock gates | at least 85% | 99.65% | 29cff29, `make power-idle` on signoff_16's final netlist |
+| Utilization | 46% at the floorplan | pass (46.40%; 51.84% at the end) | eca94a9, signoff_17, own utilization check |
+| Idle power, standard cells | at most 15% of full load | 10.20% on the final netlist (idle 4.053 mW, full 39.723 mW), pass (estimate) | eca94a9, signoff_17, own power check |
+| Flops behind clock gates | at least 85% | 99.65% (14,788 of 14,840) | eca94a9, signoff_17, own power check |
 
 The specification (doc/specification.rst) derives the widths, the schedule,
 the budgets and the floorplan; doc/interface.rst gives the ports and
@@ -131,9 +138,9 @@ layout branch, which builds the product floorplan, places a CI variant of
 its own (neither timing- nor routability-driven) and runs the setup check,
 `signoff run --early` and the floorplan and scan check on it, each with its
 bad inputs. The last CI run on record,
-`.ci/run` on a clean checkout of 5272409 with an empty HOME, passed in
-9 minutes 40 seconds (02:15:12 to 02:24:52 UTC on 2026-12-29), beside the
-fix stage of signoff_16.
+`.ci/run` on a clean checkout of eca94a9 with an empty HOME, passed in
+10 minutes 29 seconds (06:49:44 to 07:00:13 UTC on 2026-12-29), beside the
+sign-off run of signoff_17.
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
