@@ -138,9 +138,9 @@ layout branch, which builds the product floorplan, places a CI variant of
 its own (neither timing- nor routability-driven) and runs the setup check,
 `signoff run --early` and the floorplan and scan check on it, each with its
 bad inputs. The last CI run on record,
-`.ci/run` on a clean checkout of eca94a9 with an empty HOME, passed in
-10 minutes 29 seconds (06:49:44 to 07:00:13 UTC on 2026-12-29), beside the
-sign-off run of signoff_17.
+`.ci/run` on a clean checkout of b83fae1 with an empty HOME, passed in
+8 minutes 43 seconds (15:17:56 to 15:26:39 UTC on 2026-12-29), beside the
+placement of a rebuild of the design from an empty build folder.
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
