@@ -92,3 +92,4 @@ signoff_16,69c6973,5_fix,-0.08,-0.13,0.03,,1,,,
 signoff_16,efe9aa9,signoff,-0.055,-0.083,0.033,,0,945228,81863,12147
 signoff_17,78eab5a,5_fix,0.14,0.00,0.03,,1,,,
 signoff_17,eca94a9,signoff,0.138,0.00,0.033,,0,945228,81863,12147
+release_06,b83fae1,signoff,0.138,0.00,0.033,,0,945228,81863,12147

@@ -14,7 +14,11 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 
 Guarana-NSD passes the sign-off command on the RTL of this checkout:
 `SIGNOFF PASS guarana_nsd: 29 passed`, run signoff_17
-(`runs/signoff_17.rst`) on a clean checkout of eca94a9. Two of its own
+(`runs/signoff_17.rst`) on a clean checkout of eca94a9. The release run
+release_06 (`runs/release_06.rst`) rebuilt the same design from an empty
+build folder on a clean checkout of b83fae1, byte for byte, and
+`signoff run --release` on it gave `SIGNOFF PASS guarana_nsd: 30 passed`;
+b83fae1 is release 1.1, the hand-off. Two of its own
 checks fail and are listed (clock skew and insertion delay at ss, trunk
 layers), and the reserved-track rule is listed as a miss, so the targets
 are not all met.
@@ -42,7 +46,7 @@ moves such a register's clock pin ahead of its leaf buffer where hold and
 setup around it allow (78eab5a), which gave +0.192 and +0.222 ns in
 signoff_17.
 
-Release 1.0 (95e24b5) passed the sign-off command (`SIGNOFF PASS
+The earlier release 1.0 (95e24b5) passed the sign-off command (`SIGNOFF PASS
 guarana_nsd: 30 passed`, run release_05 on the result of signoff_12,
 `runs/release_05.rst`), but its RTL has all three faults above, and three
 of its own checks failed (clock skew and insertion delay, trunk layers and
@@ -69,7 +73,9 @@ Routed figures are from the recording run signoff_17
 (`runs/signoff_17.rst`), the layout of the RTL of this checkout: the stages
 of signoff_16 to the repair stage, the fix stage of 78eab5a, and
 `signoff run --record` on a clean checkout of eca94a9, with the own checks
-of the same `make signoff` on the same final database. Release 1.0's
+of the same `make signoff` on the same final database. release_06 rebuilt
+every database of signoff_17 byte for byte from the committed files, and
+its release run and own checks gave the same figures. Release 1.0's
 figures stand in `runs/signoff_12.rst`.
 
 The SRAMs are timed and their power taken from the kit's typical-only
@@ -152,8 +158,10 @@ delay per corner and mode, reserved tracks, trunk and signal layers,
 padding, the scan chain flush, the four-state reset simulation, the idle
 power ratio and gated-flop share, the 14-cycle bound, and the hand-off views
 against the routed design. The whole run records its figures in
-`runs/signoff.csv`. For release 1.0 the same result is then judged with
-`signoff run signoff/guarana_nsd.toml --release`.
+`runs/signoff.csv`. A release rebuilds the design from an empty build
+folder on a clean checkout of the commit that holds the record, and judges
+it with `signoff run signoff/guarana_nsd.toml --release`, which compares its
+figures with `runs/signoff.csv` (release_06 for release 1.1).
 
 Open items stand in `signoff/pending`, a row each with its figure.
 
