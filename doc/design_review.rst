@@ -13,8 +13,8 @@ The plan was reviewed against the requirements before design work, and
 every finding below was fixed in the plan. Each finding names the test or
 run that covers it. The status column gives the result of the last run of
 that test, and ``open`` where it has not passed yet. The bench results are
-those of the sign-off bench check on commit dbd5cd2, in which all twelve
-runs passed. The findings are listed in this table.
+those of signoff_17's bench check (clean checkout of eca94a9), in which all
+twelve runs passed. The findings are listed in this table.
 
 =====  ========  ==============================================  ===============================================  ==============================  ========
 Ref    Severity  Failing case                                    Fix                                              Covered by                      Status
@@ -48,7 +48,7 @@ R13    medium    Reset lengths unstated                          60 ns minimum f
 R14    high      Reserved met4 tracks fall on SRAM pins in R0    Macros turned 90 degrees, pin edges midway       floorplan check in CI,          pass
                                                                  between reserved tracks                          routed reserved-track check
 R15    medium    85% gating does not reach 15% idle power        Root gates over lanes, read side and storage,    idle-power script on the        pass
-                                                                 95% of flops gated                               final netlist (signoff_14)
+                                                                 95% of flops gated                               final netlist (signoff_17)
 =====  ========  ==============================================  ===============================================  ==============================  ========
 
 2. Findings of the second review
@@ -82,25 +82,17 @@ S6     medium    An AHB reset during a configuration write can   Level request, 
 R14 and R15 rest partly on layout runs. R14 passes: on the floorplan of
 place_12, which place_13 keeps, the pin-access check passes (closest used
 met4 pin 1.030 um from a reserved track, all 636 reserved tracks blocked),
-and on the routed layout of release 1.0 (signoff_12 and release_05) the
-reserved-track check found no wire or via on a reserved track and the LEF
-abstract leaves all 636 tracks open outside the SRAMs. The SRAMs themselves
-cut 352 of the 636 tracks, because the kit's abstracts obstruct met4 over
-each whole macro, so only 284 tracks cross the block free. That part of the
-reserved-track rule is an open item. R15 passes on the synthesized netlist
-(7.86%) but stays open on the final netlist of release 1.0, where the idle
-ratio is 20.69% against 15% with 98.40% of the flops gated. The
-free-running part of the clock tree above the gates burns most of the idle
-power (7.07 of 8.66 mW), and the enable gates that it reaches outside
-every root gate can move behind root gates only by an RTL change (run
-power_02). That change (commit 772d6ae, section 9 below) leaves 6 of 89
-enable gates on the free clock and gives 8.76% at the clock tree stage
-with estimated wires, against 17.95% for the release design at the same
-stage (power_03). Built by ``make signoff`` at 3e34188 (signoff_14), its
-final netlist with its SPEF gives 10.50% (idle 4.246 mW, full 40.428 mW at
-tt) with 99.65% of the flops gated, so R15 passes on the design of this
-checkout. That design does not yet pass the sign-off command (signoff_14),
-and release 1.0 keeps its 20.69%.
+and on signoff_17's routed layout the reserved-track check found no wire
+or via on a reserved track within the open spans and the flow's blockage
+on all 636 tracks. The SRAMs themselves cut 352 of the 636 tracks, because
+the kit's abstracts obstruct met4 over each whole macro, so only 284 tracks
+cross the block free. That part of the reserved-track rule is an open
+item. R15 passes on signoff_17's final netlist with its SPEF: the idle
+ratio is 10.20% (idle 4.053 mW, full 39.723 mW at tt) with 14,788 of the
+14,840 flops (99.65%) behind clock gates. It rests on the root gates of
+the clock-gating change of section 9, which took the enable gates that the
+free-running part of the tree reached outside every root gate behind root
+gates (run power_02 found that part to burn most of the idle power).
 
 3. Findings of the floorplan and clock tree review
 ==================================================
@@ -462,9 +454,9 @@ F42    high      Trunk nets routed ahead of the signals had no   The trunk nets 
 
 The change of commit 772d6ae, which moves the registers of 83 of the 89
 free-clock enable gates behind root gates, was read against the
-requirements and section 9 of the specification by a reviewer who had no
-part in it. The reviewer worked the gates' conditions through the RTL cycle
-by cycle and ran a side-by-side simulation against the previous RTL
+requirements and section 9 of the specification apart from its writing.
+The gates' conditions were worked through the RTL cycle by cycle, and a
+side-by-side simulation ran against the RTL before the change
 (Verilator, random dumps, decoded bits and register traffic, resets of
 each domain alone and together in mid-traffic, and test_mode): 3 x 1.5
 million cycles in functional mode and 0.6 million with test_mode set gave
@@ -491,7 +483,7 @@ G4     low       The direct terms were described as ORs of at    Reworded, and t
                  handshake's term is an AND-OR of its own flags  completion waits
 =====  ========  ==============================================  ===============================================  ==============================  ========
 
-The reviewer also found sound: every moved register's loads against its
+The same reading found sound: every moved register's loads against its
 gate's terms, the queue pop and read-side cover of the pages gate, the CRC
 and register block terms, test_mode on the SCE pin of all ten root gates,
 and the direct terms' budget (about 7 ns left for logic and wire after

@@ -23,8 +23,10 @@ met4 and met5, other nets of the block stay on met1 to met4, and every cell
 with five or more signal pins keeps one free site on each side. Section 10
 gives the scripts that check these rules on the chip's own database.
 
-The block is not signed off. The figures of the latest sign-off run, and
-what it missed, are given in section 11.
+The block is not signed off. Release 1.1 passes the sign-off command, but
+two of the block's own checks fail on it (clock skew and insertion delay
+at ss, trunk layers) and the reserved-track rule is missed (section 3).
+Its figures are given in section 11.
 
 2. Outline and pins
 ===================
@@ -43,9 +45,9 @@ Core       (11.04, 10.88) to (2,914.56, 1,939.36)    5,599,380
 
 The tables of this section are printed by ``scripts/pin_table.tcl`` (``make
 pin-table``, or ``make pin-table DB=FILE.odb`` for another database). They
-were printed from fix_17's final database, which has the floorplan and
-pins of signoff_12's design. They must be printed again after every
-change of the floorplan.
+were printed from the final database of signoff_17, which release_06
+rebuilt byte for byte. They must be printed again after every change of
+the floorplan.
 
 2.2 Macros
 ----------
@@ -160,9 +162,9 @@ on a reserved track inside the outline, because met3 and met5 there are the
 block's. A wider wire, or a wire over an SRAM, needs its own check against
 the block's GDS.
 
-On the final database of run signoff_12 the track check found no met4
-wire or via of the block on a reserved track within the open spans. It
-examined 12,831 signal, 7,057 clock and 55,597 supply met4 shapes, and
+On the final database of signoff_17 the track check found no met4 wire
+or via of the block on a reserved track within the open spans. It
+examined 12,902 signal, 9,818 clock and 55,597 supply met4 shapes, and
 found the flow's blockage on all 636 tracks.
 
 4. Supply
@@ -188,15 +190,15 @@ must bring the supply to the block's boundary within the rest of the chip
 budget.
 
 The static IR drop in this table was measured by the sign-off run
-signoff_12 with these feed points. The power figures come from the block's
-own power check on the final netlist of the same design.
+signoff_17 with these feed points. The power figures come from the block's
+own power check on the final netlist of the same design with its SPEF.
 
 ===================================  ==============================================
 Figure                               Value
 ===================================  ==============================================
-Static IR drop, worst rail           0.66% (VDD, 11.9 mV), limit 3% (54 mV)
-Standard cells, full load, typical   41.84 mW (on the final netlist with its SPEF)
-Standard cells, idle, typical        8.66 mW, 20.69% of full load (limit 15%)
+Static IR drop, worst rail           0.66% (VDD, 11.8 mV), limit 3% (54 mV)
+Standard cells, full load, typical   39.72 mW
+Standard cells, idle, typical        4.05 mW, 10.20% of full load (limit 15%)
 SRAMs, typical (kit Liberty)         30.75 mW in all
 ===================================  ==============================================
 
@@ -214,26 +216,28 @@ the first buffer of the block's clock trunk. The clock arrival at the
 block's sinks, from the clock pin, is given in this table for each corner,
 in ns. Sinks are the register clock pins and, for ``clk``, the 16 SRAM
 clock pins. The figures were measured by the block's clock check on the
-final database of signoff_12 with that run's sign-off parasitics, and
+final database of signoff_17 with that run's sign-off parasitics, and
 were the same in modes func and shift.
 
 ======  ==============  ======  ========  ========  =====  ==========================
 Clock   Corner          Sinks   Earliest  Latest    Skew   Limit (skew, latest)
 ======  ==============  ======  ========  ========  =====  ==========================
-clk     ss_100C_1v60    14,635  3.067     4.171     1.105  0.6, 3.5 (both missed)
-clk     tt_025C_1v80    14,635  1.662     2.272     0.611  0.6, 3.5 (skew missed)
-clk     ff_n40C_1v95    14,635  1.097     1.492     0.395  0.6, 3.5
-hclk    ss_100C_1v60       109  1.808     1.953     0.144  not set
-hclk    tt_025C_1v80       109  0.993     1.066     0.073  not set
-hclk    ff_n40C_1v95       109  0.667     0.714     0.047  not set
+clk     ss_100C_1v60    14,747  3.128     4.123     0.996  0.6, 3.5 (both missed)
+clk     tt_025C_1v80    14,747  1.695     2.230     0.535  0.6, 3.5
+clk     ff_n40C_1v95    14,747  1.110     1.459     0.349  0.6, 3.5
+hclk    ss_100C_1v60       109  1.867     2.179     0.311  not set
+hclk    tt_025C_1v80       109  1.021     1.183     0.162  not set
+hclk    ff_n40C_1v95       109  0.685     0.786     0.101  not set
 ======  ==============  ======  ========  ========  =====  ==========================
 
-The ``clk`` tree meets its limits at ff_n40C_1v95, misses skew by 0.011 ns
-at tt_025C_1v80 and misses both at ss_100C_1v60. Parts of its trunk nets
-are routed on met1 to met3, so these figures are expected to change when
-the block is routed again. Registers that were close to missing setup take
-their clock through one more cell (clkdlybuf4s25_2), about 0.45 ns later at
-ss; the latest sink at every corner is lane 1's slot_cfg[37].
+The ``clk`` tree meets its limits at ff_n40C_1v95 and tt_025C_1v80 and
+misses both at ss_100C_1v60. Parts of its trunk nets are routed on met1 to
+met3 (section 11), so these figures are expected to change when the block
+is routed again. Two registers that were close to missing setup, lane 0's
+``slot_confirm`` and ``slot_cfg[3]``, take their clock through one more
+cell (clkdlybuf4s25_2) after their leaf buffer; ``slot_confirm`` is the
+latest sink at every corner. The earliest is ``u_core_regs/response_valid``
+at ss and ``u_handshake/host_read_data[23]`` at tt and ff.
 
 The latest arrival is the insertion delay that the chip balances against its
 other sinks. The SRAM clock pins are timed with the kit's typical-only
@@ -308,11 +312,11 @@ every port in shift, to 4.9 ns input and 5.5 ns output.
 8. Scan
 =======
 
-Scan is full. The 14,744 flops are stitched by placement into eight
+Scan is full. The 14,840 flops are stitched by placement into eight
 chains, seven on ``clk`` and one on ``hclk``. Each chain runs from
 ``scan_in[i]`` to ``scan_out[i]``, with one port buffer on each of the 16
 scan pins. The chain lengths are given in this table. They were traced in
-the final netlist of signoff_12's design by the scan flush check, which
+the final netlist of signoff_17 by the scan flush check, which
 then shifted a pattern through every chain with no bit lost. The repair
 stage may end a ``clk`` chain on another flop nearer its pins (section 9
 of the specification), which changes chain lengths by a few flops.
@@ -320,13 +324,13 @@ of the specification), which changes chain lengths by a few flops.
 =====  =====  =====
 Chain  Clock  Flops
 =====  =====  =====
-0      clk    2,090
-1      clk    2,091
-2      clk    2,091
-3      clk    2,090
-4      clk    2,091
-5      clk    2,091
-6      clk    2,091
+0      clk    2,104
+1      clk    2,104
+2      clk    2,105
+3      clk    2,104
+4      clk    2,105
+5      clk    2,104
+6      clk    2,105
 7      hclk   109
 =====  =====  =====
 
@@ -339,7 +343,7 @@ The chains are shifted as follows.
 3. Drive ``scan_in[i]`` before each rising edge of the chain's clock and
    sample ``scan_out[i]`` at the falling edge after it. A bit driven before
    rising edge k + 1 appears at ``scan_out[i]`` after edge k + L, where L
-   is the chain length, so the longest chain takes 2,091 edges (83.64 us)
+   is the chain length, so the longest chain takes 2,105 edges (84.20 us)
    to load.
 
 Only the shift is timed. A capture cycle, with ``test_mode`` high and
@@ -409,8 +413,9 @@ padding  the site on each side of every placed cell of a   every such site empty
 Trunk nets are the nets on any pin of a trunk cell (``clock_trunk_*``).
 These are the nets of the clock pins and of the root gates that feed the
 trunk buffers, and every net that the trunk buffers and delay cells drive,
-up to the enable gates and the ``clock_leaf_*`` buffers. The block has 723
-of them, on 368 trunk buffers and 308 delay cells. The 2.0 um allowance is the via stack from met4 down to
+up to the enable gates and the ``clock_leaf_*`` buffers. On signoff_17's
+final database the block has 732 of them, on 2 clock ports, 27 root gates,
+412 trunk buffers and 283 delay cells. The 2.0 um allowance is the via stack from met4 down to
 a cell or macro pin, and a trunk wire below met4 beyond it fails. The layer
 check fails when it finds no trunk net, as on a chip database where the
 block's prefix was left out of the trunk cell pattern.
@@ -482,53 +487,55 @@ Target                   Bad input                                       Reason 
                          that matches nothing
 =======================  ==============================================  ========================================
 
-11. Release run release_05
+11. Release run release_06
 ==========================
 
-Release 1.0 is run release_05. It ran the whole sign-off command with the
+Release 1.1 is run release_06. It ran the whole sign-off command with the
 release bars in modes func and shift, on a clean checkout of commit
-95e24b5 (the flow of 1e0f448 and the records of its recording run
-signoff_12), on the design that ``make signoff`` built from an empty build
-folder: the placement of place_13, routed without a router violation in
-route_08, repaired on the routed database in eco_15 and mended by the fix
-stage. Its verdict was SIGNOFF PASS with 30 groups passed. Three of the
-block's own checks stay open (clock skew and insertion delay, trunk
-layers and idle power), each in the list of open items with its figure.
-The main figures are given in this table.
+b83fae1 (the RTL of b321369, the flow of 78eab5a and the record of its
+recording run signoff_17), on the design that ``make`` built from an empty
+build folder, which is byte for byte signoff_17's. Its verdict was SIGNOFF
+PASS with 30 groups passed. Two of the block's own checks fail (clock skew
+and insertion delay at ss, trunk layers), and the reserved-track rule is
+missed (section 3), each in the list of open items with its figure. The
+main figures are given in this table.
 
 ===================================  ==============================================
-Figure                               signoff_12 and release_05
+Figure                               signoff_17 and release_06
 ===================================  ==============================================
 Die area                             5,705,154 um2 (2,925.36 x 1,950.24 um)
-Placed cells without taps and fill   80,695
-Setup WNS, func, ss / tt / ff        +0.042 / 0.946 / 1.280 ns
-Setup WNS, shift, ss / tt / ff       5.622 / 8.656 / 9.938 ns
-Hold WHS, func, ss / tt / ff         0.123 / 0.092 / 0.031 ns
-Hold WHS, shift, ss / tt / ff        0.243 / 0.092 / 0.031 ns
-Clock group (clock-pin slew at tt)   pass (16 of 16)
+Placed cells without taps and fill   81,863
+Setup WNS, func, ss / tt / ff        +0.138 / 0.979 / 1.300 ns inside the block,
+                                     +0.160 / 0.974 / 1.285 ns at the outputs
+Setup WNS, shift, ss / tt / ff       9.207 / 10.631 / 11.242 ns
+Hold WHS, func, ss / tt / ff         0.189 / 0.069 / 0.033 ns
+Hold WHS, shift, ss / tt / ff        0.189 / 0.069 / 0.033 ns
+Clock group (clock-pin slew at tt)   pass (16 of 16), 118.02 ps against 150 ps
 Slew / capacitance pins              0 / 0 over the limit
 Static IR drop, VDD / VSS            0.66% / 0.60% (limit 3%)
-Idle power, standard cells, tt       20.69% of full load (limit 15%)
-Router violations                    0
-DRC (deck)                           pass
+Idle power, standard cells, tt       10.20% of full load (limit 15%)
+Router violations                    0 (sign-off routing group)
+DRC (deck)                           pass (236 rules)
 LVS                                  pass (11 of 11)
 Antenna                              pass (no net)
 Gate-level simulation                24 of 24 pass
 ===================================  ==============================================
 
-The placed cells are 59,369 logic cells, 3,449 clock tree cells, 202 port
-buffers, 6,687 repair buffers and 10,988 antenna diodes. The routed clock
-skew and insertion delay are given in section 5.
+The placed cells are 59,840 logic cells, 3,370 clock tree cells, 202 port
+buffers, 6,304 repair buffers and 12,147 antenna diodes. The routed clock
+skew and insertion delay are given in section 5. The setup, hold and IR
+figures take the SRAMs from the kit's typical-only model (section 9), so
+they are estimates.
 
 The rule checks of section 10 gave these results on the final database of
-the run.
+signoff_17.
 
 =======  ======  ====================================================
 Check    Result  Figure
 =======  ======  ====================================================
 tracks   pass    no met4 wire or via on a reserved track, blockage on
                  all 636 tracks
-layers   fail    4,479 trunk wires below met4 over 2.0 um from a pin
-                 (worst 517.57 um)
+layers   fail    2,564 trunk wires below met4 over 2.0 um from a pin
+                 (worst 317.625 um)
 padding  pass    no padding site taken
 =======  ======  ====================================================

@@ -22,6 +22,8 @@ decoder by returning each page's decoded bits from the case files, and
 compares every soft-symbol transfer per channel and the final registers.
 The lane checks on every dump that its context write-back ends 13 cycles
 after acceptance, within the 14-cycle limit.
+The bench's AHB master drives the bus 1 ns after each ``hclk`` edge, so
+the slave samples at each edge the values of the cycle before.
 
 2. Runs
 =======
@@ -85,97 +87,82 @@ Run                                    Checks                                   
 3. Results
 ==========
 
-The sign-off bench check on commit dbd5cd2 passed all twelve runs in 37 s
-of wall time, including the Verilator build, with
-``FIGURE lane_interval 10.000``. The runs themselves take about 7 s.
+The sign-off run signoff_17 (a clean checkout of eca94a9, the RTL of
+b321369) gave the results of this table.
 
-Before that commit the ``ahb`` run failed on data-phase bus noise. The
-cause was in the bench: its master drove the bus at the clock edge, and the
-simulator showed some of those values to the slave at that edge. The
-master now drives 1 ns after the edge. The ``resets`` and ``flow`` runs
-failed on the lane's write-back check, whose history reached back across a
-core reset. The check now takes its history from the lane's reset step
-register.
+============  ==================================================  ====================
+Check         Result                                              Bar
+============  ==================================================  ====================
+bench         16 of 16 items (the twelve runs, the design         every item
+              instance, both clock periods and the reset),
+              102.2 s with the Verilator build,
+              ``FIGURE lane_interval 10.000``
+mutants       28 of 30 caught over all modules (93.33%), 20 of    85% and 70%
+              20 in control logic (100%), one more proved
+              equivalent
+coverage      lines 1,225 of 1,225 (100%), branches 522 of 526    90% each
+              (99.24%)
+============  ==================================================  ====================
 
-After the per-channel phases were added, the sign-off checks on the tree
-committed as 593578e gave these results (its last edits after the mutant
-run touched only comments).
+The two surviving mutants and the four branches not taken are given in
+section 5. Coverage is part of ``make ci``.
 
-============  ==========================================  =========
-Check         Result                                      Bar
-============  ==========================================  =========
-bench         16 of 16 items, runs 10.0 s                 pass
-mutants       28 of 30 over all modules, 20 of 20 in      26, 14
-              control logic, 2 proved equivalent
-coverage      lines 1201 of 1201, branches 512 of 517     90%
-============  ==========================================  =========
+Each directed check below was run once on an RTL copy, or an earlier RTL,
+that lacks what it checks, and failed there as given.
 
-The new ``reject_in_search`` check found that a lane did not flush the CRC
-on a reject read in the search state, as the specification requires. The
-lane was corrected in c26785d.
+- ``reject_in_search`` (``flow``): a reject read in the search state must
+  still request a flush of the channel's CRC (specification 5.7). On the
+  RTL before c26785d, whose lane requested none in that state, it failed 2
+  of 4 comparisons.
+- Clock-gate cases (``mixed``). In the first, the channels of the
+  ``odd_first`` case lock, are disabled, see both lanes idle for 16 cycles
+  and are enabled again. Each channel's STATUS must then read 0x00000001,
+  no sync or frame lock may remain, and the same dumps sent again without
+  a start dump must give the case's pages and registers. With the lane
+  gate's ``enable_write`` term removed from an RTL copy, the run failed
+  with channels 3 and 4 reading STATUS 0x0000000b after the enable and
+  SYNC_LOCK 0x00000018. In the second, channel 2 (lane 0) and channel 15
+  (lane 1) of the ``channels`` case are fed in lock-step so that both end
+  a page in the same cycle, and both pages and both channels' registers
+  are compared. With the pages gate's ``page_done_valid`` term removed,
+  the ``book_gate_open`` assertion fired at the cycle after the two
+  completions. No other run failed on either copy.
+- Mark and stale-page parts (``mixed`` and ``flow``). Each feeds one pilot
+  channel of lane 0 with one dump every 10 cycles, so that the bench knows
+  the edge at which each dump is taken, and the decoder returns each
+  page's hard decisions. In the first, a false candidate found nine
+  symbols before the true page sends pages that all fail the mark. The run
+  needs a reject event, then FRAME_LOCK, the locked state and a confirm
+  event, and its last four pages must be all zero and offered at the time
+  that an aligned page was offered in the same run. In the second, a lock
+  on valid CRC words is shifted by one extra symbol. The run needs a
+  reject, a fall of FRAME_LOCK and a new lock, and the last four pages
+  must equal the words sent. In the third, eight pages are outstanding
+  when a start dump flushes the channel (12 pages written and 4 returned,
+  counted by the bench), each page read 1.1 page periods after its
+  completion and returned 1,068 cycles after its ``sym_last``. FRAME_LOCK
+  must stay 0, no confirm or reject may follow, and all 12 pages must have
+  been sent and returned. On the RTL of 9a8548e the ``mixed`` run failed
+  these parts with 6 failed checks (no reject, no lock, pages shifted) and
+  the ``flow`` run with ``stale_pages_ignored`` (FRAME_LOCK set and
+  IRQ_STATUS.CONFIRM after the start dump).
+- ``rst_n_first_edge`` (``resets``): an access is driven 1 ns after an
+  ``hclk`` edge and ``rst_n`` falls 2 to 18 ns after that edge, five
+  times. The core counts as in reset only from the second or third
+  ``hclk`` edge after the fall (specification 2.2), so the access, taken
+  at the first, must not get an ERROR at once: OKAY, or ERROR after at
+  least two wait cycles. On the RTL of b321369's parent, where ``rst_n``
+  cleared the AHB side's view at once, the check failed all five accesses
+  (ERROR after one wait cycle). It shows the view's delay, not the split
+  sample that the synchronizer removes, which no simulation shows.
 
-At RTL freeze (f423dfc) the sign-off run of sources passed with 100% of
-lines and 99.03% of branches, and 28 of 30 and 20 of 20 mutants caught.
-Coverage is part of ``make ci`` from then on.
-
-The clock-gating change of 772d6ae added two directed cases to the
-``mixed`` run, since the sign-off design check allows twelve runs. In the
-first, the channels of the ``odd_first`` case lock, are disabled, see both
-lanes idle for 16 cycles and are enabled again. Each channel's STATUS must
-then read 0x00000001, no sync or frame lock may remain, and the same dumps
-sent again without a start dump must give the case's pages and registers.
-In the second, channel 2 (lane 0) and channel 15 (lane 1) of the
-``channels`` case are fed in lock-step so that both end a page in the same
-cycle, and both pages and both channels' registers are compared. The
-sign-off bench check on this tree passed 16 of 16 items in 61 s. Each case
-was run against an RTL copy with one gate term removed, and each failed on
-that copy. With the lane gate's ``enable_write`` term removed, the mixed
-run failed with channels 3 and 4 reading STATUS 0x0000000b after the
-enable and SYNC_LOCK 0x00000018. With the pages gate's ``page_done_valid``
-term removed, the ``book_gate_open`` assertion fired at the cycle after the
-two completions. No other run failed on either copy. The second case
-depends on the committed ``channels`` case and the lane latency, because
-the bench cannot see the completions inside the design. The coincidence
-was shown once by a trace in a scratch copy, and with other case data the
-case could pass without the two completions meeting.
-
-Three more directed parts join the ``mixed`` and ``flow`` runs. Each feeds
-one pilot channel of lane 0 with one dump every 10 cycles, so that the
-bench knows the edge at which each dump is taken, and the decoder returns
-each page's hard decisions. In the first, a false candidate found nine
-symbols before the true page sends pages that all fail the mark. The run
-needs a reject event, then FRAME_LOCK, the locked state and a confirm
-event, and its last four pages must be all zero and offered at the time
-that an aligned page was offered in the same run. In the second, a lock on
-valid CRC words is shifted by one extra symbol. The run needs a reject, a
-fall of FRAME_LOCK and a new lock, and the last four pages must equal the
-words sent. In the third, eight pages are outstanding when a start dump
-flushes the channel (12 pages written and 4 returned, counted by the
-bench), each page read 1.1 page periods after its completion and returned
-1,068 cycles after its ``sym_last``. FRAME_LOCK must stay 0, no confirm or
-reject may follow, and all 12 pages must have been sent and returned. On
-the RTL of 9a8548e the ``mixed`` run failed these parts with 6 failed
-checks (no reject, no lock, pages shifted) and the ``flow`` run with
-``stale_pages_ignored`` (FRAME_LOCK set and IRQ_STATUS.CONFIRM after the
-start dump). On the RTL of b321369 the sign-off bench check passed 16 of
-16 items in 80 s.
-
-The ``resets`` run's ``rst_n_first_edge`` check drives an access 1 ns
-after an ``hclk`` edge and lets ``rst_n`` fall 2 to 18 ns after that edge,
-five times. The core counts as in reset only from the second or third
-``hclk`` edge after the fall (specification 2.2), so the access, taken at
-the first, must not get an ERROR at once: OKAY, or ERROR after at least two
-wait cycles. In a scratch build with the RTL of b321369's parent, where
-``rst_n`` cleared the AHB side's view at once, the check failed all five
-accesses (ERROR after one wait cycle); on the RTL of b321369 it passed. It
-shows the view's delay, not the split sample that the synchronizer removes,
-which no simulation shows. The bench with this check passed 16 of 16 items
-in the sign-off runs of signoff_16 (efe9aa9) and signoff_17 (eca94a9, where
-the part calls a task for the delayed reset, since Verilator 5.046 with
-``--trace-saif`` stopped with an internal error on the earlier fork
-branch). The third part takes a page's completion as 13 cycles
-after its last dump is taken, because the bench cannot see it inside the
-design, so it depends on the lane's latency.
+Two of these checks depend on data that the bench cannot see inside the
+design. The second clock-gate case depends on the committed ``channels``
+case and the lane latency: the coincidence of the two completions was
+shown once by a trace in a scratch copy, and with other case data the case
+could pass without them meeting. The third mark part takes a page's
+completion as 13 cycles after its last dump is taken, so it depends on the
+lane's latency.
 
 4. Own checks
 =============
@@ -201,9 +188,9 @@ power-idle    idle-to-full standard-cell power and the share of     every gate e
 ============  ====================================================  ==========================
 
 The bound monitor is bound into the RTL and sees only RTL signals. On the
-bench it measured 165,207 dumps at 13 cycles from acceptance and 1,866 dumps
-at 14 cycles from the port, with the ``ahb`` run, which sends no dumps,
-listed as such. Both faulty copies failed. The scan flush and the
+bench it measured 173,133 dumps at 13 cycles from acceptance and 1,878 dumps
+at 14 cycles from the port in signoff_17's own checks, with the ``ahb``
+run, which sends no dumps, listed as such. Both faulty copies failed. The scan flush and the
 four-state simulation run in Icarus Verilog on the kit's cell models,
 without delays in combinational and clock cells.
 
@@ -218,3 +205,19 @@ show, because bins matter only before lock and lock lasts until the context
 is cleared. A register handshake that repeats an access in the next cycle
 or two changes only a write-one-to-clear that meets a new event in that
 window, which the specification fixes only to within a cycle or two.
+
+Four branches are not taken in signoff_17's coverage run, listed in this
+table. No run drives ``test_mode`` high, since mode shift is exercised
+only on the gate netlist by the scan flush check.
+
+=================================  =============  ============================================
+Line                               Branch         Condition
+=================================  =============  ============================================
+``rtl/nsd_ahb_regs.sv:142``        else           start-wait state with the core ready and
+                                                  ``host_idle`` low, which keeps the state
+``rtl/nsd_crc24q.sv:284``          then           the count held at 0xFF
+``rtl/nsd_crc24q_account.sv:45``   else           ``rst_n`` low at a clock edge in the
+                                                  block of assertions, which holds no logic
+``rtl/nsd_reset_sync.sv:26``       then           ``test_mode`` high, ``rst_n`` passed
+                                                  directly
+=================================  =============  ============================================

@@ -12,55 +12,34 @@ SRAM macros, clocked at 81.84 MHz, with AHB-Lite for configuration.
 
 ## Status
 
-Guarana-NSD passes the sign-off command on the RTL of this checkout:
-`SIGNOFF PASS guarana_nsd: 29 passed`, run signoff_17
-(`runs/signoff_17.rst`) on a clean checkout of eca94a9. The release run
-release_06 (`runs/release_06.rst`) rebuilt the same design from an empty
-build folder on a clean checkout of b83fae1, byte for byte, and
-`signoff run --release` on it gave `SIGNOFF PASS guarana_nsd: 30 passed`;
-b83fae1 is release 1.1, the hand-off. Two of its own
-checks fail and are listed (clock skew and insertion delay at ss, trunk
-layers), and the reserved-track rule is listed as a miss, so the targets
-are not all met.
+Guarana-NSD is not signed off. The sign-off command passes on the layout
+of the RTL of this checkout, but two of the project's own checks fail on
+it and the reserved-track rule is missed, so the targets are not all met.
 
-The RTL mends three faults that the earlier designs have (commit
-b321369):
+- Sign-off command: `SIGNOFF PASS guarana_nsd: 29 passed`, run signoff_17
+  (`runs/signoff_17.rst`), on a clean checkout of eca94a9. The same design,
+  rebuilt byte for byte from an empty build folder on a clean checkout of
+  b83fae1, gave `SIGNOFF PASS guarana_nsd: 30 passed` with `signoff run
+  --release`, run release_06 (`runs/release_06.rst`). b83fae1 is release
+  1.1, which carries the misses below.
+- Own checks on the same final database: floorplan, utilization, tracks,
+  padding, scan flush, four-state reset simulation, idle power, bound and
+  views pass; clock and layers fail.
 
-- A candidate or lock whose pages never pass the CRC mark was never left.
-  The second unmarked page in a row is now a reject (specification 5.7 and
-  7.2).
-- The page counts stopped at seven, so the eighth page of a channel's
-  previous signal could confirm lock for its new one. The counts now have
-  four bits, and at most eight pages can be outstanding (specification
-  7.4).
-- The AHB side used a reset synchronizer's output, which `rst_n` cleared at
-  any moment, as data in about 40 flops. It now reads a two-stage level
-  synchronizer of `rst_n` on `hclk`, which changes only at an `hclk` edge
-  (specification 2.2).
+The misses stand in `signoff/pending`, a row each with its figure:
 
-The first layout of this RTL, signoff_16 (`runs/signoff_16.rst`), failed
-the sign-off command only on the setup of two scan output ports at ss
-(`scan_out[1]` -0.055 ns, `scan_out[0]` -0.028 ns): their chain ends were
-clocked 0.32 ns after their clock gates by leaf buffers. The fix stage now
-moves such a register's clock pin ahead of its leaf buffer where hold and
-setup around it allow (78eab5a), which gave +0.192 and +0.222 ns in
-signoff_17.
-
-The earlier release 1.0 (95e24b5) passed the sign-off command (`SIGNOFF PASS
-guarana_nsd: 30 passed`, run release_05 on the result of signoff_12,
-`runs/release_05.rst`), but its RTL has all three faults above, and three
-of its own checks failed (clock skew and insertion delay, trunk layers and
-idle power).
-
-The open items stand in `signoff/pending`, a row each with its figure:
-
-- Clock skew and insertion delay of `clk`: 0.996 / 4.123 ns at ss in signoff_17, against 0.6 / 3.5 ns
-  (tt and ff pass), after three attempts (`runs/cts_01.rst` to
-  `runs/cts_03.rst`).
-- Trunk layers: 2,564 trunk wires below met4 more than 2 um from a pin
-  (signoff_17), after `runs/trunk_01.rst`.
+- Clock skew and insertion delay of `clk`: 0.996 / 4.123 ns at ss in
+  signoff_17, against 0.6 / 3.5 ns (tt and ff pass). The attempts on the
+  tree stand in `runs/cts_01.rst` to `runs/cts_03.rst`.
+- Trunk layers: 2,564 trunk wires below met4 more than 2 um from a pin,
+  worst 317.625 um (signoff_17). The attempt stands in
+  `runs/trunk_01.rst`.
 - Reserved tracks: the SRAM rows cut 352 of the 636 reserved met4 tracks,
   and only 284 cross the block free (integration notes, section 3).
+
+One review finding is open (F52 in `doc/design_review.rst`): the fix
+stage's detailed router ends with one met3 short marker that the drawn
+wires, the sign-off routing check, DRC and LVS do not show.
 
 RTL freeze is at commit c26785d, and the outline of 2,925.36 x 1,950.24 um
 (5,705,154 um2) is fixed. After freeze, an RTL change needs a reason from a
@@ -75,8 +54,7 @@ of signoff_16 to the repair stage, the fix stage of 78eab5a, and
 `signoff run --record` on a clean checkout of eca94a9, with the own checks
 of the same `make signoff` on the same final database. release_06 rebuilt
 every database of signoff_17 byte for byte from the committed files, and
-its release run and own checks gave the same figures. Release 1.0's
-figures stand in `runs/signoff_12.rst`.
+its release run and own checks gave the same figures.
 
 The SRAMs are timed and their power taken from the kit's typical-only
 model (twice the standard derate, 8 mW a macro), so every setup, hold, IR
