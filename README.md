@@ -122,8 +122,8 @@ layout branch, which builds the product floorplan, places a CI variant of
 its own (neither timing- nor routability-driven) and runs the setup check,
 `signoff run --early` and the floorplan and scan check on it, each with its
 bad inputs. The last CI run on record,
-`.ci/run` on a clean checkout of a75e573 with an empty HOME, passed in
-8 minutes 32 seconds (20:38:43 to 20:47:15 UTC on 2026-12-29).
+`.ci/run` on a clean checkout of f191b21 with an empty HOME, passed in
+7 minutes 36 seconds (21:48:52 to 21:56:28 UTC on 2026-12-29).
 
 `make signoff` rebuilds the design from the committed files, runs the whole
 sign-off, then every own check, each judged against `signoff/pending`
